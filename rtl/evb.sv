@@ -197,9 +197,9 @@ module evb
   logic [LINKS-1:0]  cnt_overflow;
   logic [LINKS-1:0]  cnt_payload_err;
   logic [LINKS-1:0]  cnt_header_err;
-  logic              cnt_collision;
-  logic              cnt_late;
-  logic              cnt_duplicate;
+  logic [LINKS-1:0]  cnt_collision;
+  logic [LINKS-1:0]  cnt_late;
+  logic [LINKS-1:0]  cnt_duplicate;
   logic              cnt_evicted;
   logic              cnt_event_out;
 

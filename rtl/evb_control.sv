@@ -23,9 +23,9 @@ module evb_control
   input  logic [LINKS-1:0]  cnt_overflow,
   input  logic [LINKS-1:0]  cnt_payload_err,
   input  logic [LINKS-1:0]  cnt_header_err,
-  input  logic              cnt_collision,
-  input  logic              cnt_late,
-  input  logic              cnt_duplicate,
+  input  logic [LINKS-1:0]  cnt_collision,
+  input  logic [LINKS-1:0]  cnt_late,
+  input  logic [LINKS-1:0]  cnt_duplicate,
   input  logic              cnt_evicted,
   input  logic              cnt_event_out,
 

@@ -40,9 +40,9 @@ module evb_directory
   output logic [CQ_W-1:0]               cq_push_data,
 
   // counter events
-  output logic                          cnt_collision,
-  output logic                          cnt_late,
-  output logic                          cnt_duplicate,
+  output logic [LINKS-1:0]              cnt_collision,
+  output logic [LINKS-1:0]              cnt_late,
+  output logic [LINKS-1:0]              cnt_duplicate,
   output logic                          cnt_evicted,
 
   // mbist: tag, pointer 0, pointer 1

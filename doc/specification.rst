@@ -1,0 +1,252 @@
+Event builder specification
+===========================
+
+The event builder ``evb`` concentrates eight front-end links into one event stream. Each link carries 8b/10b-decoded bytes at 120 MHz. Fragments of one event arrive on the eight links in any order and at any distance apart. The block keeps each payload in its link's own SRAM bank, tracks every open event in an SRAM directory, and starts an event on the output as soon as the last of its eight headers has been seen. It is built in IHP SG13G2 at 120 MHz, about 31,000 instances and twelve SRAM macros, placed flat. The ports, registers and visible behaviour are given in *Event builder interface*. This document is the implementation plan: units, memories, pipeline, clocks, modes, floorplan and power grid.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - module
+     - function
+   * - link ingress (8)
+     - ``evb_ingress``
+     - link input register, framing, header capture and hash, word assembly, block reservation and allocation, write holding register, free list, block link table and fragment status table of its link
+   * - bank port (8)
+     - ``evb_bank_port``
+     - write slot and read cursor of one fragment bank, registered SRAM inputs, read data register, block release, MBIST pins and compare
+   * - directory
+     - ``evb_directory``
+     - header arbitration and merging, the read-compare-write pipeline for headers, evictions and releases, live flags, drop decisions, completion detect, the pointer macros and the output stage's event read
+   * - completion queue
+     - ``evb_completion``
+     - FIFO of completed and evicted entries in the 256x16 macro, with a bypass when empty
+   * - output stage
+     - ``evb_output``
+     - event read, header beat, read schedule over the banks, read-ahead store, bank select, output register, entry release
+   * - aging scan
+     - ``evb_aging``
+     - age counter and tick, scan index, eviction check requests
+   * - control
+     - ``evb_ahb``, ``evb_control``
+     - AHB-Lite slave and fabric registers on ``fab_clk``; handshake crossing; configuration, counters and MBIST status on ``core_clk``
+   * - MBIST
+     - ``evb_mbist``
+     - March C- controller for all twelve macros in three groups, core hold during the test
+   * - wrappers
+     - ``evb_sram_*``, ``evb_clock_gate``, ``evb_sync``, ``evb_reset_sync``
+     - SRAM macros, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset synchronizer with test bypass
+
+The package ``evb_pkg`` holds the sizes. ``FRAG_BLOCKS`` sets the blocks per link (32 as planned, 16 or 64 if synthesis calls for it). A block is 512/``FRAG_BLOCKS`` words, 16 words (128 bytes) at 32. ``READ_AHEAD_WORDS`` sets the read-ahead store. Bank depth, the directory and the throughput do not depend on either.
+
+Every register group with a common enable (free list, link table, status table, holding and read-ahead registers, header and word registers, counters) is clocked through an ``evb_clock_gate`` whose test enable is ``scan_en``. Synthesis may gate more registers where a satisfiability check shows a common enable.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_bank[0..7]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - payload words of one link, in blocks
+   * - ``u_dir_tag``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - tag word of each directory entry
+   * - ``u_dir_ptr[0..1]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - first block (6 bits, low) and length in words (10 bits, high) of links 0 to 3 and 4 to 7, 16 bits a link, link 4\ *m*\ +\ *n* in bits 16\ *n*\ +15 to 16\ *n* of macro *m*
+   * - ``u_cq``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - completion queue: entry index in bits 7:0, evicted flag in bit 8
+
+Every macro is single-ported and reads 4.99 to 6.42 ns after its clock at the slow corner, so its output is captured in a register beside its pins and no logic follows it in that cycle. The wrapper ties ``A_DLY`` to 1, clocks ``A_BIST_CLK`` with ``A_CLK``, and sets ``A_BIST_BM`` to all ones. Read data stays on ``A_DOUT`` until the next read.
+
+.. list-table:: Tag word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - event ID bits 23 to 8
+   * - 23:16
+     - arrival bitmap
+   * - 24
+     - closed
+   * - 31:25
+     - age stamp
+   * - 39:32
+     - overflow mask
+   * - 47:40
+     - OR of the flags bytes
+
+The tag keeps only the upper 16 bits of the event ID. Bits 7 to 0 follow from the index and the upper bits, ``id[7:0] = index ^ g(id[15:8]) ^ g(id[23:16])``, so two IDs with the same index and the same upper bits are equal.
+
+Ingress
+-------
+
+The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A zero-length fragment reports block 0 with zero words.
+
+The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A second header that arrives while one is still pending is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment.
+
+For every header it takes, the directory returns one verdict, in order: ``res_valid`` with ``res_drop`` set for a duplicate, late or colliding header. On a drop the ingress stops writing that fragment if it is still arriving, returns its allocated blocks and reserved count, and forgets it.
+
+Word assembly fills a 64-bit register, byte *j* into bits 8\ *j*\ +7 to 8\ *j*. A complete word moves to the one-word holding register (``wr_valid``, ``wr_addr``, ``wr_data``), which the bank port writes in the link's slot and acknowledges with ``wr_taken``. A link delivers one word in eight cycles and has one slot in eight, so the holding register is always free when the next word is complete.
+
+The fragment status table holds, for each block that starts a fragment, a complete bit, an error bit and the count of words written. The count rises as the bank port takes each word. At EOF, at a payload error or at the end of the declared length the fragment is marked complete. A truncated fragment keeps the count of words it actually wrote. The bank port reads the table by first block (``status_block``) and the link table by block (``chain_block``, ``chain_next``), both combinationally, and returns each block with ``free_valid`` and ``free_block`` once its last word has been read. The free list is a bitmap, so a release from the bank port and a release after a drop can land in one cycle.
+
+.. list-table:: Ingress to bank port
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - from
+     - meaning
+   * - ``wr_valid``, ``wr_addr``, ``wr_data``
+     - ingress
+     - holding register full, with its bank address and word
+   * - ``wr_taken``
+     - bank port
+     - the word was written in this cycle's slot
+   * - ``chain_block``, ``chain_next``
+     - both
+     - link table lookup: the block after ``chain_block``
+   * - ``free_valid``, ``free_block``
+     - bank port
+     - return one block to the free list
+   * - ``status_block``; ``status_complete``, ``status_err``, ``status_words``
+     - both
+     - status of the fragment that starts at ``status_block``
+
+Bank schedule
+-------------
+
+A macro samples its inputs at its clock edge at the end of the cycle in which they are driven (the access cycle). That edge comes 0.8 to 1.0 ns early, which the logic driving the inputs must allow for, and the read register captures ``A_DOUT`` at the end of the next cycle. A free-running count modulo 8, kept in lock-step in every bank port and in the output stage from the same reset, gives each bank its write slot: bank *i* writes in the access cycles in which the count equals *i*, and only then. The slot is reserved whether or not a word is waiting. The output stage never schedules a read that would reach bank *i*'s SRAM in that slot, so no write ever displaces a read in flight.
+
+The output stage opens one fragment at a time on each bank port (``rd_open`` with its first block and declared words) and then requests words one at a time (``rd_req``). A bank port has at most one open fragment. Each request reads the next word at the bank port's cursor, which walks the block chain. Requests cross to the bank port through a register at each end. A request on ``rd_req`` in cycle *t* drives the macro's inputs in cycle *t* + 1 (the access cycle), the word is captured in the bank port's read register at the end of cycle *t* + 2, and it is on ``rd_data`` (gated by its valid flag, 0 otherwise) in cycle *t* + 3. The output stage never issues a request whose access cycle is the bank's write slot. A word at or beyond the fragment's written count after a truncation is not read: the bank port returns 0 for it in the same cycle it would have returned data. When the last word of a block has been read, the block is returned to the ingress.
+
+``rd_avail`` tells the output stage how many words of the open fragment may be requested in total. While the fragment is still arriving it is the written count, but never the last declared word. Once the fragment is complete it is the declared count. Holding back the last word means that ``rd_err``, which is valid with ``rd_complete``, is final before the event's last beat, so ``out_err`` can report an error found late in the fragment.
+
+.. list-table:: Output stage to bank port
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - signal
+     - from
+     - meaning
+   * - ``rd_open``, ``rd_open_block``, ``rd_open_words``
+     - output
+     - open a fragment (one-cycle pulse)
+   * - ``rd_req``
+     - output
+     - read the next word (one-cycle pulse)
+   * - ``rd_avail``, ``rd_complete``, ``rd_err``
+     - bank port
+     - words that may be requested, fragment complete, payload error; registered, so they lag by a cycle
+   * - ``rd_data``
+     - bank port
+     - read data register AND its valid flag; the output stage ORs the eight buses
+
+Output stage
+------------
+
+Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link.
+
+The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
+
+Directory
+---------
+
+Headers, evictions and releases all pass through one read-compare-write pipeline on the tag macro. An operation takes four steps: arbitration into the address register, SRAM read into the read register, compare and merge, and write. A read and a write share the single port, so a new operation starts every two cycles at most. Each operation compares its index with every operation in flight and takes the forwarded result in place of the SRAM data, so no operation on an entry acts on stale data. Tag compare, bitmap merge and the forward mux sit in one cycle after the read register.
+
+The arbiter takes releases first, then headers, then aging checks. It picks a link round-robin and takes every pending header with the same event ID in the same operation, ORing their bitmap bits and writing their pointer fields with one masked write to each pointer macro. The verdicts go back to all merged links. An operation that completes or evicts an entry pushes the index and the evicted flag into the completion queue.
+
+Each entry has a live flag in one of 256 flip-flops that reset clears, so the SRAM contents never need clearing and mean nothing while the flag is low. An entry is open from allocation, closed when it completes or is evicted, and free again when the release passes the pipeline. Only open entries are evicted.
+
+The output stage reads an entry's tag and both pointer words with ``info_req``. That read has priority over the pipeline, which stalls for its cycle, and the data is on ``info_tag`` and ``info_ptr`` with ``info_valid`` two cycles after the request. A closed entry's words do not change until its release, and the write that closes an entry reaches the SRAM before the entry can be popped from the queue.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - link input register
+     - 1
+   * - header field capture and hash
+     - 1
+   * - transport to the directory arbiter
+     - 1
+   * - arbitration and directory address register
+     - 1
+   * - directory read into its read register
+     - 1
+   * - tag compare, bitmap merge, completion detect
+     - 1
+   * - completion queue bypass into the output stage
+     - 1
+   * - pointer and length read (address, read register)
+     - 2
+   * - header beat formation
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 11, with 3 in reserve
+
+Three paths are long by nature and are registered stages from the start: SRAM read data into its read register, with the macro clock advanced and the register at the pins; the bank select mux; and directory forwarding. Header transport, block release, read requests to the bank ports and the MBIST broadcast each get a register at both ends of their long wire.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 8.333 ns
+     - everything except the AHB-Lite slave
+   * - ``fab_clk``
+     - 10.0 ns
+     - AHB-Lite slave, fabric registers and its side of the handshake
+
+Each reset pin has its own ``evb_reset_sync``. ``core_rst_n`` resets control and the MBIST fail bits through one, and the datapath through a second one whose input is also held low by the MBIST controller. In ``test_mode`` every reset comes straight from its pin.
+
+The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request level, address, write flag and data held stable, synchronized request, core access, acknowledge level with read data held stable, synchronized acknowledge. A fabric reset drops the request at once. The core side completes the access it has taken and lowers its acknowledge once the request is low, so the crossing drains on its own. After its own reset the core side takes a request only after it has seen the request low, so a request left over from before the reset is never taken. The fabric side synchronizes ``core_rst_n`` into ``core_ready``, and answers a core register access with ERROR while ``core_ready`` is low or falls before the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - both at their functional periods
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - both clock ports at 40 ns
+   * - ``mbist``
+     - ``mbist_en`` 1, ``test_mode`` 0, ``scan_en`` 0
+     - ``core_clk`` 8.333 ns, ``fab_clk`` 10 ns
+
+Test
+----
+
+Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree.
+
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle, first on banks 0 to 3, then banks 4 to 7, then the tag, pointer and queue macros, so that at most four macros are active at once. ``A_BIST_EN`` of a group rises two cycles after the datapath reset is asserted and falls two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls.
+
+The controller broadcasts one command (``mbist_cmd``: group, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when its group is active, ignores addresses beyond its depth, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
