@@ -170,6 +170,8 @@ Errors in a fragment
      - payload error: the fragment is truncated at the word that holds the faulty byte; that word and all later words read as 0; a SOF starts a new fragment
    * - a data byte, a control character other than EOF, or ``link_err`` where the EOF is due
      - payload error: every declared word is kept; bytes up to the next EOF or SOF are discarded
+   * - a header completes while the link's previous header still waits for the directory
+     - header error: the new fragment is discarded. This needs fragments shorter than 6 bytes at full rate on several links.
 
 A truncated fragment is still streamed at its declared length, so a reported fragment always completes. A payload error sets ``out_err`` on the event's last beat, whenever it was found. It never changes the header beat.
 

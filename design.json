@@ -1,0 +1,65 @@
+{
+  "top": "evb",
+  "files": [
+    "rtl/evb_pkg.sv",
+    "rtl/evb_sync.sv",
+    "rtl/evb_reset_sync.sv",
+    "rtl/evb_clock_gate.sv",
+    "rtl/evb_sram_512x64.sv",
+    "rtl/evb_sram_256x48.sv",
+    "rtl/evb_sram_256x64.sv",
+    "rtl/evb_sram_256x16.sv",
+    "rtl/evb_ingress.sv",
+    "rtl/evb_bank_port.sv",
+    "rtl/evb_directory.sv",
+    "rtl/evb_completion.sv",
+    "rtl/evb_aging.sv",
+    "rtl/evb_output.sv",
+    "rtl/evb_ahb.sv",
+    "rtl/evb_control.sv",
+    "rtl/evb_mbist.sv",
+    "rtl/evb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "evb_tb",
+    "files": ["tb/evb_ref_pkg.sv", "tb/evb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=collide",
+      "+test=aging",
+      "+test=errors",
+      "+test=bank_full",
+      "+test=long",
+      "+test=mixed",
+      "+test=registers",
+      "+test=resets",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/evb_ref_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/evb_func.sdc"]},
+  "goal": {"figure": "bench_workload_beats_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

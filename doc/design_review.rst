@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D3 were made while the units were specified. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 256-byte fragments on every link an event has 266 cycles for 257 beats. Each link's 32-word read burst meets 4 ingress writes, losing 16 cycles against 9 spare, so the banks fill and fragments are dropped.
+     - high
+     - Staggered write slots, writes never pre-empt reads, read-ahead of other banks in the current bank's slots through a read-ahead store.
+     - ``long``
+   * - R2
+     - A write that takes the port during a 23-word burst shifts every later read while the bank select is already fixed, so one word goes out twice and the last is lost.
+     - high
+     - Write slots are fixed and known to the output stage, which never issues a read into a slot.
+     - bank port assertions; ``long``, ``workload``
+   * - R3
+     - Eight headers of one event ending in one cycle are served one every two cycles, so the header beat leaves in cycle 24; three aligned headers already give 15.
+     - high
+     - The arbiter merges every waiting header of the same event ID into one operation with one masked pointer write per macro.
+     - ``latency``
+   * - R4
+     - With a fresh shuffle per group the events in flight at the two ends of the throughput window differ by more than the margin, so a block keeping exact pace reads 780 to 790 beats per kcycle.
+     - medium
+     - One fixed shuffled order repeated for every group, and a window of exactly 24,192 cycles.
+     - ``workload``
+   * - R5
+     - Aging re-evicts a queued entry, a late header completes an evicted entry, aging reads an entry in the slot after its completing header, and a release lands between a duplicate header's read and write. Each streams an event twice and frees its blocks twice.
+     - high
+     - Closed bit in the tag word, only open entries evicted, late and duplicate headers dropped, one read-compare-write pipeline with index compare and forwarding for all three operations.
+     - protocol models; ``collide``, ``aging``
+   * - R6
+     - Gate-level runs start the SRAMs at random, so every entry looks live and all headers are dropped; after a core reset in mid-traffic entries point at blocks that the free lists hand out again.
+     - high
+     - 256 live flags in flip-flops cleared by core reset; SRAM contents count only where the flag is set.
+     - ``resets``; gate-level runs from random and all-ones starts
+   * - R7
+     - The plain three-byte fold maps 0x007FFF and 0x008000 to one entry, dropping about one event in 8,191.
+     - medium
+     - Index ``id[7:0] ^ g(id[15:8]) ^ g(id[23:16])`` with ``g(x) = x ^ (x >> 1)``; IDs fewer than 64 apart never share an entry.
+     - ``random``
+   * - R8
+     - MBIST entry and exit leave the core running, so ingress or aging can raise ``A_MEN`` next to an ``A_BIST_EN`` change, and free lists keep state that March C- has overwritten; ``fab_clk`` was missing from the mbist mode.
+     - medium
+     - ``mbist_en`` synchronized, datapath held in reset during the test with ``A_MEN`` low around ``A_BIST_EN`` changes, exit through a datapath reset, ``fab_clk`` declared in the mbist mode.
+     - ``mbist`` with the SRAM wrappers' assertion; sign-off timing in mode ``mbist``
+   * - R9
+     - A 0.4 ns clock advance leaves hold on ``A_DIN`` and ``A_BM`` (1.05 ns slow, 0.41 ns fast) short by 0.31 ns at slow and 0.11 ns at fast on about 1,400 macro pins.
+     - medium
+     - Advance of 0.8 to 1.0 ns at slow, hold checked at both corners, remaining delay cells counted.
+     - clock tree report and sign-off hold at slow and fast (first routed run)
+   * - R10
+     - At-speed MBIST on all twelve macros draws about 92 mW against a peak load near 50 mW.
+     - medium
+     - Three MBIST groups, at most four macros active at once.
+     - MBIST power estimate from a gate-level MBIST run (first routed run)
+   * - C1
+     - With 1,024-byte fragments on even links and 32-byte on odd links, alternating per event, read-ahead of only the next link starts each long fragment with 4 words ahead instead of 16 and loses about 90 cycles per event pair against 18 spare, so the banks overflow.
+     - high
+     - Read-ahead continues across links and into the next event, through a shared store whose entries are tagged with event, link and word.
+     - ``mixed``
+   * - C2
+     - Two events with different per-link lengths but the same total leave as identical beat sequences, because the stripped headers held the lengths, so the readout board cannot assign words to links.
+     - high
+     - Output ``out_link[2:0]`` gives the link of every payload word under the same 4.2 ns budget.
+     - every run's scoreboard checks ``out_link``; ``random``
+   * - C3
+     - A payload error found long before the event completes was never stored, because the directory takes only headers, evictions and releases, so the event leaves with corrupt data and no error.
+     - high
+     - The ingress keeps an error bit per fragment in its status table; the bank port reports it with ``rd_err`` and ``out_err`` on the last beat is their OR, whenever the error was found.
+     - ``errors``
+   * - C4
+     - A 2,048-byte fragment cut off after 8 bytes needs 255 padding writes in the 1.25 spare slots of each following fragment, about 8,570 cycles, while the bank fills with good fragments.
+     - high
+     - The status table keeps the written word count of a truncated fragment, and the bank port returns zeros for later words without reading or writing the bank.
+     - ``errors``
+   * - C5
+     - The per-macro MBIST fail bits are cleared by the core reset that ends the test, and AHB accesses get ERROR during the test, so they can never be read.
+     - medium
+     - Fail bits are cleared only by ``core_rst_n`` and at the start of a test. The control block is not held by the test, so registers answer during and after it.
+     - ``mbist`` (status readable during and after the test); a set fail bit kept after exit is shown by the gate-level MBIST run with a stuck bit (first routed run)
+   * - D1
+     - The 48-bit tag word cannot hold the 24-bit ID, bitmap, closed bit, age and error field and also the flags that the header beat carries.
+     - low
+     - The tag keeps ID bits 23 to 8 only. Bits 7 to 0 follow from the index, so the flags fit.
+     - ``random``, ``workload`` (header beat fields)
+   * - D2
+     - With SRAM inputs driven from a register, address register and read register are two cycles apart, so the latency steps add one cycle for each SRAM read.
+     - low
+     - The directory drives its macros from the arbitration logic in the access cycle, and the macro's own input latch serves as the address register. The bank ports, whose requests cross a long wire, keep a request register and take one cycle more.
+     - ``latency``
+   * - D3
+     - With fragments shorter than 6 bytes on all links and distinct events, eight headers arrive in 10 cycles and need 16 pipeline cycles, so headers back up.
+     - low
+     - Outside the requirement of 32 bytes or more. The ingress holds one header, and a header arriving while one is pending is discarded and counted in ``HEADER_ERROR``.
+     - ``errors``
