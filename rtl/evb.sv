@@ -56,7 +56,8 @@ module evb
     .rst_sync_n(core_rst_sync_n)
   );
 
-  assign core_pin_rst_n = core_rst_n & ~core_hold;
+  // the hold is a scan flop, so test mode leaves the pin alone in control
+  assign core_pin_rst_n = core_rst_n & (test_mode | ~core_hold);
 
   evb_reset_sync u_datapath_reset (
     .clk       (core_clk),

@@ -15,7 +15,7 @@ module evb_sram_256x48 (
   input  logic [47:0] bist_din
 );
 
-  // A_DLY high as the datasheet requires; the BIST port shares the clock
+  // A_DLY tied high as the datasheet requires, BIST port on the same clock
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (men),
@@ -35,5 +35,9 @@ module evb_sram_256x48 (
     .A_BIST_DIN (bist_din),
     .A_BIST_BM  ({48{1'b1}})
   );
+
+  // functional enable idle from the cycle before the bist port takes over until the cycle after
+  a_men_before_bist : assert property (@(posedge clk) bist_en |-> !men && !$past(men));
+  a_men_after_bist : assert property (@(posedge clk) $past(bist_en) && !bist_en |-> !men);
 
 endmodule
