@@ -19,7 +19,7 @@ package evb_pkg;
   localparam int MAX_PAYLOAD_BYTES = BANK_WORDS * 8;
 
   // output read-ahead store, in words
-  localparam int READ_AHEAD_WORDS = 32;
+  localparam int READ_AHEAD_WORDS = 48;
 
   // directory
   localparam int DIR_ENTRIES = 256;
