@@ -14,6 +14,7 @@
     "rtl/evb_directory.sv",
     "rtl/evb_completion.sv",
     "rtl/evb_aging.sv",
+    "rtl/evb_output_store.sv",
     "rtl/evb_output.sv",
     "rtl/evb_ahb.sv",
     "rtl/evb_control.sv",
@@ -22,16 +23,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "evb_tb",
-    "files": ["tb/evb_ref_pkg.sv", "tb/evb_tb.sv"],
+    "files": [
+      "tb/evb_ref_pkg.sv",
+      "tb/evb_stim_pkg.sv",
+      "tb/evb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,7 +69,8 @@
       "+test=registers",
       "+test=resets",
       "+test=mbist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/evb_ref_pkg.sv",
@@ -59,7 +81,18 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/evb_func.sdc"]},
-  "goal": {"figure": "bench_workload_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/evb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -18,6 +18,45 @@ sdc = ["constraints/evb_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/evb_mbist.sdc"]
 
+# drivers and loads of every port; the locked budgets hold in func, and the same budgets in the test modes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift", "mbist"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["shift", "mbist"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift", "mbist"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_pct = [0, 50]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
