@@ -1,0 +1,75 @@
+# Every result is rebuilt from committed files. A stage is redone when the content of its inputs changes:
+# each stage depends on a digest under build/stamps that scripts/stamp rewrites only on a change.
+
+BUILD := build
+THREADS ?= 4
+STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/evb.toml
+
+# FRAG_BLOCKS=16, 32 or 64 builds a synthesis trial with that many blocks per link in a folder of its own
+FRAG_BLOCKS ?=
+ifneq ($(filter-out 16 32 64,$(FRAG_BLOCKS)),)
+$(error FRAG_BLOCKS must be 16, 32 or 64)
+endif
+VARIANT := $(if $(FRAG_BLOCKS),frag$(FRAG_BLOCKS))
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+RTL_PACKAGE := rtl/evb_pkg.sv
+RTL_UNITS := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth$(if $(VARIANT),/$(VARIANT))
+SYNTH_NETLIST := $(SYNTH_DIR)/evb.synth.v
+SYNTH_SDC := constraints/evb_func.sdc
+SYNTH_PACKAGE := $(if $(VARIANT),$(SYNTH_DIR)/evb_pkg.sv,$(RTL_PACKAGE))
+SYNTH_SOURCES := $(SYNTH_PACKAGE) $(RTL_UNITS)
+SYNTH_STAMP := $(STAMPS)/synth$(if $(VARIANT),_$(VARIANT)).sha
+
+# equivalence of the synthesized netlist with the RTL, or of a later netlist given as EQUIV_NETLIST
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))$(if $(VARIANT),-$(VARIANT))
+EQUIV_REMOVED_PORTS ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),,scan_out)
+
+.PHONY: all ci ci-function ci-layout bench synth equiv equiv-stitched early model clean FORCE
+
+all: pnr-place
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_STAMP): FORCE
+	@scripts/stamp $@ $(RTL_PACKAGE) $(RTL_UNITS) $(CONSTRAINTS) tools/synth.tcl FRAG_BLOCKS=$(FRAG_BLOCKS)
+
+$(SYNTH_DIR)/evb_pkg.sv: $(SYNTH_STAMP)
+	mkdir -p $(@D)
+	sed -E 's/(localparam int FRAG_BLOCKS = )[0-9]+;/\1$(FRAG_BLOCKS);/' $(RTL_PACKAGE) > $@
+	grep -q 'localparam int FRAG_BLOCKS = $(FRAG_BLOCKS);' $@
+
+include tools/tools.mk
+include flow/flow.mk
+
+# function: lock, design description and the testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# the scan-stitched netlist after global placement against the RTL
+equiv-stitched: $(PNR_DIR)/7_scan_stitch.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/7_scan_stitch.v
+
+# constraints and taps of the placed design in every mode and corner
+early: $(PNR_DIR)/7_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_scan_stitch.def --out $(BUILD)/signoff/early
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# the test command of the README
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+
+ci-layout: pnr-ci check-floorplan-bad equiv-stitched early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/pnr $(BUILD)/signoff $(STAMPS)

@@ -1,0 +1,127 @@
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/evb.synth.v
+PNR_SDC ?= constraints/evb_flow.sdc
+PNR_MODES ?= func shift mbist
+PNR_THREADS ?= 8
+
+pnr_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+pnr_macros = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+pnr_macro_lefs = $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lef/$(macro).lef)
+pnr_slow_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_THREADS) \
+  TECH_LEF=$(pnr_kit)/sg13g2_stdcell/lef/sg13g2_tech.lef SC_LEF=$(pnr_kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  ADDITIONAL_LEFS="$(pnr_macro_lefs)" LIB_FILES="$(pnr_slow_libs)" \
+  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+
+pnr_common = flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+
+# a stage's scripts by content
+$(STAMPS)/pnr_%.sha: FORCE
+	@scripts/stamp $@ flow/$*.tcl $(pnr_common) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
+
+pnr_tools = $(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))$(if \
+  $(FLOW_HOME),,$(error FLOW_HOME is not set: the wire RC values come from its ihp-sg13g2 platform))
+view_tools = $(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the layout viewer))
+
+# stage script, log name, extra environment
+define pnr_run
+$(pnr_tools)
+@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+@echo "pnr: $(2)"
+@$(pnr_env) $(3) $(PNR) $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# stages
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/pnr_floorplan.sha $(PNR_NETLIST)
+	$(call pnr_run,flow/floorplan.tcl,1_floorplan)
+
+$(PNR_DIR)/2_macros.odb: $(STAMPS)/pnr_macros.sha $(PNR_DIR)/1_floorplan.odb
+	$(call pnr_run,flow/macros.tcl,2_macros)
+
+$(PNR_DIR)/3_pins.odb: $(STAMPS)/pnr_pins.sha $(PNR_DIR)/2_macros.odb
+	$(call pnr_run,flow/pins.tcl,3_pins)
+
+$(PNR_DIR)/4_scan_swap.odb: $(STAMPS)/pnr_scan_swap.sha $(PNR_DIR)/3_pins.odb
+	$(call pnr_run,flow/scan_swap.tcl,4_scan_swap)
+
+$(PNR_DIR)/5_grid.odb: $(STAMPS)/pnr_grid.sha $(PNR_DIR)/4_scan_swap.odb
+	$(call pnr_run,flow/grid.tcl,5_grid)
+
+$(PNR_DIR)/6_global_place.odb: $(STAMPS)/pnr_global_place.sha $(PNR_DIR)/5_grid.odb
+	$(call pnr_run,flow/global_place.tcl,6_global_place)
+
+$(PNR_DIR)/7_scan_stitch.odb: $(STAMPS)/pnr_scan_stitch.sha $(PNR_DIR)/6_global_place.odb
+	$(call pnr_run,flow/scan_stitch.tcl,7_scan_stitch)
+
+$(PNR_DIR)/8_repair.odb: $(STAMPS)/pnr_repair.sha $(PNR_DIR)/7_scan_stitch.odb
+	$(call pnr_run,flow/repair.tcl,8_repair)
+
+$(PNR_DIR)/9_detail_place.odb: $(STAMPS)/pnr_detail_place.sha $(PNR_DIR)/8_repair.odb
+	$(call pnr_run,flow/detail_place.tcl,9_detail_place)
+
+# timing by mode at the slow corner
+$(PNR_DIR)/reports/timing_%.rpt: $(STAMPS)/pnr_report_timing.sha $(PNR_DIR)/9_detail_place.odb
+	$(call pnr_run,flow/report_timing.tcl,timing_$*,MODE=$* MODE_SDC=constraints/evb_$*.sdc)
+
+$(PNR_DIR)/evb_placed.png: $(STAMPS)/pnr_picture.sha $(PNR_DIR)/9_detail_place.odb
+	$(view_tools)
+	@echo "pnr: picture"
+	@$(pnr_env) QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF_FILE=$(PNR_DIR)/9_detail_place.def \
+	  $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# floorplan and scan targets on a placed DEF
+check_floorplan = $(pnr_env) DEF_FILE=$(1) FLOW_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+  > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(2); exit $$status
+
+.PHONY: pnr-floorplan pnr-macros pnr-pins pnr-scan-swap pnr-grid pnr-global-place pnr-scan-stitch
+.PHONY: pnr-repair pnr-detail-place pnr-timing pnr-picture pnr-ci pnr-place pnr-clean
+.PHONY: check-floorplan check-floorplan-stitched check-floorplan-bad
+
+pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
+pnr-macros: $(PNR_DIR)/2_macros.odb
+pnr-pins: $(PNR_DIR)/3_pins.odb
+pnr-scan-swap: $(PNR_DIR)/4_scan_swap.odb
+pnr-grid: $(PNR_DIR)/5_grid.odb
+pnr-global-place: $(PNR_DIR)/6_global_place.odb
+pnr-scan-stitch: $(PNR_DIR)/7_scan_stitch.odb
+pnr-repair: $(PNR_DIR)/8_repair.odb
+pnr-detail-place: $(PNR_DIR)/9_detail_place.odb
+pnr-picture: $(PNR_DIR)/evb_placed.png
+
+pnr-timing: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/reports/timing_$(mode).rpt)
+	@grep -h '^mode' $^
+
+# through global placement and scan stitching, as CI runs it
+pnr-ci: check-floorplan-stitched
+
+pnr-place: pnr-timing pnr-picture check-floorplan
+
+check-floorplan: $(PNR_DIR)/9_detail_place.odb
+	$(view_tools)
+	@$(call check_floorplan,$(PNR_DIR)/9_detail_place.def,$(PNR_DIR)/reports/check_floorplan.rpt)
+
+check-floorplan-stitched: $(PNR_DIR)/7_scan_stitch.odb
+	$(view_tools)
+	@$(call check_floorplan,$(PNR_DIR)/7_scan_stitch.def,$(PNR_DIR)/reports/check_floorplan_stitched.rpt)
+
+# The bad case turns bank 0 upside down, puts a link pin on the west edge and a supply pin on TopMetal2,
+# and has no chains. The check must fail, and for those reasons.
+check-floorplan-bad:
+	$(view_tools)
+	@mkdir -p $(PNR_DIR)/reports
+	@if $(pnr_env) DEF_FILE=tests/cases/floorplan_bad.def FLOW_SETTINGS=flow/settings.tcl $(OPENROAD) \
+	    scripts/check_floorplan.tcl > $(PNR_DIR)/reports/check_floorplan_bad.rpt 2>&1; then \
+	  echo "check_floorplan passed tests/cases/floorplan_bad.def"; exit 1; \
+	fi
+	@for fault in 'u_bank\[0\].* orientation' 'on their edge' 'TopMetal2' 'chains hold'; do \
+	  grep -q "^FAIL.*$$fault" $(PNR_DIR)/reports/check_floorplan_bad.rpt || \
+	    { grep -E '^(ok|FAIL)' $(PNR_DIR)/reports/check_floorplan_bad.rpt; echo "no failure for $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejects tests/cases/floorplan_bad.def as expected"
+
+pnr-clean:
+	rm -rf $(PNR_DIR)/[0-9]_* $(PNR_DIR)/reports $(PNR_DIR)/logs $(PNR_DIR)/evb_placed.png

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 7_scan_stitch
+
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design
+repair_timing -setup
+report_worst_slack -max
+report_tns
+
+save_stage 8_repair

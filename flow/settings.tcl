@@ -1,0 +1,107 @@
+set design evb
+
+# inputs
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(SC_LEF)
+set macro_lefs $::env(ADDITIONAL_LEFS)
+set lib_files $::env(LIB_FILES)
+set thread_count $::env(NUM_CORES)
+
+# outline
+# The cell area is an estimate with scan, repair buffers and the read-ahead store. The measured area
+# replaces it at RTL freeze, and the outline follows from it.
+set cell_area_estimate 1.2e6
+set target_utilization 0.52
+set outline_aspect 3.0
+set site_name CoreSite
+set core_margin_sites 16
+set core_margin_rows 2
+
+# tracks
+# Vertical layers step 0.48 um and horizontal ones 0.42 um, which is the grid of the cells' pins.
+set track_pattern {
+  Metal1    0.48 0.42 0.00 0.00
+  Metal2    0.48 0.42 0.00 0.00
+  Metal3    0.48 0.42 0.00 0.00
+  Metal4    0.48 0.42 0.00 0.00
+  Metal5    0.48 0.42 0.00 0.00
+  TopMetal1 3.28 3.28 1.64 1.64
+}
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# macros
+set bank_pattern {^u_bank\[([0-9]+)\]\.u_macro$}
+set bank_columns 4
+set macro_halo 20.0
+set min_channel 100.0
+set cluster_north {u_dir_ptr[0].u_macro u_dir_ptr[1].u_macro}
+set cluster_south {u_dir_tag.u_macro u_cq.u_macro}
+set cluster_gap 160.0
+set cluster_spacing 40.0
+set channel_soft_blockage 0
+
+# pins
+set link_count 8
+set link_pin_layer TopMetal1
+set link_pin_tracks 2
+set clock_pin_layer Metal4
+set south_pin_layer Metal4
+set south_pin_pitch 1.92
+set west_pin_layer Metal3
+set west_pin_pitch 4.20
+set south_ports {out_data[*] out_valid out_last out_err out_link[*] out_ready}
+set west_ports {
+  core_rst_n fab_clk fab_rst_n
+  ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*]
+  ahb_hready ahb_hreadyout ahb_hrdata[*] ahb_hresp
+  test_mode scan_en mbist_en mbist_done mbist_fail scan_in[*] scan_out[*]
+}
+
+# power grid
+# Peak load is taken as 50 mW at 1.2 V, so 52 mA per rail at 1.25 times that and 10.4 mA at each of the
+# five taps. Metal5 spreads it east and west from a tap and TopMetal1 north and south. Current density
+# sets no width here (0.5 mA/um at most in TopMetal1, against 10.5 mA/um), so each layer gives about 10%
+# of its tracks to the grid. With 62.5 mW spread over the placed cells and macros, this grid drops 10 mV
+# at worst per rail, against 24 mV allowed.
+set rail_width 0.44
+set core_strap_width 2.5
+set core_strap_pitch 60.48
+set top_strap_width 10.0
+set top_strap_spacing 4.0
+set top_strap_sets 20
+set top_strap_edge_inset 30.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_grid_halo 5.0
+set supply_pin_height 20.0
+set supply_taps 5
+
+# scan
+set scan_flop_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 16
+set fab_chain 15
+set fab_clock fab_clk
+set scan_balance 0.05
+set scan_band_height 40.0
+set sync_first_stage {*sync.meta*}
+set scan_enable_port scan_en
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# placement and repair
+set place_density 0.60
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+}
+# The outline is fixed for 52% at RTL freeze. Until then the placed utilization is only held inside a
+# wide band.
+set utilization_bounds {0.30 0.70}
