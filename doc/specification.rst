@@ -93,7 +93,7 @@ The tag keeps only the upper 16 bits of the event ID. Bits 7 to 0 follow from th
 Ingress
 -------
 
-The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A zero-length fragment reports block 0 with zero words.
+The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. An overflow fragment's payload is discarded, and a payload error in it is counted but does not set ``out_err``.
 
 The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A second header that arrives while one is still pending is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment.
 
@@ -158,16 +158,16 @@ The output stage opens one fragment at a time on each bank port (``rd_open`` wit
 Output stage
 ------------
 
-Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link.
+Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link. A store entry is booked when its read is issued, and eight entries are kept for in-order words. While a link of *W* words streams, about *W*/8 of the reads must come from other banks and wait in the store, 32 words at 2 KB, and about eight in-order words are between request and beat, so the store has 48 entries. With 32 the 2 KB run fell behind by 71 cycles an event.
 
-The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
+The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It holds two event contexts, the event being sent and the next one, and has one release outstanding at a time. A fragment is opened once every word of the previous fragment on its bank has been requested, the older event's first, and ``rd_err`` is sampled with ``rd_complete`` when a fragment's last word is requested. The bank port shows ``rd_avail``, ``rd_complete`` and ``rd_err`` of a newly opened fragment within three cycles of ``rd_open``. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
 
 Directory
 ---------
 
-Headers, evictions and releases all pass through one read-compare-write pipeline on the tag macro. An operation takes four steps: arbitration into the address register, SRAM read into the read register, compare and merge, and write. A read and a write share the single port, so a new operation starts every two cycles at most. Each operation compares its index with every operation in flight and takes the forwarded result in place of the SRAM data, so no operation on an entry acts on stale data. Tag compare, bitmap merge and the forward mux sit in one cycle after the read register.
+Headers, evictions and releases all pass through one read-compare-write pipeline on the tag macro. An operation takes four steps: arbitration, which drives the macro in its access cycle, SRAM read into the read register, compare and merge, and write. A read and a write share the single port, which is given to the output stage's event read first, then to a pending write, then to a new read. A new operation starts two cycles after the one before it. The exception is a header or release, which may start one cycle after an aging check when nothing is in the compare stage, so that the aging scan never delays a header. Aging checks stay two cycles apart. With this rule only the last compared result can be missing from the macro, so that result register is the only forwarding source: each operation compares its index with it and takes the forwarded word in place of the SRAM data. Tag compare, bitmap merge and the forward mux sit in one cycle after the read register. A blocked write stalls the compare stage.
 
-The arbiter takes releases first, then headers, then aging checks. It picks a link round-robin and takes every pending header with the same event ID in the same operation, ORing their bitmap bits and writing their pointer fields with one masked write to each pointer macro. The verdicts go back to all merged links. An operation that completes or evicts an entry pushes the index and the evicted flag into the completion queue.
+The arbiter takes releases first, then headers, then aging checks. It picks a link round-robin and takes every pending header with the same event ID in the same operation, ORing their bitmap bits and writing their pointer fields with one masked write to each pointer macro. The mask covers the accepted links only, and a dropped header writes nothing. Verdicts and counter pulses leave the cycle after the compare. A link's next header waits in its transport register until the previous one's pointer write. An operation that completes or evicts an entry pushes the index and the evicted flag into the completion queue in the cycle of its tag write. A release clears the live flag without writing the tag. Acknowledges of aging checks and releases are one-cycle pulses in the cycle after the request is taken. The age stamp is ``age_now`` at the compare.
 
 Each entry has a live flag in one of 256 flip-flops that reset clears, so the SRAM contents never need clearing and mean nothing while the flag is low. An entry is open from allocation, closed when it completes or is evicted, and free again when the release passes the pipeline. Only open entries are evicted.
 
@@ -197,12 +197,14 @@ Latency
      - 1
    * - pointer and length read (address, read register)
      - 2
+   * - queue pop and event read request register
+     - 1
    * - header beat formation
      - 1
    * - output register
      - 1
    * - total
-     - 11, with 3 in reserve
+     - 12, with 2 in reserve
 
 Three paths are long by nature and are registered stages from the start: SRAM read data into its read register, with the macro clock advanced and the register at the pins; the bank select mux; and directory forwarding. Header transport, block release, read requests to the bank ports and the MBIST broadcast each get a register at both ends of their long wire.
 
@@ -250,3 +252,72 @@ Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by l
 ``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle, first on banks 0 to 3, then banks 4 to 7, then the tag, pointer and queue macros, so that at most four macros are active at once. ``A_BIST_EN`` of a group rises two cycles after the datapath reset is asserted and falls two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls.
 
 The controller broadcasts one command (``mbist_cmd``: group, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when its group is active, ignores addresses beyond its depth, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
+
+Floorplan
+---------
+
+The block sits in a long channel between the link deserializers to the north and the output serializer to the south, so the outline is a 3:1 rectangle with its long side east to west. The core area is the macro area plus the cell area over the utilization target of 52%. Until RTL freeze the cell area is the estimate of 1.2 mm² (scan flip-flops and repair buffers included), which with 1.486 mm² of macros gives a core of 3938 x 1312 µm (5.17 mm²) and a die of 3954 x 1327 µm. At RTL freeze the cell area measured after global placement and repair replaces the estimate, and the outline is fixed.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 25 75
+
+   * - macros
+     - place
+   * - ``u_bank[2j]``
+     - column *j* (a quarter of the length) of the north row, on the north core edge, orientation R0, pins facing south
+   * - ``u_bank[2j+1]``
+     - column *j* of the south row, on the south core edge, mirrored (MX), pins facing north
+   * - ``u_dir_ptr[0..1]``, ``u_dir_tag``, ``u_cq``
+     - a cluster at the centre of the band between the rows, the pointer macros above the tag and queue macros with the directory logic between their pin edges
+
+Each bank column holds one bank in each row, so the logic of a link pair lies in the band between them. The channels between columns are at least 100 µm wide, and every macro has a halo of 20 µm. The ingress and bank port of each link lie along their bank's pin edge, the directory in the centre, the output stage at the south centre over the middle channel of the south row, and the control block and MBIST controller at the west end. Soft blockages at the channels' mouths are available if global routing shows congestion there.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - ports
+     - edge
+     - layer and order
+   * - ``link_*``
+     - north
+     - TopMetal1, in link order from the west, each link's byte, ``k`` and ``err`` above its bank column, between the grid's straps
+   * - ``core_clk``
+     - north centre
+     - Metal4
+   * - ``out_*``, ``out_ready``
+     - south centre
+     - Metal4, 1.92 µm pitch
+   * - ``ahb_*``, ``fab_clk``, resets, test and scan ports
+     - west
+     - Metal3, 4.2 µm pitch
+
+Metal1 to Metal4 are blocked over the macros, so every bus that crosses a macro shares Metal5 and TopMetal1 with the grid. TopMetal2 belongs to the chip, and signals route from Metal2 to TopMetal1.
+
+Power grid
+----------
+
+The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height and each drops five taps, at x = (2k+1)/10 of the die width for k = 0 to 4. The block's supply pins are 10 x 20 µm TopMetal1 shapes under those taps, VDD 7 µm west and VSS 7 µm east of each tap position, and those ten points are the sign-off's power sources. The chip must drop each net's tap on its own pin.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - layer
+     - direction
+     - straps
+   * - Metal1
+     - east-west
+     - cell rails, 0.44 µm
+   * - Metal5
+     - east-west
+     - 2.5 µm straps, VDD and VSS 26.46 µm apart, pitch 60.48 µm, midway between cell rails so that the rails' via stacks are not blocked
+   * - TopMetal1
+     - north-south
+     - 10 µm straps in VDD and VSS pairs 4 µm apart, 20 pairs over the die width, with one more pair 30 µm inside each end of the core
+   * - Metal5 over macros
+     - east-west
+     - 2 µm stripes every 20 µm crossing each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, with a 5 µm halo
+
+The widths follow from the peak load. The plan's estimate is 50 mW at 1.2 V, so 1.25 times that is 52 mA a rail, 10.4 mA a tap. Metal5 spreads a tap's current east and west and TopMetal1 north and south. The densest current is about 0.5 mA/µm in a TopMetal1 strap next to a tap, against the technology's 10.5 mA/µm, so current density sets no width, and each layer gives about 10% of its tracks to the grid, leaving TopMetal1 tracks between the pairs for the link inputs that cross the north row. The static drop allowed is 2% of 1.2 V, 24 mV a rail, at 1.25 times the peak-load power, or 1.6% at the workload's own power. The sign-off's drop and the project's current-density check at the workload's power replace this estimate once the layout is routed.

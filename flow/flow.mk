@@ -5,6 +5,8 @@ PNR_MODES ?= func shift mbist
 PNR_THREADS ?= 8
 
 pnr_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the sign-off reads the platform's technology and cell views, so layout uses the same ones
+pnr_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 pnr_macros = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 pnr_macro_lefs = $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lef/$(macro).lef)
@@ -12,7 +14,7 @@ pnr_slow_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_THREADS) \
-  TECH_LEF=$(pnr_kit)/sg13g2_stdcell/lef/sg13g2_tech.lef SC_LEF=$(pnr_kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  TECH_LEF=$(pnr_platform)/lef/sg13g2_tech.lef SC_LEF=$(pnr_platform)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(pnr_macro_lefs)" LIB_FILES="$(pnr_slow_libs)" \
   RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 

@@ -27,7 +27,7 @@ set track_pattern {
   Metal3    0.48 0.42 0.00 0.00
   Metal4    0.48 0.42 0.00 0.00
   Metal5    0.48 0.42 0.00 0.00
-  TopMetal1 3.28 3.28 1.64 1.64
+  TopMetal1 2.28 2.28 1.46 1.46
 }
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
