@@ -173,7 +173,7 @@ Errors in a fragment
    * - a header completes while the link's previous header still waits for the directory
      - header error: the new fragment is discarded. This needs fragments shorter than 6 bytes at full rate on several links.
 
-A truncated fragment is still streamed at its declared length, so a reported fragment always completes. A payload error sets ``out_err`` on the event's last beat, whenever it was found, also for a fragment of zero declared length. It never changes the header beat. The payload of an overflow fragment is discarded, so a payload error in it is counted in ``PAYLOAD_ERROR`` but does not set ``out_err``.
+A truncated fragment is still streamed at its declared length, so a reported fragment always completes. A payload error sets ``out_err`` on the event's last beat, whenever it was found, also for a fragment of zero declared length. It never changes the header beat's data, though ``out_err`` can be set on the header beat when that beat is also the last. The payload of an overflow fragment is skipped unread, like bytes outside a fragment, so errors in it are neither counted nor reported.
 
 Event assembly
 --------------

@@ -93,7 +93,7 @@ The tag keeps only the upper 16 bits of the event ID. Bits 7 to 0 follow from th
 Ingress
 -------
 
-The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. An overflow fragment's payload is discarded, and a payload error in it is counted but does not set ``out_err``.
+The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. An overflow fragment's payload is skipped unread, like bytes outside a fragment.
 
 The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A second header that arrives while one is still pending is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment.
 

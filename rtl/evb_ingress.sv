@@ -126,6 +126,7 @@ module evb_ingress
   logic [COUNT_W-1:0]  committed;
   logic                header_end;
   logic                header_busy;
+  logic                empty_end;
   logic                too_long;
   logic                no_room;
   logic                overflow;
@@ -158,7 +159,11 @@ module evb_ingress
 
   assign header_end = in_header && !is_bad && header_count == 3'd7;
   assign header_busy = hdr_req != done_seen || queue_full;
-  assign report = header_end && !header_busy;
+
+  // a zero-length fragment is reported one cycle late, at its EOF position, so that a payload
+  // error there can reach the output stage in block bit 0
+  assign empty_end = in_tail && header_length == '0;
+  assign report = (header_end && !header_busy && header_length != '0) || empty_end;
   assign report_block = report && has_block;
 
   // payload position
@@ -186,7 +191,7 @@ module evb_ingress
         if (is_bad) begin
           frame_state_next = is_sof ? HEADER : HUNT;
         end else if (header_count == 3'd7) begin
-          if (!report || overflow) begin
+          if (header_busy || overflow) begin
             frame_state_next = HUNT;
           end else if (header_length == '0) begin
             frame_state_next = TAIL;
@@ -288,7 +293,7 @@ module evb_ingress
       hdr_flags <= header_flags;
       hdr_overflow <= overflow;
       hdr_words <= overflow ? '0 : length_words;
-      header_block <= has_block ? first_free : '0;
+      header_block <= has_block ? first_free : BLOCK_AW'(empty_end && fragment_fault);
       last_byte <= BYTE_INDEX_W'(header_length - 16'd1);
     end
   end
@@ -801,5 +806,6 @@ module evb_ingress
   assert property (@(posedge clk) disable iff (!rst_n) wr_taken |-> wr_valid);
   assert property (@(posedge clk) disable iff (!rst_n) status_hit != 2'b11);
   assert property (@(posedge clk) disable iff (!rst_n) committed <= COUNT_W'(FRAG_BLOCKS));
+  assert property (@(posedge clk) disable iff (!rst_n) empty_end |-> !header_busy);
 
 endmodule

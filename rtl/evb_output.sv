@@ -142,6 +142,7 @@ module evb_output
   logic [LINKS-1:0][PTR_W-1:0]  capture_block;
   logic [LINKS-1:0][LEN_W-1:0]  capture_words;
   logic [LINKS-1:0]             capture_present;
+  logic [LINKS-1:0]             capture_empty_err;
 
   assign capture_index = context_index[capture_sel];
   assign capture_id = {info_tag[TAG_ID_LSB +: 16], id_low(capture_index, info_tag[TAG_ID_LSB +: 16])};
@@ -150,6 +151,9 @@ module evb_output
     assign capture_block[i] = info_ptr[16*i +: PTR_W];
     assign capture_words[i] = info_ptr[16*i + PTR_W +: LEN_W];
     assign capture_present[i] = info_tag[TAG_BITMAP_LSB + i] & (capture_words[i] != '0);
+
+    // a zero-length fragment that is no overflow carries its payload error in block bit 0
+    assign capture_empty_err[i] = info_tag[TAG_BITMAP_LSB + i] & ~info_tag[TAG_ERR_LSB + i] & (capture_words[i] == '0) & capture_block[i][0];
   end
 
   // bank state
@@ -247,7 +251,7 @@ module evb_output
         if (context_capture) begin
           context_unopened[c] <= capture_present;
           context_unread[c] <= capture_present;
-          context_err[c] <= 1'b0;
+          context_err[c] <= |capture_empty_err;
         end else begin
           context_unopened[c] <= context_unopened[c] & ~opened;
           context_unread[c] <= context_unread[c] & ~finished;
