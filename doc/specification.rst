@@ -41,7 +41,7 @@ Units
      - ``evb_sram_*``, ``evb_clock_gate``, ``evb_sync``, ``evb_reset_sync``
      - SRAM macros, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset synchronizer with test bypass
 
-The package ``evb_pkg`` holds the sizes. ``FRAG_BLOCKS`` sets the blocks per link (32 as planned, 16 or 64 if synthesis calls for it). A block is 512/``FRAG_BLOCKS`` words, 16 words (128 bytes) at 32. ``READ_AHEAD_WORDS`` sets the read-ahead store. Bank depth, the directory and the throughput do not depend on either.
+The package ``evb_pkg`` holds the sizes. ``FRAG_BLOCKS`` sets the blocks per link and may be 16, 32 or 64. Trial synthesis gave 38,052 instances at 16, 46,231 at 32 and 61,958 at 64 against the planned 31,000, so it is 16, and a block is 512/``FRAG_BLOCKS`` = 32 words (256 bytes). A bank then holds 16 open fragments of up to 256 bytes, or two of 2 KB, which every throughput run keeps within. ``READ_AHEAD_WORDS`` sets the read-ahead store. Bank depth, the directory and the throughput do not depend on either.
 
 Every register group with a common enable (free list, link table, status table, holding and read-ahead registers, header and word registers, counters) is clocked through an ``evb_clock_gate`` whose test enable is ``scan_en``. Synthesis may gate more registers where a satisfiability check shows a common enable.
 

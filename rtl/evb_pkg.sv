@@ -8,7 +8,7 @@ package evb_pkg;
   localparam int HEADER_BYTES = 8;
 
   // fragment banks
-  localparam int FRAG_BLOCKS = 32;
+  localparam int FRAG_BLOCKS = 16;
   localparam int BANK_WORDS = 512;
   localparam int BANK_AW = 9;
   localparam int BLOCK_WORDS = BANK_WORDS / FRAG_BLOCKS;

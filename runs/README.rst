@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are the functional mode at the slow corner, hold at the fast corner. A dash is a figure that the run's stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 7 7 9 7 9 18
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area mm²
+     - record
+   * - r01
+     - 15a6e97
+     - synthesis at 16, 32, 64 blocks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.904 to 1.461 cells
+     - `r01_frag_blocks.rst`_
+   * - r02
+     - 622d9f5
+     - output stage unit testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r02_read_ahead_store.rst`_
+   * - r03
+     - d5edd26
+     - early sign-off on the stitched placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r03_early_signoff_views.rst`_
+   * - r04
+     - 4ffa589
+     - detailed placement
+     - +0.420
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1.194 cells, 5.166 core
+     - `r04_placement.rst`_
+
+.. _r01_frag_blocks.rst: r01_frag_blocks.rst
+.. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
+.. _r03_early_signoff_views.rst: r03_early_signoff_views.rst
+.. _r04_placement.rst: r04_placement.rst
+
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``.
