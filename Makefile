@@ -46,6 +46,7 @@ $(SYNTH_DIR)/evb_pkg.sv: $(SYNTH_STAMP)
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # function: lock, design description and the testbench on the RTL
 bench:

@@ -1,0 +1,1 @@
+# own checks on netlists and layouts
