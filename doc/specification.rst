@@ -95,13 +95,13 @@ Ingress
 
 The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. An overflow fragment's payload is skipped unread, like bytes outside a fragment.
 
-The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A second header that arrives while one is still pending is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment.
+The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A header that completes while one is still pending, or while two verdicts are outstanding, is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment. ``hdr_done`` and the verdicts are registered where they arrive. The room check is made one cycle before the last header byte, so a block returned in that cycle counts for the next header. A SOF or EOF character flagged by ``link_err`` is taken as an error, not as a SOF or EOF.
 
-For every header it takes, the directory returns one verdict, in order: ``res_valid`` with ``res_drop`` set for a duplicate, late or colliding header. On a drop the ingress stops writing that fragment if it is still arriving, returns its allocated blocks and reserved count, and forgets it.
+For every header it takes, the directory returns one verdict, in order: ``res_valid`` with ``res_drop`` set for a duplicate, late or colliding header. On a drop the ingress stops writing that fragment if it is still arriving, returns its allocated blocks and reserved count, and forgets it. A dropped fragment is still framed, so its payload errors are counted.
 
-Word assembly fills a 64-bit register, byte *j* into bits 8\ *j*\ +7 to 8\ *j*. A complete word moves to the one-word holding register (``wr_valid``, ``wr_addr``, ``wr_data``), which the bank port writes in the link's slot and acknowledges with ``wr_taken``. A link delivers one word in eight cycles and has one slot in eight, so the holding register is always free when the next word is complete.
+Word assembly fills a 64-bit register, byte *j* into bits 8\ *j*\ +7 to 8\ *j*. A complete word moves to the one-word holding register (``wr_valid``, ``wr_addr``, ``wr_data``), which the bank port writes in the link's slot and acknowledges with ``wr_taken``. A link delivers one word in eight cycles and has one slot in eight, so a full word always finds the holding register free. A short last word can complete one to seven cycles after the word before it, and then waits in the assembly register. A fragment can therefore finish up to about 16 cycles after its last byte, after the next fragment's header has been reported, so the ingress keeps two fragment contexts (first block, words written, error).
 
-The fragment status table holds, for each block that starts a fragment, a complete bit, an error bit and the count of words written. The count rises as the bank port takes each word. At EOF, at a payload error or at the end of the declared length the fragment is marked complete. A truncated fragment keeps the count of words it actually wrote. The bank port reads the table by first block (``status_block``) and the link table by block (``chain_block``, ``chain_next``), both combinationally, and returns each block with ``free_valid`` and ``free_block`` once its last word has been read. The free list is a bitmap, so a release from the bank port and a release after a drop can land in one cycle.
+The fragment status table holds, for each block that starts a fragment, an error bit and the count of words written. It is written once, when the fragment completes, and a lookup of a fragment still open comes from its context. A fragment is complete once its EOF position has been checked, or a payload error has ended it, and every word it keeps is in the bank, so its error bit is final when it reports complete. A truncated fragment keeps the count of words it actually wrote, returns its unused reservation, and never allocates the blocks after the faulty word. The bank port reads the status by first block (``status_block``) and the link table by block (``chain_block``, ``chain_next``), both combinationally. The free list is a bitmap, so a release from the bank port and a release after a drop can land in one cycle.
 
 .. list-table:: Ingress to bank port
    :header-rows: 1
@@ -131,9 +131,9 @@ Bank schedule
 
 A macro samples its inputs at its clock edge at the end of the cycle in which they are driven (the access cycle). That edge comes 0.8 to 1.0 ns early, which the logic driving the inputs must allow for, and the read register captures ``A_DOUT`` at the end of the next cycle. A free-running count modulo 8, kept in lock-step in every bank port and in the output stage from the same reset, gives each bank its write slot: bank *i* writes in the access cycles in which the count equals *i*, and only then. The slot is reserved whether or not a word is waiting. The output stage never schedules a read that would reach bank *i*'s SRAM in that slot, so no write ever displaces a read in flight.
 
-The output stage opens one fragment at a time on each bank port (``rd_open`` with its first block and declared words) and then requests words one at a time (``rd_req``). A bank port has at most one open fragment. Each request reads the next word at the bank port's cursor, which walks the block chain. Requests cross to the bank port through a register at each end. A request on ``rd_req`` in cycle *t* drives the macro's inputs in cycle *t* + 1 (the access cycle), the word is captured in the bank port's read register at the end of cycle *t* + 2, and it is on ``rd_data`` (gated by its valid flag, 0 otherwise) in cycle *t* + 3. The output stage never issues a request whose access cycle is the bank's write slot. A word at or beyond the fragment's written count after a truncation is not read: the bank port returns 0 for it in the same cycle it would have returned data. When the last word of a block has been read, the block is returned to the ingress.
+The output stage opens one fragment at a time on each bank port (``rd_open`` with its first block and declared words) and then requests words one at a time (``rd_req``). A bank port has at most one open fragment. Each request reads the next word at the bank port's cursor, which walks the block chain. Requests cross to the bank port through a register at each end. A request on ``rd_req`` in cycle *t* drives the macro's inputs in cycle *t* + 1 (the access cycle), the word is captured in the bank port's read register at the end of cycle *t* + 2, and it is on ``rd_data`` (gated by its valid flag, 0 otherwise) in cycle *t* + 3. The output stage never issues a request whose access cycle is the bank's write slot. A word at or beyond the fragment's written count after a truncation is not read: the bank port returns 0 for it in the same cycle it would have returned data. A block is returned to the ingress (``free_valid``, ``free_block``) when the cursor steps past it, since its link entry is read at that step, and the last block at the fragment's last word. The first block is kept until ``rd_complete`` has been seen, so that its status entry cannot pass to a new fragment while this one still reads it. An open of zero words reports complete at once with nothing to request. The count is 0 in the first cycle after reset, and ``wr_taken`` is high in the write's access cycle. The holding register drives the macro's data and write-enable pins directly, and only the address passes the write and read mux.
 
-``rd_avail`` tells the output stage how many words of the open fragment may be requested in total. While the fragment is still arriving it is the written count, but never the last declared word. Once the fragment is complete it is the declared count. Holding back the last word means that ``rd_err``, which is valid with ``rd_complete``, is final before the event's last beat, so ``out_err`` can report an error found late in the fragment.
+``rd_avail`` tells the output stage how many words of the open fragment may be requested in total. While the fragment is still arriving it is the written count, but never the last declared word. Once the fragment is complete it is the declared count. Holding back the last word means that ``rd_err``, which is valid with ``rd_complete``, is final before the event's last beat, so ``out_err`` can report an error found late in the fragment. After ``rd_open`` the three signals are 0 for one cycle and valid from the second.
 
 .. list-table:: Output stage to bank port
    :header-rows: 1
@@ -228,6 +228,26 @@ Each reset pin has its own ``evb_reset_sync``. ``core_rst_n`` resets control and
 
 The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request level, address, write flag and data held stable, synchronized request, core access, acknowledge level with read data held stable, synchronized acknowledge. A fabric reset drops the request at once. The core side completes the access it has taken and lowers its acknowledge once the request is low, so the crossing drains on its own. After its own reset the core side takes a request only after it has seen the request low, so a request left over from before the reset is never taken. The fabric side synchronizes ``core_rst_n`` into ``core_ready``, and answers a core register access with ERROR while ``core_ready`` is low or falls before the acknowledge.
 
+.. list-table:: Crossing details
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - behaviour
+   * - address split
+     - 0x000 to 0x0FC are fabric registers, answered with no wait state, unmapped words reading 0; every address from 0x100 up crosses to the core
+   * - write data
+     - bits 15:0 cross, because no core register is wider
+   * - ``core_ready``
+     - four flip-flops: the first pair is cleared at once by ``core_rst_n``, which catches a reset shorter than a ``fab_clk`` cycle, and the second delays the release until the core side is out of reset and has seen the request low; it rises 3 to 4 ``fab_clk`` edges after the release
+   * - fabric side
+     - raises the request in the first data-phase cycle once the synchronized acknowledge is low; that synchronizer resets to 1, so after a fabric reset the first access waits until an abandoned crossing has drained; ERROR wins when ``core_ready`` falls in the cycle the acknowledge arrives
+   * - core side
+     - its request synchronizer resets to 1, so only a real low sample arms it; a read is performed in the cycle after the capture, and a write two cycles after it and only if the request is still high, so a write is whole even when a fabric reset clears the held address and data
+   * - counters
+     - event pulses are registered where they arrive and the eight-link sums once more, so a counter counts an event two or three cycles after it
+
+
 .. list-table::
    :header-rows: 1
 
@@ -249,7 +269,7 @@ Test
 
 Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree.
 
-``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle, first on banks 0 to 3, then banks 4 to 7, then the tag, pointer and queue macros, so that at most four macros are active at once. ``A_BIST_EN`` of a group rises two cycles after the datapath reset is asserted and falls two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls.
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle, first on banks 0 to 3, then banks 4 to 7, then the tag, pointer and queue macros, so that at most four macros are active at once. ``A_BIST_EN`` of a group rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's group field rises from zero three cycles after the hold and steps from group to group without returning to zero, because a rise from zero is what clears the local fail bits. Each group ends with an eight-cycle drain for the last compares. A test finishes 12,830 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
 
 The controller broadcasts one command (``mbist_cmd``: group, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when its group is active, ignores addresses beyond its depth, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
 
