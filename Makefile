@@ -2,6 +2,11 @@
 # each stage depends on a digest under build/stamps that scripts/stamp rewrites only on a change.
 
 BUILD := build
+
+# installed kit and flow platform, where the environment does not name them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 THREADS ?= 4
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/evb.toml
@@ -68,7 +73,7 @@ model:
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-layout: pnr-ci check-floorplan-bad equiv-stitched early
 
