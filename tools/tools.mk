@@ -31,3 +31,12 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# simulation
+# Netlists run on the kit's cell models with specify blocks off, so every cell is zero-delay.
+SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_NETLIST_FLAGS := -nospecify
+# file list, top, log, further arguments
+sim_run = $(SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1
+# SAIF of one scope's nets from a start time in simulator ticks (ps here) to the end of the run
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
