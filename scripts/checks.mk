@@ -1,1 +1,228 @@
 # own checks on netlists and layouts
+
+CHECKS_DIR := $(BUILD)/checks
+
+# The routed netlist and database take over from the stitched and placed ones once the back end writes them.
+CHECK_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_scan_stitch.v)
+CHECK_NETLIST_DB ?= $(if $(filter %/final.v,$(CHECK_NETLIST)),$(PNR_DIR)/final.odb,$(PNR_DIR)/7_scan_stitch.odb)
+CHECK_LAYOUT_DB ?= $(firstword $(wildcard $(PNR_DIR)/final.odb) $(PNR_DIR)/9_detail_place.odb)
+SCAN_CHAIN_REPORT ?= $(PNR_DIR)/reports/scan_chains.rpt
+
+# a whole sign-off run, for its power figure and current files
+SIGNOFF_RUN ?= $(BUILD)/signoff/evb
+CURRENT_DEF ?= $(PNR_DIR)/final.def
+CURRENT_SCALE := 1.25
+CURRENT_SHARE := 0.70
+
+check_sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+check_cell_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+check_macro_models := $(check_sram_dir)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,512x64 256x48 256x64 256x16,$(check_sram_dir)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+check_netlist_models := +define+FUNCTIONAL $(check_cell_dir)/sg13g2_udp.v $(check_cell_dir)/sg13g2_stdcell.v \
+  $(check_macro_models)
+check_rtl_models := +define+FUNCTIONAL $(RTL_PACKAGE) $(RTL_UNITS) $(check_macro_models) tb/models/sg13g2_slgcp_1.v
+check_stuck_models := $(subst $(check_sram_dir)/RM_IHPSG13_1P_512x64_c2_bm_bist.v,\
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v,$(check_netlist_models))
+
+check_sim_tools = $(if $(SIM),,$(error SIM is not set: tools/tools.mk names the simulator))
+
+# list file, then its entries
+check_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# log, then the patterns that a failing run must show
+check_shows = for pattern in $(2); do grep -q -- "$$pattern" $(1) || \
+  { tail -n 20 $(1); echo "$(1) does not show $$pattern"; exit 1; }; done
+
+# the stitched netlist is written with its database
+$(PNR_DIR)/7_scan_stitch.v: $(PNR_DIR)/7_scan_stitch.odb ;
+
+.PHONY: checks check-cases check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
+.PHONY: check-mbist check-mbist-bad check-clock check-clock-bad check-power check-power-bad
+.PHONY: check-current check-current-good check-current-bad
+
+checks: check-scan check-reset check-mbist check-clock check-power check-current
+check-cases: check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
+  check-current-bad
+
+# scan shift through every chain
+scan_dir := $(CHECKS_DIR)/scan
+scan_lengths = $(shell awk '/^[0-9]+ +[0-9]+ /{printf "+chain_length_%d=%d ", $$1, $$2}' $(SCAN_CHAIN_REPORT))
+
+check-scan: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+	$(check_sim_tools)
+	@echo "check: scan shift on $(CHECK_NETLIST)"
+	@$(call check_list,$(scan_dir)/files.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_scan_tb.sv $(scan_lengths))
+	@$(call sim_run,$(scan_dir)/files.f,evb_scan_tb,$(scan_dir)/sim.log,$(SIM_NETLIST_FLAGS)) || \
+	  { tail -n 30 $(scan_dir)/sim.log; exit 1; }
+	@grep -E '^chain|^scan shift' $(scan_dir)/sim.log
+	@grep -q '^scan shift: all 16 chains pass' $(scan_dir)/sim.log
+
+# Chain 7 bypasses its first flop, and chains 3 and 4 swap outputs, which keeps their lengths.
+check-scan-bad: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+	$(check_sim_tools)
+	@mkdir -p $(scan_dir)/bad
+	tclsh scripts/break_chains.tcl $(CHECK_NETLIST) $(scan_dir)/bad/evb.v
+	@$(call check_list,$(scan_dir)/bad/files.f,$(check_netlist_models) $(scan_dir)/bad/evb.v tb/evb_scan_tb.sv \
+	  $(scan_lengths))
+	@if $(call sim_run,$(scan_dir)/bad/files.f,evb_scan_tb,$(scan_dir)/bad/sim.log,$(SIM_NETLIST_FLAGS)); then \
+	  echo "scan shift passed the broken chains"; exit 1; fi
+	@grep -E '^chain' $(scan_dir)/bad/sim.log
+	@$(call check_shows,$(scan_dir)/bad/sim.log,'chain  3 .* faults' 'chain  4 .* faults' 'chain  7 .* faults')
+	@test "$$(grep -c '^chain.* faults$$' $(scan_dir)/bad/sim.log)" = 3 || { echo "other chains failed too"; exit 1; }
+	@echo "scan shift rejects the broken chains as expected"
+
+# four-state reset check on the RTL and on a netlist
+reset_dir := $(CHECKS_DIR)/reset
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl: $(RTL_PACKAGE) $(RTL_UNITS)
+	$(check_sim_tools)
+	@echo "check: four-state reset on the RTL"
+	@$(call check_list,$(reset_dir)/rtl.f,$(check_rtl_models) tb/evb_reset_tb.sv)
+	@$(call sim_run,$(reset_dir)/rtl.f,evb_reset_tb,$(reset_dir)/rtl.log) || { tail -n 30 $(reset_dir)/rtl.log; exit 1; }
+	@grep '^reset check: no control output unknown' $(reset_dir)/rtl.log
+
+check-reset-netlist: $(CHECK_NETLIST)
+	$(check_sim_tools)
+	@echo "check: four-state reset on $(CHECK_NETLIST)"
+	@$(call check_list,$(reset_dir)/netlist.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_reset_tb.sv)
+	@$(call sim_run,$(reset_dir)/netlist.f,evb_reset_tb,$(reset_dir)/netlist.log,$(SIM_NETLIST_FLAGS)) || \
+	  { tail -n 30 $(reset_dir)/netlist.log; exit 1; }
+	@grep '^reset check: no control output unknown' $(reset_dir)/netlist.log
+
+# The patch takes the reset off mbist_done in a copy of the RTL.
+check-reset-bad: $(RTL_PACKAGE) $(RTL_UNITS) tests/cases/reset_bad.patch
+	$(check_sim_tools)
+	@rm -rf $(reset_dir)/bad
+	@mkdir -p $(reset_dir)/bad
+	@cp -r rtl $(reset_dir)/bad/rtl
+	patch -s -p1 -d $(reset_dir)/bad/rtl < tests/cases/reset_bad.patch
+	@$(call check_list,$(reset_dir)/bad/rtl.f,$(subst rtl/,$(reset_dir)/bad/rtl/,$(check_rtl_models)) tb/evb_reset_tb.sv)
+	@if $(call sim_run,$(reset_dir)/bad/rtl.f,evb_reset_tb,$(reset_dir)/bad/rtl.log); then \
+	  echo "the reset check passed RTL without the reset of mbist_done"; exit 1; fi
+	@grep -E '^(ERROR|reset check)' $(reset_dir)/bad/rtl.log
+	@$(call check_shows,$(reset_dir)/bad/rtl.log,'mbist_done is unknown during reset')
+	@echo "the reset check rejects the missing reset as expected"
+
+# gate-level self-test, and the same with a stuck cell in bank 5
+check_tag = $(basename $(notdir $(CHECK_NETLIST)))
+mbist_dir = $(CHECKS_DIR)/mbist/$(check_tag)
+
+$(mbist_dir)/pass.log: $(CHECK_NETLIST) tb/evb_mbist_tb.sv
+	$(check_sim_tools)
+	@echo "check: gate-level MBIST on $(CHECK_NETLIST)"
+	@$(call check_list,$(mbist_dir)/pass.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_mbist_tb.sv)
+	@$(call sim_run,$(mbist_dir)/pass.f,evb_mbist_tb,$@.tmp,$(SIM_NETLIST_FLAGS)) || { tail -n 30 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+check-mbist: $(mbist_dir)/pass.log
+	@grep -E '^(group|mbist|MBIST)' $<
+	@grep -q '^mbist: self-test passes' $<
+
+check-mbist-bad: $(CHECK_NETLIST) tb/evb_mbist_tb.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v
+	$(check_sim_tools)
+	@$(call check_list,$(mbist_dir)/stuck.f,$(check_stuck_models) $(CHECK_NETLIST) tb/evb_mbist_tb.sv)
+	@if $(call sim_run,$(mbist_dir)/stuck.f,evb_mbist_tb,$(mbist_dir)/stuck.log,$(SIM_NETLIST_FLAGS) \
+	    '+stuck_macro=u_bank[5]'); then echo "MBIST passed a stuck cell in bank 5"; exit 1; fi
+	@grep -E '(stuck at|^mbist|^MBIST)' $(mbist_dir)/stuck.log
+	@$(call check_shows,$(mbist_dir)/stuck.log,'mbist_fail 1' 'MBIST_STATUS 00030020. failing macros: u_bank\[5\]$$')
+	@echo "MBIST names the stuck bank as expected"
+
+# MBIST group power against the workload's
+power_dir = $(CHECKS_DIR)/power/$(check_tag)
+power_groups := 0 1 2
+
+$(power_dir)/group_%.saif: $(mbist_dir)/pass.log
+	$(check_sim_tools)
+	@mkdir -p $(@D)
+	@start=$$(awk '$$1 == "group" && $$2 == "$*" {print $$4}' $<); test -n "$$start" || \
+	  { echo "no window for group $* in $<"; exit 1; }; \
+	$(call sim_run,$(mbist_dir)/pass.f,evb_mbist_tb,$(power_dir)/group_$*.log,$(SIM_NETLIST_FLAGS) +power_group=$* \
+	  $(call sim_activity,$@,evb_mbist_tb.dut,$$start)) || { tail -n 20 $(power_dir)/group_$*.log; exit 1; }
+
+$(power_dir)/workload.saif: $(CHECK_NETLIST) tb/evb_tb.sv tb/evb_ref_pkg.sv tb/evb_stim_pkg.sv
+	$(check_sim_tools)
+	@$(call check_list,$(power_dir)/workload.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_ref_pkg.sv \
+	  tb/evb_stim_pkg.sv tb/evb_tb.sv)
+	@$(call sim_run,$(power_dir)/workload.f,evb_tb,$(power_dir)/workload.log,$(SIM_NETLIST_FLAGS) +test=workload \
+	  $(call sim_activity,$@,evb_tb.dut,0)) || { tail -n 20 $(power_dir)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(power_dir)/workload.log || { tail -n 20 $(power_dir)/workload.log; exit 1; }
+
+# the workload in the functional mode, the groups in the mbist mode
+$(power_dir)/power.rpt: $(CHECK_NETLIST_DB) $(power_dir)/workload.saif \
+  $(foreach group,$(power_groups),$(power_dir)/group_$(group).saif)
+	$(pnr_tools)
+	@rm -f $@.tmp
+	@for run in workload $(addprefix group_,$(power_groups)); do \
+	  sdc=constraints/evb_$$([ $$run = workload ] && echo func || echo mbist).sdc; \
+	  THREADS=$(THREADS) POWER_DB=$(CHECK_NETLIST_DB) POWER_SDC=$$sdc SAIF_FILE=$(power_dir)/$$run.saif POWER_LABEL=$$run \
+	    POWER_REPORT=$@.tmp $(PNR) scripts/power_report.tcl > $(power_dir)/$$run.power.log 2>&1 || \
+	    { tail -n 20 $(power_dir)/$$run.power.log; exit 1; }; \
+	done
+	@mv $@.tmp $@
+
+check-power: $(power_dir)/power.rpt
+	@echo "check: MBIST group power on $(CHECK_NETLIST_DB)"
+	@tclsh scripts/check_power.tcl $< $(SIGNOFF_RUN)/report.json
+
+# Group 1 draws more than the workload.
+check-power-bad: tests/cases/power_bad.rpt
+	@mkdir -p $(CHECKS_DIR)/power
+	@if tclsh scripts/check_power.tcl $< > $(CHECKS_DIR)/power/bad.log; then \
+	  cat $(CHECKS_DIR)/power/bad.log; echo "check_power passed $<"; exit 1; fi
+	@grep -E '^(FAIL|check_power)' $(CHECKS_DIR)/power/bad.log
+	@$(call check_shows,$(CHECKS_DIR)/power/bad.log,'^FAIL  MBIST group_1')
+	@echo "check_power rejects $< as expected"
+
+# utilization, skew and insertion delay at the slow corner
+clock_dir := $(CHECKS_DIR)/clock
+
+check-clock: $(CHECK_LAYOUT_DB)
+	$(pnr_tools)
+	@echo "check: clock tree and utilization of $(CHECK_LAYOUT_DB)"
+	@mkdir -p $(clock_dir)
+	@THREADS=$(THREADS) CLOCK_DB=$(CHECK_LAYOUT_DB) CLOCK_SDC=constraints/evb_func.sdc \
+	  CLOCK_REPORT=$(clock_dir)/clock.rpt $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
+	  { tail -n 20 $(clock_dir)/clock.log; exit 1; }
+	@tclsh scripts/check_clock.tcl $(clock_dir)/clock.rpt
+
+# The macros share the registers' arrival and core_clk skew is 260 ps.
+check-clock-bad: tests/cases/clock_bad.rpt
+	@mkdir -p $(clock_dir)
+	@if tclsh scripts/check_clock.tcl $< > $(clock_dir)/bad.log; then \
+	  cat $(clock_dir)/bad.log; echo "check_clock passed $<"; exit 1; fi
+	@grep -E '^(FAIL|check_clock)' $(clock_dir)/bad.log
+	@$(call check_shows,$(clock_dir)/bad.log,'^FAIL  core_clk skew' '^FAIL  u_bank\[1\].u_macro clocked')
+	@echo "check_clock rejects $< as expected"
+
+# DC current density in straps and vias, from the sign-off's current files
+current_dir := $(CHECKS_DIR)/current
+current_files = $(wildcard $(SIGNOFF_RUN)/ir/*.current.csv)
+
+# current files, DEF, log
+check_current = $(pnr_env) THREADS=$(THREADS) CURRENT_FILES="$(1)" CURRENT_DEF=$(2) POWER_SCALE=$(CURRENT_SCALE) \
+  LIMIT_SHARE=$(CURRENT_SHARE) $(PNR) scripts/check_current.tcl > $(3) 2>&1; status=$$?; \
+  grep -E '^(ok|FAIL|      |check_current)' $(3) || tail -n 20 $(3); exit $$status
+
+check-current:
+	$(pnr_tools)
+	@test -n "$(current_files)" || { echo "no current files in $(SIGNOFF_RUN)/ir: only a whole sign-off run of" \
+	  "the routed layout writes them"; exit 1; }
+	@test -f $(CURRENT_DEF) || { echo "$(CURRENT_DEF) is missing: it is the layout of the current files"; exit 1; }
+	@mkdir -p $(current_dir)
+	@$(call check_current,$(current_files),$(CURRENT_DEF),$(current_dir)/current.log)
+
+# a small grid by hand, with every segment within its limit and then one Metal5 segment over it
+check-current-good: tests/cases/current_grid.def tests/cases/current_good/VDD.current.csv
+	$(pnr_tools)
+	@mkdir -p $(current_dir)
+	@$(call check_current,tests/cases/current_good/VDD.current.csv,$<,$(current_dir)/good.log)
+
+check-current-bad: tests/cases/current_grid.def tests/cases/current_bad/VDD.current.csv
+	$(pnr_tools)
+	@mkdir -p $(current_dir)
+	@if ( $(call check_current,tests/cases/current_bad/VDD.current.csv,$<,$(current_dir)/bad.log) ); then \
+	  echo "check_current passed tests/cases/current_bad"; exit 1; fi
+	@$(call check_shows,$(current_dir)/bad.log,'^FAIL  Metal5')
+	@echo "check_current rejects tests/cases/current_bad as expected"

@@ -1,0 +1,164 @@
+module evb_mbist_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CORE_PERIOD = 8.333;
+  localparam real FAB_PERIOD = 10.0;
+  localparam int DONE_LIMIT = 14000;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h160;
+  localparam logic [31:0] STATUS_PASSED = 32'h0001_0000;
+  localparam logic [7:0] IDLE = 8'hBC;
+
+  logic        core_clk;
+  logic        fab_clk;
+  logic        core_rst_n;
+  logic        fab_rst_n;
+  logic        mbist_en;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  wire  [15:0] scan_out;
+  wire  [63:0] out_data;
+  wire         out_valid;
+  wire         out_last;
+  wire         out_err;
+  wire  [2:0]  out_link;
+  wire         ahb_hreadyout;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hresp;
+  wire         mbist_done;
+  wire         mbist_fail;
+
+  evb dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .link_data    ({8{IDLE}}),
+    .link_k       (8'hFF),
+    .link_err     (8'd0),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_last     (out_last),
+    .out_err      (out_err),
+    .out_link     (out_link),
+    .out_ready    (1'b1),
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (1'b0),
+    .ahb_hsize    (3'd2),
+    .ahb_hburst   (3'd0),
+    .ahb_hprot    (4'b0011),
+    .ahb_hwdata   (32'd0),
+    .ahb_hready   (1'b1),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hresp    (ahb_hresp),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out),
+    .mbist_en     (mbist_en),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
+  );
+
+  initial begin
+    core_clk = 1'b0;
+    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #1.3;
+    forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
+  end
+
+  // group windows, from one macro of each group
+  // The hierarchical names are those of the flat netlist.
+  wire [2:0] group_enable = {dut.\u_dir_tag.u_macro .A_BIST_EN, dut.\u_bank[4].u_macro .A_BIST_EN,
+                             dut.\u_bank[0].u_macro .A_BIST_EN};
+  longint window_start[3];
+  longint window_end[3];
+  bit window_open[3];
+  int power_group;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  for (genvar g = 0; g < 3; g++) begin : g_window
+    always @(posedge group_enable[g]) begin
+      window_start[g] = now_ps();
+      window_open[g] = 1'b1;
+    end
+    always @(negedge group_enable[g]) if (window_open[g]) begin
+      window_open[g] = 1'b0;
+      window_end[g] = now_ps();
+      $display("group %0d window %0d %0d ps", g, window_start[g], window_end[g]);
+      if (power_group == g) $finish;
+    end
+  end
+
+  string macro_names[12] = '{"u_bank[0]", "u_bank[1]", "u_bank[2]", "u_bank[3]", "u_bank[4]", "u_bank[5]",
+                             "u_bank[6]", "u_bank[7]", "u_dir_tag", "u_dir_ptr[0]", "u_dir_ptr[1]", "u_cq"};
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    int waits = 0;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (ahb_hreadyout !== 1'b1) begin
+      waits++;
+      if (waits > 400) $fatal(1, "no AHB response from %03h", address);
+      @(negedge fab_clk);
+    end
+    if (ahb_hresp !== 1'b0) $error("read of %03h answered ERROR", address);
+    data = ahb_hrdata;
+  endtask
+
+  initial begin
+    longint entered;
+    int cycles;
+    logic [31:0] status;
+    string failing;
+
+    if (!$value$plusargs("power_group=%d", power_group)) power_group = -1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    mbist_en = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    repeat (20) @(negedge core_clk);
+
+    mbist_en = 1'b1;
+    cycles = 0;
+    while (mbist_done !== 1'b1 && cycles < DONE_LIMIT) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (mbist_done !== 1'b1) $fatal(1, "mbist_done not raised within %0d cycles", DONE_LIMIT);
+    $display("mbist_done %0d cycles after mbist_en, mbist_fail %b", cycles, mbist_fail);
+
+    read_register(REG_MBIST_STATUS, status);
+    failing = "";
+    foreach (macro_names[i]) if (status[i]) failing = {failing, " ", macro_names[i]};
+    $display("MBIST_STATUS %08h, failing macros:%s", status, failing == "" ? " none" : failing);
+
+    if (mbist_fail !== 1'b0) $error("mbist_fail is %b", mbist_fail);
+    if (status !== STATUS_PASSED) $error("MBIST_STATUS %08h, expected %08h", status, STATUS_PASSED);
+    if (mbist_fail === 1'b0 && status === STATUS_PASSED) $display("mbist: self-test passes");
+    $finish;
+  end
+
+endmodule
