@@ -67,6 +67,7 @@ early: $(PNR_DIR)/7_scan_stitch.odb
 
 # protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # the test command of the README

@@ -102,3 +102,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - low
      - Outside the requirement of 32 bytes or more. The ingress holds one header, and a header arriving while one is pending is discarded and counted in ``HEADER_ERROR``.
      - ``errors``
+   * - D4
+     - The project's power check on the netlist with its clock tree measured the workload at 28.1 mW and the three MBIST groups at 48.8, 48.8 and 32.1 mW. Four 512x64 banks at one operation a cycle draw about 35.5 mW of macro power alone, so grouping cannot keep the test below the workload, which the review of R10 had assumed at about 50 mW.
+     - medium
+     - The self-test runs one macro at a time, each at one operation a cycle over its own depth, so at most one macro is active.
+     - ``check-power`` on the final netlist; ``mbist``

@@ -169,7 +169,7 @@ Headers, evictions and releases all pass through one read-compare-write pipeline
 
 The arbiter takes releases first, then headers, then aging checks. It picks a link round-robin and takes every pending header with the same event ID in the same operation, ORing their bitmap bits and writing their pointer fields with one masked write to each pointer macro. The mask covers the accepted links only, and a dropped header writes nothing. Verdicts and counter pulses leave the cycle after the compare. A link's next header waits in its transport register until the previous one's pointer write. An operation that completes or evicts an entry pushes the index and the evicted flag into the completion queue in the cycle of its tag write. A release clears the live flag without writing the tag. Acknowledges of aging checks and releases are one-cycle pulses in the cycle after the request is taken. The age stamp is ``age_now`` at the compare.
 
-Each entry has a live flag in one of 256 flip-flops that reset clears, so the SRAM contents never need clearing and mean nothing while the flag is low. An entry is open from allocation, closed when it completes or is evicted, and free again when the release passes the pipeline. Only open entries are evicted.
+The ownership rules of entries and blocks, the hazards of this pipeline and the models that check them are in *Entry and block ownership protocol*. Each entry has a live flag in one of 256 flip-flops that reset clears, so the SRAM contents never need clearing and mean nothing while the flag is low. An entry is open from allocation, closed when it completes or is evicted, and free again when the release passes the pipeline. Only open entries are evicted.
 
 The output stage reads an entry's tag and both pointer words with ``info_req``. That read has priority over the pipeline, which stalls for its cycle, and the data is on ``info_tag`` and ``info_ptr`` with ``info_valid`` two cycles after the request. A closed entry's words do not change until its release, and the write that closes an entry reaches the SRAM before the entry can be popped from the queue.
 
