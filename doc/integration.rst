@@ -28,7 +28,7 @@ Clocks and resets
    * - ``core_rst_n``, ``fab_rst_n``
      - asynchronous assertion, any width; each releases through its own synchronizer, and each domain may be reset alone
    * - ``mbist_en``
-     - asynchronous, synchronized inside; hold it high until ``mbist_done`` rises (at most 14,000 ``core_clk`` cycles)
+     - asynchronous, synchronized inside; hold it high until ``mbist_done`` rises (at most 52,000 ``core_clk`` cycles)
    * - ``test_mode``, ``scan_en``
      - static in functional use (0); in scan test the reset pins drive the flip-flops directly
 

@@ -367,7 +367,7 @@ Resets and modes
    * - ``fab_rst_n`` released
      - A transfer is accepted from the third ``fab_clk`` cycle after the release and completes normally, with extra wait states while an abandoned crossing drains.
    * - ``mbist_en`` high
-     - The datapath is held in reset as by ``core_rst_n``, the self-test runs on all twelve macros in three groups (banks 0 to 3, banks 4 to 7, then the directory and queue macros), and ``mbist_done`` rises within 14,000 cycles. ``mbist_fail`` is valid with ``mbist_done``. The registers stay accessible.
+     - The datapath is held in reset as by ``core_rst_n``, the self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``. The registers stay accessible.
    * - ``mbist_en`` low
      - The datapath leaves reset as after ``core_rst_n``. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test.
 

@@ -36,7 +36,7 @@ Units
      - AHB-Lite slave and fabric registers on ``fab_clk``; handshake crossing; configuration, counters and MBIST status on ``core_clk``
    * - MBIST
      - ``evb_mbist``
-     - March C- controller for all twelve macros in three groups, core hold during the test
+     - March C- controller for all twelve macros, one at a time, core hold during the test
    * - wrappers
      - ``evb_sram_*``, ``evb_clock_gate``, ``evb_sync``, ``evb_reset_sync``
      - SRAM macros, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset synchronizer with test bypass
@@ -269,9 +269,9 @@ Test
 
 Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree.
 
-``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle, first on banks 0 to 3, then banks 4 to 7, then the tag, pointer and queue macros, so that at most four macros are active at once. ``A_BIST_EN`` of a group rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's group field rises from zero three cycles after the hold and steps from group to group without returning to zero, because a rise from zero is what clears the local fail bits. Each group ends with an eight-cycle drain for the last compares. A test finishes 12,830 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and finishes 51,302 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
 
-The controller broadcasts one command (``mbist_cmd``: group, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when its group is active, ignores addresses beyond its depth, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
+The controller broadcasts one command (``mbist_cmd``: run, macro index, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when the index selects it, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
 
 Floorplan
 ---------

@@ -52,7 +52,6 @@ module evb_bank_port
   output logic [63:0]         sram_bist_din
 );
 
-  localparam int GROUP = LINK / 4;
   localparam logic [2:0] SLOT_BEFORE = 3'((LINK + 7) % 8);
 
   // write slot, in lock-step with the output stage
@@ -287,7 +286,7 @@ module evb_bank_port
   assign sram_bm = '1;
 
   // mbist command, registered at this end
-  logic                 group_active;
+  logic                 macro_active;
   logic                 test_running;
   logic                 command_clock;
   logic                 bist_enable;
@@ -297,21 +296,21 @@ module evb_bank_port
   logic [BANK_AW-1:0]   bist_addr;
   logic                 bist_data;
 
-  assign group_active = mbist_cmd.group[GROUP];
+  assign macro_active = mbist_cmd.run && mbist_cmd.macro == MACRO_W'(LINK);
 
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_enable <= 1'b0;
       test_running <= 1'b0;
     end else begin
-      bist_enable <= group_active;
-      test_running <= mbist_cmd.group != '0;
+      bist_enable <= macro_active;
+      test_running <= mbist_cmd.run;
     end
   end
 
   evb_clock_gate u_command_gate (
     .clk        (clk),
-    .enable     (group_active),
+    .enable     (macro_active),
     .test_enable(scan_en),
     .gated_clk  (command_clock)
   );
@@ -378,7 +377,7 @@ module evb_bank_port
       bist_check <= bist_read;
       bist_expect_read <= bist_data;
       bist_expect_check <= bist_expect_read;
-      if (mbist_cmd.group != '0 && !test_running) begin
+      if (mbist_cmd.run && !test_running) begin
         bist_fail <= 1'b0;
       end else if (bist_check && read_word != {64{bist_expect_check}}) begin
         bist_fail <= 1'b1;

@@ -208,7 +208,7 @@ module evb_completion
       bist_expect_d2 <= 1'b0;
     end else begin
       bist_cmd <= mbist_cmd;
-      bist_started <= |bist_cmd.group;
+      bist_started <= bist_cmd.run;
       bist_read_d1 <= bist_access && bist_cmd.ren;
       bist_expect_d1 <= bist_cmd.data;
       bist_read_d2 <= bist_read_d1;
@@ -216,7 +216,7 @@ module evb_completion
     end
   end
 
-  assign bist_active = bist_cmd.group[2];
+  assign bist_active = bist_cmd.run && bist_cmd.macro == MACRO_W'(MACRO_CQ);
   assign bist_access = bist_active && bist_cmd.men && !bist_cmd.addr[BANK_AW-1];
 
   assign sram_bist_en = bist_active;
@@ -229,7 +229,7 @@ module evb_completion
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_fail <= 1'b0;
-    end else if ((|bist_cmd.group) && !bist_started) begin
+    end else if (bist_cmd.run && !bist_started) begin
       bist_fail <= 1'b0;
     end else if (bist_read_d2) begin
       bist_fail <= bist_fail || (read_data != {CQ_W{bist_expect_d2}});

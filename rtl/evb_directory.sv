@@ -654,60 +654,64 @@ module evb_directory
     end
   end
 
-  // mbist local port
+  // mbist local port: tag, pointer 0, pointer 1
   mbist_cmd_t bist_cmd;
-  logic       bist_active;
-  logic       bist_access;
+  logic [2:0] bist_active;
+  logic [2:0] bist_access;
   logic       bist_started;
+  logic [2:0] bist_macro_read_d1;
   logic       bist_expect_d1;
-  logic       bist_read_d2;
+  logic [2:0] bist_read_d2;
   logic       bist_expect_d2;
 
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_cmd <= '0;
       bist_started <= 1'b0;
-      bist_read_d1 <= 1'b0;
+      bist_macro_read_d1 <= '0;
       bist_expect_d1 <= 1'b0;
-      bist_read_d2 <= 1'b0;
+      bist_read_d2 <= '0;
       bist_expect_d2 <= 1'b0;
     end else begin
       bist_cmd <= mbist_cmd;
-      bist_started <= |bist_cmd.group;
-      bist_read_d1 <= bist_access && bist_cmd.ren;
+      bist_started <= bist_cmd.run;
+      bist_macro_read_d1 <= bist_access & {3{bist_cmd.ren}};
       bist_expect_d1 <= bist_cmd.data;
-      bist_read_d2 <= bist_read_d1;
+      bist_read_d2 <= bist_macro_read_d1;
       bist_expect_d2 <= bist_expect_d1;
     end
   end
 
-  // the macros are 256 deep, so the upper half of the broadcast addresses is skipped
-  assign bist_active = bist_cmd.group[2];
-  assign bist_access = bist_active && bist_cmd.men && !bist_cmd.addr[BANK_AW-1];
+  // addresses beyond the 256 words of these macros are ignored
+  assign bist_active[0] = bist_cmd.run && bist_cmd.macro == MACRO_W'(MACRO_DIR_TAG);
+  assign bist_active[1] = bist_cmd.run && bist_cmd.macro == MACRO_W'(MACRO_DIR_PTR0);
+  assign bist_active[2] = bist_cmd.run && bist_cmd.macro == MACRO_W'(MACRO_DIR_PTR1);
+  assign bist_access = bist_active & {3{bist_cmd.men && !bist_cmd.addr[BANK_AW-1]}};
+  assign bist_read_d1 = |bist_macro_read_d1;
 
-  assign tag_bist_en = bist_active;
-  assign tag_bist_men = bist_access;
-  assign tag_bist_wen = bist_access && bist_cmd.wen;
-  assign tag_bist_ren = bist_access && bist_cmd.ren;
+  assign tag_bist_en = bist_active[0];
+  assign tag_bist_men = bist_access[0];
+  assign tag_bist_wen = bist_access[0] && bist_cmd.wen;
+  assign tag_bist_ren = bist_access[0] && bist_cmd.ren;
   assign tag_bist_addr = bist_cmd.addr[DIR_AW-1:0];
   assign tag_bist_din = {TAG_W{bist_cmd.data}};
 
-  assign ptr_bist_en = {2{bist_active}};
-  assign ptr_bist_men = {2{bist_access}};
-  assign ptr_bist_wen = {2{bist_access && bist_cmd.wen}};
-  assign ptr_bist_ren = {2{bist_access && bist_cmd.ren}};
+  assign ptr_bist_en = bist_active[2:1];
+  assign ptr_bist_men = bist_access[2:1];
+  assign ptr_bist_wen = bist_access[2:1] & {2{bist_cmd.wen}};
+  assign ptr_bist_ren = bist_access[2:1] & {2{bist_cmd.ren}};
   assign ptr_bist_addr = {2{bist_cmd.addr[DIR_AW-1:0]}};
   assign ptr_bist_din = {2{{64{bist_cmd.data}}}};
 
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_fail <= '0;
-    end else if ((|bist_cmd.group) && !bist_started) begin
+    end else if (bist_cmd.run && !bist_started) begin
       bist_fail <= '0;
-    end else if (bist_read_d2) begin
-      bist_fail[0] <= bist_fail[0] || (tag_read != {TAG_W{bist_expect_d2}});
-      bist_fail[1] <= bist_fail[1] || (pointer_read[0] != {64{bist_expect_d2}});
-      bist_fail[2] <= bist_fail[2] || (pointer_read[1] != {64{bist_expect_d2}});
+    end else begin
+      bist_fail[0] <= bist_fail[0] || (bist_read_d2[0] && tag_read != {TAG_W{bist_expect_d2}});
+      bist_fail[1] <= bist_fail[1] || (bist_read_d2[1] && pointer_read[0] != {64{bist_expect_d2}});
+      bist_fail[2] <= bist_fail[2] || (bist_read_d2[2] && pointer_read[1] != {64{bist_expect_d2}});
     end
   end
 

@@ -28,7 +28,6 @@ module evb_mbist
   localparam logic [2:0] DRAIN_CYCLES = 3'd7;
   localparam logic [2:0] EXIT_CYCLES = 3'd2;
 
-  localparam int GROUPS = 3;
   localparam int ELEMENTS = 6;
   localparam logic [BANK_AW-1:0] LAST_BANK_WORD = BANK_AW'(BANK_WORDS - 1);
   localparam logic [BANK_AW-1:0] LAST_DIR_WORD = BANK_AW'(DIR_ENTRIES - 1);
@@ -41,11 +40,11 @@ module evb_mbist
   logic [2:0] wait_count_next;
   logic   sequence_clk;
 
-  logic [1:0]         group;
+  logic [MACRO_W-1:0] macro;
   logic [2:0]         element;
   logic               step;
   logic [BANK_AW-1:0] address;
-  logic [1:0]         group_next;
+  logic [MACRO_W-1:0] macro_next;
   logic [2:0]         element_next;
   logic               step_next;
   logic [BANK_AW-1:0] address_next;
@@ -74,7 +73,7 @@ module evb_mbist
   assign descending = element >= 3'd3;
   assign write_op = (element == 3'd0) || step;
   assign last_step = (element == 3'd0) || (element == 3'd5) || step;
-  assign last_word = (group == 2'd2) ? LAST_DIR_WORD : LAST_BANK_WORD;
+  assign last_word = (macro < MACRO_W'(MACRO_DIR_TAG)) ? LAST_BANK_WORD : LAST_DIR_WORD;
   assign last_address = descending ? (address == '0) : (address == last_word);
 
   // writes of elements 1 and 3 store ones, reads of elements 2 and 4 expect ones
@@ -84,13 +83,13 @@ module evb_mbist
   assign first_word = (element >= 3'd2) ? last_word : '0;
 
   always_comb begin
-    group_next = group;
+    macro_next = macro;
     element_next = element;
     step_next = step;
     address_next = address;
 
     if (phase != RUN && phase_next == RUN) begin
-      group_next = (phase == SETUP) ? 2'd0 : group + 2'd1;
+      macro_next = (phase == SETUP) ? '0 : macro + 1'b1;
       element_next = '0;
       step_next = 1'b0;
       address_next = '0;
@@ -142,7 +141,7 @@ module evb_mbist
           phase_next = EXIT;
           wait_count_next = EXIT_CYCLES;
         end else if (wait_count == '0) begin
-          phase_next = (group == 2'(GROUPS - 1)) ? DONE : RUN;
+          phase_next = (macro == MACRO_W'(MACROS - 1)) ? DONE : RUN;
         end
       end
       DONE: begin
@@ -182,12 +181,12 @@ module evb_mbist
 
   always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group <= '0;
+      macro <= '0;
       element <= '0;
       step <= 1'b0;
       address <= '0;
     end else begin
-      group <= group_next;
+      macro <= macro_next;
       element <= element_next;
       step <= step_next;
       address <= address_next;
@@ -195,13 +194,12 @@ module evb_mbist
   end
 
   // broadcast register, one cycle behind the sequence
-  // the group field passes straight from one group to the next, because the local ports clear
-  // their fail bits whenever it rises from zero
   always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_cmd <= '0;
     end else begin
-      mbist_cmd.group <= (phase == RUN || phase == DRAIN) ? 3'(1 << group) : '0;
+      mbist_cmd.run <= phase == RUN || phase == DRAIN;
+      mbist_cmd.macro <= macro;
       mbist_cmd.men <= phase == RUN;
       mbist_cmd.wen <= phase == RUN && write_op;
       mbist_cmd.ren <= phase == RUN && !write_op;
@@ -230,12 +228,17 @@ module evb_mbist
     end
   end
 
-  // the group field never rises from zero except at the start of a test
-  a_group_start : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(mbist_cmd.group) == '0 && mbist_cmd.group != '0 |-> $past(phase) == RUN && $past(group) == '0);
+  // run never rises except at the start of a test
+  a_run_start : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(mbist_cmd.run) && mbist_cmd.run |-> $past(phase) == RUN && $past(macro) == '0);
 
-  // the datapath is held whenever a group is active
-  a_group_held : assert property (@(posedge clk) disable iff (!rst_n)
-    mbist_cmd.group != '0 |-> core_hold && $past(core_hold));
+  // the datapath is held whenever a macro is under test
+  a_run_held : assert property (@(posedge clk) disable iff (!rst_n)
+    mbist_cmd.run |-> core_hold && $past(core_hold));
+
+  // one macro at a time, in order
+  a_macro_order : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(mbist_cmd.run) && mbist_cmd.run && mbist_cmd.macro != $past(mbist_cmd.macro)
+    |-> mbist_cmd.macro == $past(mbist_cmd.macro) + 1'b1 && mbist_cmd.macro < MACRO_W'(MACROS));
 
 endmodule

@@ -42,9 +42,12 @@ package evb_pkg;
   localparam int MACRO_DIR_PTR0 = 9;
   localparam int MACRO_DIR_PTR1 = 10;
   localparam int MACRO_CQ = 11;
+  localparam int MACRO_W = $clog2(MACROS);
 
+  // a rise of run clears the local fail bits, so run stays high from one macro to the next
   typedef struct packed {
-    logic [2:0] group;
+    logic run;
+    logic [MACRO_W-1:0] macro;
     logic men;
     logic wen;
     logic ren;
