@@ -126,4 +126,91 @@ check-floorplan-bad:
 	@echo "check_floorplan rejects tests/cases/floorplan_bad.def as expected"
 
 pnr-clean:
-	rm -rf $(PNR_DIR)/[0-9]_* $(PNR_DIR)/reports $(PNR_DIR)/logs $(PNR_DIR)/evb_placed.png
+	rm -rf $(PNR_DIR)/[0-9]_* $(PNR_DIR)/[0-9][0-9]_* $(PNR_DIR)/final.* $(PNR_DIR)/reports $(PNR_DIR)/logs \
+	  $(PNR_DIR)/evb_placed.png $(PNR_DIR)/evb_routed.png
+
+# clock tree to GDS
+# Stages after the tree time hold at the fast corner as well, and the final one reads extracted wires.
+pnr_fast_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_platform)/rcx_patterns.rules
+route_gds = $(pnr_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/gds/$(macro).gds)
+
+PNR_FINAL_STAGE ?= 15_fill
+ECO_SPEF_DIR ?=
+KLAYOUT ?= klayout -zz
+
+$(STAMPS)/route_%.sha: FORCE
+	@scripts/stamp $@ flow/$*.tcl flow/corners.tcl $(pnr_common) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
+
+$(PNR_DIR)/10_clock_tree.odb: $(STAMPS)/pnr_clock_tree.sha $(PNR_DIR)/9_detail_place.odb
+	$(call pnr_run,flow/clock_tree.tcl,10_clock_tree)
+
+$(PNR_DIR)/11_tree_repair.odb: $(STAMPS)/route_tree_repair.sha $(PNR_DIR)/10_clock_tree.odb
+	$(call pnr_run,flow/tree_repair.tcl,11_tree_repair,$(route_env))
+
+$(PNR_DIR)/12_global_route.odb: $(STAMPS)/route_global_route.sha $(PNR_DIR)/11_tree_repair.odb
+	$(call pnr_run,flow/global_route.tcl,12_global_route,$(route_env))
+
+$(PNR_DIR)/13_antennas.odb: $(STAMPS)/route_antennas.sha $(PNR_DIR)/12_global_route.odb
+	$(call pnr_run,flow/antennas.tcl,13_antennas,$(route_env))
+
+$(PNR_DIR)/14_detail_route.odb: $(STAMPS)/route_detail_route.sha $(PNR_DIR)/13_antennas.odb
+	$(call pnr_run,flow/detail_route.tcl,14_detail_route,$(route_env))
+
+$(PNR_DIR)/15_fill.odb: $(STAMPS)/route_fill.sha $(PNR_DIR)/14_detail_route.odb
+	$(call pnr_run,flow/fill.tcl,15_fill,$(route_env))
+
+# ECO on the filled database, with the sign-off's parasitics when ECO_SPEF_DIR names their folder
+$(STAMPS)/route_eco_inputs.sha: FORCE
+	@scripts/stamp $@ ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+
+$(PNR_DIR)/16_eco.odb: $(STAMPS)/route_eco.sha $(STAMPS)/route_eco_inputs.sha $(PNR_DIR)/15_fill.odb
+	$(call pnr_run,flow/eco.tcl,16_eco,$(route_env) ECO_FROM=15_fill ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+# final database, DEF and netlist from the filled database, or from the ECO's with PNR_FINAL_STAGE=16_eco
+$(STAMPS)/route_final_stage.sha: FORCE
+	@scripts/stamp $@ PNR_FINAL_STAGE=$(PNR_FINAL_STAGE)
+
+$(PNR_DIR)/final.def: $(STAMPS)/route_final.sha $(STAMPS)/route_final_stage.sha $(PNR_DIR)/$(PNR_FINAL_STAGE).odb
+	$(call pnr_run,flow/final.tcl,final,$(route_env) FINAL_STAGE=$(PNR_FINAL_STAGE))
+
+$(STAMPS)/route_merge_gds.sha: FORCE
+	@scripts/stamp $@ flow/merge_gds.py
+
+$(PNR_DIR)/final.gds: $(STAMPS)/route_merge_gds.sha $(PNR_DIR)/final.def
+	@echo "pnr: final.gds"
+	@$(KLAYOUT) -r flow/merge_gds.py -rd technology=$(pnr_platform)/sg13g2.lyt -rd def_file=$(PNR_DIR)/final.def \
+	  -rd lefs="$(pnr_platform)/lef/sg13g2_tech.lef $(pnr_platform)/lef/sg13g2_stdcell.lef $(pnr_macro_lefs)" \
+	  -rd gds="$(route_gds)" -rd output=$@ -rd top=evb > $(PNR_DIR)/logs/merge_gds.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
+
+$(STAMPS)/route_final_picture.sha: FORCE
+	@scripts/stamp $@ flow/final_picture.tcl
+
+$(PNR_DIR)/evb_routed.png: $(STAMPS)/route_final_picture.sha $(PNR_DIR)/final.def
+	$(view_tools)
+	@echo "pnr: routed picture"
+	@$(pnr_env) QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF_FILE=$(PNR_DIR)/final.def \
+	  $(OPENROAD) flow/final_picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+
+.PHONY: pnr-clock-tree pnr-tree-repair pnr-global-route pnr-antennas pnr-detail-route pnr-fill
+.PHONY: pnr-final pnr-gds pnr-routed-picture pnr-route pnr-eco
+
+pnr-clock-tree: $(PNR_DIR)/10_clock_tree.odb
+pnr-tree-repair: $(PNR_DIR)/11_tree_repair.odb
+pnr-global-route: $(PNR_DIR)/12_global_route.odb
+pnr-antennas: $(PNR_DIR)/13_antennas.odb
+pnr-detail-route: $(PNR_DIR)/14_detail_route.odb
+pnr-fill: $(PNR_DIR)/15_fill.odb
+pnr-final: $(PNR_DIR)/final.def
+pnr-gds: $(PNR_DIR)/final.gds
+pnr-routed-picture: $(PNR_DIR)/evb_routed.png
+
+# through routing to the final views that the sign-off reads
+pnr-route: pnr-gds pnr-routed-picture
+
+# The final views come from the ECO's database with 'make pnr-route PNR_FINAL_STAGE=16_eco'.
+pnr-eco: $(PNR_DIR)/16_eco.odb

@@ -40,7 +40,9 @@ set min_channel 100.0
 set cluster_north {u_dir_ptr[0].u_macro u_dir_ptr[1].u_macro}
 set cluster_south {u_dir_tag.u_macro u_cq.u_macro}
 set cluster_gap 160.0
-set cluster_spacing 40.0
+# The gap between the pointer macros is a channel for the buses between the north band and the output
+# stage. At 40 um they crossed the macros on TopMetal1 and global routing overflowed there.
+set cluster_spacing 160.0
 set channel_soft_blockage 0
 
 # pins
@@ -105,3 +107,52 @@ set dont_use_cells {
 # The outline is fixed for 52% at RTL freeze. Until then the placed utilization is only held inside a
 # wide band.
 set utilization_bounds {0.30 0.70}
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set macro_clock_net sram_clk
+set macro_clock_root sg13g2_buf_8
+# The SRAM branch must reach the macros 0.8 to 1.0 ns before the mean register leaf at the slow corner.
+# The aim sits in the middle, since routing moves both trees.
+set macro_advance_window {0.8 1.0}
+set macro_advance_aim 0.9
+set macro_advance_tolerance 0.05
+set macro_advance_cell sg13g2_buf_2
+
+# tree repair
+set reset_fanout 8
+set reset_buffer_cell sg13g2_buf_8
+# Hold into the macros' A_DIN and A_BM pins needs margin beyond the uncertainty at both corners.
+set hold_margin 0.1
+set slew_margin 20
+set setup_margin 0.3
+
+# global route
+# Metal2 carries most pin access, so it keeps the most spare capacity. Detailed routing takes well
+# under a minute here, so the reserves are only what it needs to close, not what makes it fast.
+set layer_adjustments {
+  Metal2    0.5
+  Metal3    0.4
+  Metal4    0.1
+  Metal5    0.1
+  TopMetal1 0.1
+}
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_end_iteration 64
+
+# fill
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+# The ECO mends misses only, so its margins stay near zero and it adds few cells.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.03

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners 11_tree_repair
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners 12_global_route_first
+
+# repair on global routes
+# Routes that go round the macros raise the slew at their pins beyond what placement foresaw. The
+# reset trees are held as they are, because a repair of slew would also buffer them against crosstalk,
+# which lengthens them by half a nanosecond.
+global_route -start_incremental
+set held_nets [get_nets [reset_nets]]
+set_dont_touch $held_nets
+repair_design -slew_margin $slew_margin
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $held_nets
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners 12_global_route
+
+save_stage 12_global_route
