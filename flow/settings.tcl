@@ -10,9 +10,9 @@ set lib_files $::env(LIB_FILES)
 set thread_count $::env(NUM_CORES)
 
 # outline
-# The cell area is an estimate with scan, repair buffers and the read-ahead store. The measured area
-# replaces it at RTL freeze, and the outline follows from it.
-set cell_area_estimate 1.2e6
+# Cell area at RTL freeze, measured after global placement and repair with scan flops and repair buffers
+# (fill excluded). The outline follows from it and stays fixed while this number does.
+set cell_area_estimate 1196844
 set target_utilization 0.52
 set outline_aspect 3.0
 set site_name CoreSite
@@ -104,9 +104,8 @@ set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 }
-# The outline is fixed for 52% at RTL freeze. Until then the placed utilization is only held inside a
-# wide band.
-set utilization_bounds {0.30 0.70}
+# The outline is fixed for 52% after placement and repair, so the placed design must stay near it.
+set utilization_bounds {0.50 0.54}
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.

@@ -102,7 +102,7 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_bounds least most
 result [expr {$utilization >= $least && $utilization <= $most}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), within %.0f%% to %.0f%% until the outline is frozen" \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), within %.0f%% to %.0f%%" \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $least}] [expr {100 * $most}]]
 
 # bank rows

@@ -63,6 +63,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# the chip's TopMetal2 taps, VDD 7 um west and VSS 7 um east of x = (2k+1)/10 of the die width
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 387.9, 663.39], ["TopMetal1", 1177.7, 663.39], ["TopMetal1", 1967.5, 663.39], ["TopMetal1", 2757.3, 663.39], ["TopMetal1", 3547.1, 663.39]]
+sources.VSS = [["TopMetal1", 401.9, 663.39], ["TopMetal1", 1191.7, 663.39], ["TopMetal1", 1981.5, 663.39], ["TopMetal1", 2771.3, 663.39], ["TopMetal1", 3561.1, 663.39]]
+
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
