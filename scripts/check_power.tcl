@@ -1,6 +1,7 @@
 lassign $argv report_file signoff_report
 
-set groups {group_0 "banks 0 to 3" group_1 "banks 4 to 7" group_2 "directory and queue macros"}
+set macro_names {u_bank[0] u_bank[1] u_bank[2] u_bank[3] u_bank[4] u_bank[5] u_bank[6] u_bank[7] u_dir_tag u_dir_ptr[0]
+  u_dir_ptr[1] u_cq}
 set least_annotated 0.95
 set failures 0
 
@@ -53,13 +54,16 @@ if {$workload eq ""} {
   result 0 "no workload power in $report_file"
 }
 
-dict for {label name} $groups {
+# every macro's window against the workload
+foreach name $macro_names {
+  set label macro_[lsearch -exact $macro_names $name]
   if {![dict exists $power $label]} {
-    result 0 "no power for MBIST $label ($name)"
+    result 0 "no power for the MBIST window of $name ($label)"
   } elseif {$workload ne ""} {
-    set group_power [dict get $power $label total]
-    result [expr {$group_power < $workload}] [format "MBIST %s (%s) %.3f mW, %.0f%% of the workload's %.3f mW" \
-      $label $name $group_power [expr {100 * $group_power / $workload}] $workload]
+    set window_power [dict get $power $label total]
+    result [expr {$window_power < $workload}] \
+      [format "MBIST %s %.3f mW (macros %.3f mW), %.0f%% of the workload's %.3f mW" $name $window_power \
+        [dict get $power $label macros] [expr {100 * $window_power / $workload}] $workload]
   }
 }
 

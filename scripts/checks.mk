@@ -117,7 +117,7 @@ $(mbist_dir)/pass.log: $(CHECK_NETLIST) tb/evb_mbist_tb.sv
 	@mv $@.tmp $@
 
 check-mbist: $(mbist_dir)/pass.log
-	@grep -E '^(group|mbist|MBIST)' $<
+	@grep -E '^(window|mbist|MBIST)' $<
 	@grep -q '^mbist: self-test passes' $<
 
 check-mbist-bad: $(CHECK_NETLIST) tb/evb_mbist_tb.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v
@@ -129,17 +129,18 @@ check-mbist-bad: $(CHECK_NETLIST) tb/evb_mbist_tb.sv tb/models/RM_IHPSG13_1P_512
 	@$(call check_shows,$(mbist_dir)/stuck.log,'mbist_fail 1' 'MBIST_STATUS 00030020. failing macros: u_bank\[5\]$$')
 	@echo "MBIST names the stuck bank as expected"
 
-# MBIST group power against the workload's
+# MBIST power of every macro's window against the workload's
 power_dir = $(CHECKS_DIR)/power/$(check_tag)
-power_groups := 0 1 2
+power_macros := 0 1 2 3 4 5 6 7 8 9 10 11
 
-$(power_dir)/group_%.saif: $(mbist_dir)/pass.log
+# Each run starts its activity at the window's opening in the passing run and ends where the window closes.
+$(power_dir)/macro_%.saif: $(mbist_dir)/pass.log
 	$(check_sim_tools)
 	@mkdir -p $(@D)
-	@start=$$(awk '$$1 == "group" && $$2 == "$*" {print $$4}' $<); test -n "$$start" || \
-	  { echo "no window for group $* in $<"; exit 1; }; \
-	$(call sim_run,$(mbist_dir)/pass.f,evb_mbist_tb,$(power_dir)/group_$*.log,$(SIM_NETLIST_FLAGS) +power_group=$* \
-	  $(call sim_activity,$@,evb_mbist_tb.dut,$$start)) || { tail -n 20 $(power_dir)/group_$*.log; exit 1; }
+	@start=$$(awk '$$1 == "window" && $$2 == "$*" {print $$4}' $<); test -n "$$start" || \
+	  { echo "no window for macro $* in $<"; exit 1; }; \
+	$(call sim_run,$(mbist_dir)/pass.f,evb_mbist_tb,$(power_dir)/macro_$*.log,$(SIM_NETLIST_FLAGS) +power_macro=$* \
+	  $(call sim_activity,$@,evb_mbist_tb.dut,$$start)) || { tail -n 20 $(power_dir)/macro_$*.log; exit 1; }
 
 $(power_dir)/workload.saif: $(CHECK_NETLIST) tb/evb_tb.sv tb/evb_ref_pkg.sv tb/evb_stim_pkg.sv
 	$(check_sim_tools)
@@ -149,30 +150,32 @@ $(power_dir)/workload.saif: $(CHECK_NETLIST) tb/evb_tb.sv tb/evb_ref_pkg.sv tb/e
 	  $(call sim_activity,$@,evb_tb.dut,0)) || { tail -n 20 $(power_dir)/workload.log; exit 1; }
 	@grep -q '^BENCH PASS' $(power_dir)/workload.log || { tail -n 20 $(power_dir)/workload.log; exit 1; }
 
-# the workload in the functional mode, the groups in the mbist mode
+# The workload runs in the functional mode and the macros in the mbist mode. The first run extracts the
+# routed wires and the others read its SPEF.
 $(power_dir)/power.rpt: $(CHECK_NETLIST_DB) $(power_dir)/workload.saif \
-  $(foreach group,$(power_groups),$(power_dir)/group_$(group).saif)
+  $(foreach macro,$(power_macros),$(power_dir)/macro_$(macro).saif)
 	$(pnr_tools)
-	@rm -f $@.tmp
-	@for run in workload $(addprefix group_,$(power_groups)); do \
+	@rm -f $@.tmp $(power_dir)/evb.spef
+	@for run in workload $(addprefix macro_,$(power_macros)); do \
 	  sdc=constraints/evb_$$([ $$run = workload ] && echo func || echo mbist).sdc; \
 	  THREADS=$(THREADS) POWER_DB=$(CHECK_NETLIST_DB) POWER_SDC=$$sdc SAIF_FILE=$(power_dir)/$$run.saif POWER_LABEL=$$run \
-	    POWER_REPORT=$@.tmp $(PNR) scripts/power_report.tcl > $(power_dir)/$$run.power.log 2>&1 || \
-	    { tail -n 20 $(power_dir)/$$run.power.log; exit 1; }; \
+	    POWER_SPEF=$(power_dir)/evb.spef POWER_REPORT=$@.tmp $(PNR) scripts/power_report.tcl \
+	    > $(power_dir)/$$run.power.log 2>&1 || { tail -n 20 $(power_dir)/$$run.power.log; exit 1; }; \
 	done
 	@mv $@.tmp $@
 
 check-power: $(power_dir)/power.rpt
-	@echo "check: MBIST group power on $(CHECK_NETLIST_DB)"
+	@echo "check: MBIST power per macro on $(CHECK_NETLIST_DB)"
 	@tclsh scripts/check_power.tcl $< $(SIGNOFF_RUN)/report.json
 
-# Group 1 draws more than the workload.
+# The window of u_bank[6] draws more than the workload.
 check-power-bad: tests/cases/power_bad.rpt
 	@mkdir -p $(CHECKS_DIR)/power
 	@if tclsh scripts/check_power.tcl $< > $(CHECKS_DIR)/power/bad.log; then \
 	  cat $(CHECKS_DIR)/power/bad.log; echo "check_power passed $<"; exit 1; fi
 	@grep -E '^(FAIL|check_power)' $(CHECKS_DIR)/power/bad.log
-	@$(call check_shows,$(CHECKS_DIR)/power/bad.log,'^FAIL  MBIST group_1')
+	@$(call check_shows,$(CHECKS_DIR)/power/bad.log,'^FAIL  MBIST u_bank\[6\]')
+	@test "$$(grep -c '^FAIL' $(CHECKS_DIR)/power/bad.log)" = 1 || { echo "other windows failed too"; exit 1; }
 	@echo "check_power rejects $< as expected"
 
 # utilization, skew and insertion delay at the slow corner

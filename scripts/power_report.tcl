@@ -19,9 +19,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef_file [file rootname $::env(SAIF_FILE)].spef
-  write_spef $spef_file
+  set spef_file $::env(POWER_SPEF)
+  if {![file exists $spef_file]} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $spef_file
+  }
   read_spef $spef_file
 } else {
   estimate_parasitics -placement

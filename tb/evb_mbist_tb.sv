@@ -5,7 +5,7 @@ module evb_mbist_tb;
 
   localparam real CORE_PERIOD = 8.333;
   localparam real FAB_PERIOD = 10.0;
-  localparam int DONE_LIMIT = 14000;
+  localparam int DONE_LIMIT = 52000;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h160;
   localparam logic [31:0] STATUS_PASSED = 32'h0001_0000;
   localparam logic [7:0] IDLE = 8'hBC;
@@ -76,34 +76,39 @@ module evb_mbist_tb;
     forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
   end
 
-  // group windows, from one macro of each group
+  string macro_names[12] = '{"u_bank[0]", "u_bank[1]", "u_bank[2]", "u_bank[3]", "u_bank[4]", "u_bank[5]",
+                             "u_bank[6]", "u_bank[7]", "u_dir_tag", "u_dir_ptr[0]", "u_dir_ptr[1]", "u_cq"};
+
+  // macro windows, in the order of the status bits
   // The hierarchical names are those of the flat netlist.
-  wire [2:0] group_enable = {dut.\u_dir_tag.u_macro .A_BIST_EN, dut.\u_bank[4].u_macro .A_BIST_EN,
-                             dut.\u_bank[0].u_macro .A_BIST_EN};
-  longint window_start[3];
-  longint window_end[3];
-  bit window_open[3];
-  int power_group;
+  wire [11:0] macro_enable = {dut.\u_cq.u_macro .A_BIST_EN, dut.\u_dir_ptr[1].u_macro .A_BIST_EN,
+                              dut.\u_dir_ptr[0].u_macro .A_BIST_EN, dut.\u_dir_tag.u_macro .A_BIST_EN,
+                              dut.\u_bank[7].u_macro .A_BIST_EN, dut.\u_bank[6].u_macro .A_BIST_EN,
+                              dut.\u_bank[5].u_macro .A_BIST_EN, dut.\u_bank[4].u_macro .A_BIST_EN,
+                              dut.\u_bank[3].u_macro .A_BIST_EN, dut.\u_bank[2].u_macro .A_BIST_EN,
+                              dut.\u_bank[1].u_macro .A_BIST_EN, dut.\u_bank[0].u_macro .A_BIST_EN};
+  longint window_start[12];
+  int windows_seen;
+  int power_macro;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
   endfunction
 
-  for (genvar g = 0; g < 3; g++) begin : g_window
-    always @(posedge group_enable[g]) begin
-      window_start[g] = now_ps();
-      window_open[g] = 1'b1;
+  for (genvar m = 0; m < 12; m++) begin : g_window
+    always @(posedge macro_enable[m]) begin
+      window_start[m] = now_ps();
+      if (m != windows_seen) $error("%s enabled after %0d windows", macro_names[m], windows_seen);
     end
-    always @(negedge group_enable[g]) if (window_open[g]) begin
-      window_open[g] = 1'b0;
-      window_end[g] = now_ps();
-      $display("group %0d window %0d %0d ps", g, window_start[g], window_end[g]);
-      if (power_group == g) $finish;
+    always @(negedge macro_enable[m]) if (window_start[m] > 0) begin
+      $display("window %0d %s %0d %0d ps", m, macro_names[m], window_start[m], now_ps());
+      windows_seen++;
+      if (power_macro == m) $finish;
     end
   end
 
-  string macro_names[12] = '{"u_bank[0]", "u_bank[1]", "u_bank[2]", "u_bank[3]", "u_bank[4]", "u_bank[5]",
-                             "u_bank[6]", "u_bank[7]", "u_dir_tag", "u_dir_ptr[0]", "u_dir_ptr[1]", "u_cq"};
+  // The power of a window holds only if no other macro runs in it.
+  always @(negedge core_clk) if ($countones(macro_enable) > 1) $error("macros enabled together: %b", macro_enable);
 
   task automatic read_register(logic [11:0] address, output logic [31:0] data);
     int waits = 0;
@@ -124,12 +129,11 @@ module evb_mbist_tb;
   endtask
 
   initial begin
-    longint entered;
     int cycles;
     logic [31:0] status;
     string failing;
 
-    if (!$value$plusargs("power_group=%d", power_group)) power_group = -1;
+    if (!$value$plusargs("power_macro=%d", power_macro)) power_macro = -1;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     mbist_en = 1'b0;
@@ -155,9 +159,10 @@ module evb_mbist_tb;
     foreach (macro_names[i]) if (status[i]) failing = {failing, " ", macro_names[i]};
     $display("MBIST_STATUS %08h, failing macros:%s", status, failing == "" ? " none" : failing);
 
+    if (windows_seen != 12) $error("%0d of 12 macro windows seen", windows_seen);
     if (mbist_fail !== 1'b0) $error("mbist_fail is %b", mbist_fail);
     if (status !== STATUS_PASSED) $error("MBIST_STATUS %08h, expected %08h", status, STATUS_PASSED);
-    if (mbist_fail === 1'b0 && status === STATUS_PASSED) $display("mbist: self-test passes");
+    if (windows_seen == 12 && mbist_fail === 1'b0 && status === STATUS_PASSED) $display("mbist: self-test passes");
     $finish;
   end
 
