@@ -57,10 +57,32 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - 1.194 cells, 5.166 core
      - `r04_placement.rst`_
+   * - r05
+     - 835583a
+     - GDS on the frozen outline
+     - +0.343
+     - 0
+     - +0.074
+     - 32 edges
+     - 0
+     - 1.280 cells, 5.160 core
+     - `r05_freeze_and_route.rst`_
+   * - r06
+     - 835583a
+     - whole sign-off
+     - +0.045
+     - 0
+     - +0.072
+     - \-
+     - 0
+     - 1.280 cells, 5.160 core
+     - `r06_first_signoff.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
 .. _r03_early_signoff_views.rst: r03_early_signoff_views.rst
 .. _r04_placement.rst: r04_placement.rst
+.. _r05_freeze_and_route.rst: r05_freeze_and_route.rst
+.. _r06_first_signoff.rst: r06_first_signoff.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.

@@ -57,6 +57,51 @@ output_pct = [0, 25]
 name = ["mbist_done", "mbist_fail"]
 output_pct = [0, 50]
 
+# AHB-Lite inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "every access is a 32-bit access to the word at haddr[11:2]; size, burst and protection are ignored, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 16 bits, so only hwdata[15:0] crosses to the core"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.hs_req", "u_control.hs_ack"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hs_write", "u_ahb.hs_wdata", "u_ahb.hs_addr"]
+reason = "held stable while the request is high, and captured in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.hs_rdata"]
+reason = "held stable while the acknowledge is high, and captured in the fabric domain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["core_rst_n"]
+reason = "asynchronous reset pin, released through the core and datapath reset synchronizers and the fabric side's core-ready synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["fab_rst_n"]
+reason = "asynchronous reset pin, released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fab_rst_n"]
+reason = "in test mode the reset pins drive the flip-flops directly and are held inactive during shift"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
