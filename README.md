@@ -2,31 +2,33 @@
 
 `evb` is the out-of-order event builder of a detector readout hub. It takes eight 8b/10b-decoded front-end links, one byte per link per 120 MHz cycle, keeps each fragment's payload in its link's own SRAM bank, tracks every open event in an SRAM directory, and sends each complete event as a header beat and the payload words of links 0 to 7 on a 64-bit valid/ready stream. Configuration and counters sit behind AHB-Lite on a 100 MHz fabric clock. It is built flat in IHP SG13G2 with twelve SRAM macros, full scan, clock gating and MBIST.
 
-![placed design](runs/evb_placed.png)
+![routed design](runs/evb_routed.png)
 
-The placed design of run r04: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of runs r05 and r06: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
 
 ## Targets and results
 
-The design is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made.
+The design is **not signed off**. The first whole sign-off run (r06) passed 23 checks, timing, IR drop, DRC and LVS among them, and failed on causes since mended in the configuration and on the testbench's MBIST bound, which the testbench still has to follow. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | testbench `workload`, 4ffa589 |
-| fragments dropped at peak load | 0 | 0 | testbench `workload`, 4ffa589 |
-| latency without contention | 14 cycles or fewer | 13 | testbench `latency`, 4ffa589 |
-| core_clk 120 MHz, slow corner, OCV, 250 ps uncertainty | setup slack 0 or more | +0.420 ns after placement, ideal clocks | r04, 4ffa589 |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same run | r04, 4ffa589 |
-| modes func, shift (25 MHz), mbist | every mode met | +0.420, +16.265, +0.420 ns after placement | r04, 4ffa589 |
-| hold at slow and fast | 50 ps uncertainty, slack 0 or more | not run (no clock tree yet) | |
-| port budgets, exceptions, constraints | as specified | early sign-off passes sdc, constrained, exceptions | r03, d5edd26 |
-| outline | 3:1 at 52% utilization | 3953.76 x 1326.78 µm die, 51.9%, not yet frozen | r04, 4ffa589 |
-| instances | about 31,000 | 38,007 synthesized, 48,701 placed | r01, r04 |
-| routing layers | Metal1 to TopMetal1 | held by the floorplan check | r04, 4ffa589 |
-| supply | five taps per rail | ten TopMetal1 pins under the chip's taps | r04, 4ffa589 |
-| static IR drop | 1.6% at the workload's power | not run | |
-| DC current density | under 70% of the LEF limit at 1.25 times that power | not run | |
-| DRC and LVS | clean, no waiver | not run | |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r06 (testbench `workload`), 835583a |
+| fragments dropped at peak load | 0 | 0 | r06, 835583a |
+| latency without contention | 14 cycles or fewer | 13 | r06 (testbench `latency`), 835583a |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.045 ns (func, mbist), +16.04 ns (shift) | r06, 835583a |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r06, 835583a |
+| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.254 ns slow, +0.072 ns fast | r06, 835583a |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r06, 835583a |
+| register skew at slow | under 200 ps (plan) | 299 ps, open | r06, 835583a |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.938 to 1.026 ns, open | r06, 835583a |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die, 51.7% after placement and repair | r05, 835583a |
+| instances | about 31,000 | 38,150 synthesized, 55,185 placed | r01, r06 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r06, 835583a |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r06, 835583a |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.19% (2.29 mV) at 38.44 mW | r06, 835583a |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 37% of that share, worst via 4% | r06, 835583a |
+| MBIST power | below the workload's | 26.0 mW per bank against 38.44 mW | r06, 835583a |
+| DRC and LVS | clean, no waiver | 0 markers (main rules; extra rules not run), LVS clean | r06, 835583a |
 
 ## Building and testing
 
@@ -54,7 +56,8 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Clock tree, routing, GDS and a whole sign-off run are not done, so hold, IR drop, current density, DRC and LVS are unmeasured.
-- The outline comes from the plan's cell-area estimate and is frozen only at RTL freeze.
-- The instance count is above the planned 31,000 (r01 gives the reasons).
-- Coverage is not yet held in CI.
+- The testbench's MBIST run still waits 14,000 cycles for `mbist_done`, against 51,302 since the self-test runs one macro at a time, so bench, coverage, mutants and gate-level simulation fail on that run alone.
+- Register skew after routing (299 ps) and the SRAM clock advance of four banks (up to 1.026 ns) miss the plan's targets; three attempts on the tree missed the skew.
+- Global routing overflows on 32 gcell edges that still have free tracks; detailed routing is clean.
+- The synthesized instance count is above the planned 31,000 (r01 gives the reasons).
+- The kit's extra DRC rules and its density rules were not run.
