@@ -35,7 +35,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))$(if $(VARIANT),-$(VARIANT))
 EQUIV_REMOVED_PORTS ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),,scan_out)
 
-.PHONY: all ci ci-function ci-layout bench synth equiv equiv-stitched early model clean FORCE
+.PHONY: all ci ci-function ci-layout bench synth equiv equiv-stitched early model signoff clean FORCE
 
 all: pnr-place
 
@@ -69,6 +69,13 @@ early: $(PNR_DIR)/7_scan_stitch.odb
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks
+signoff: pnr-route
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/evb || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # the test command of the README
 ci: ci-function ci-layout

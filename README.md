@@ -40,6 +40,9 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make synth` | synthesized netlist in `build/synth/` (`FRAG_BLOCKS=16`, `32` or `64` for a trial) |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
+| `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
+| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, clock, MBIST power, current density |
+| `make signoff` | everything to GDS, the whole sign-off run and the own checks |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
 
