@@ -10,6 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/evb.toml
+# e.g. --record, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # FRAG_BLOCKS=16, 32 or 64 builds a synthesis trial with that many blocks per link in a folder of its own
 FRAG_BLOCKS ?=
@@ -73,7 +75,7 @@ model:
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks
 signoff: pnr-route
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/evb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -6,7 +6,7 @@ Integration notes
 Placement in the chip
 ---------------------
 
-The outline is a 3:1 rectangle with its long side east to west, 3953.76 x 1326.78 µm until RTL freeze fixes it. The links enter on the north edge in link order, link 0 at the west end, on TopMetal1 above their bank columns. ``core_clk`` enters at the north centre. The output beats leave at the south centre. AHB-Lite, ``fab_clk``, the resets and the test ports are on the west edge. The block routes on Metal1 to TopMetal1, and TopMetal2 over it is the chip's.
+The outline is a 3:1 rectangle with its long side east to west, a die of 3948.96 x 1326.78 µm, fixed at RTL freeze. The links enter on the north edge in link order, link 0 at the west end, on TopMetal1 above their bank columns. ``core_clk`` enters at the north centre. The output beats leave at the south centre. AHB-Lite, ``fab_clk``, the resets and the test ports are on the west edge. The block routes on Metal1 to TopMetal1, and TopMetal2 over it is the chip's.
 
 Supply
 ------

@@ -276,7 +276,7 @@ The controller broadcasts one command (``mbist_cmd``: run, macro index, memory e
 Floorplan
 ---------
 
-The block sits in a long channel between the link deserializers to the north and the output serializer to the south, so the outline is a 3:1 rectangle with its long side east to west. The core area is the macro area plus the cell area over the utilization target of 52%. Until RTL freeze the cell area is the estimate of 1.2 mm² (scan flip-flops and repair buffers included), which with 1.486 mm² of macros gives a core of 3938 x 1312 µm (5.17 mm²) and a die of 3954 x 1327 µm. At RTL freeze the cell area measured after global placement and repair replaces the estimate, and the outline is fixed.
+The block sits in a long channel between the link deserializers to the north and the output serializer to the south, so the outline is a 3:1 rectangle with its long side east to west. The core area is the macro area plus the cell area over the utilization target of 52%. Before RTL freeze the cell area was the plan's estimate of 1.2 mm² (scan flip-flops and repair buffers included), which with 1.486 mm² of macros gave a core of 3938 x 1312 µm. The RTL is frozen. At the freeze, placement and repair measured 1,196,844 µm² of cells, so the outline is fixed at a core of 3933.6 x 1311.66 µm (5.160 mm²) and a die of 3948.96 x 1326.78 µm (5.239 mm²). A later RTL change needs a reason from a report, a review finding or a failing test.
 
 .. list-table:: Macro placement
    :header-rows: 1

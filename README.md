@@ -8,7 +8,7 @@ The routed design of runs r05 and r06: the eight fragment banks in two rows alon
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (r06) passed 23 checks, timing, IR drop, DRC and LVS among them, and failed on causes since mended in the configuration and on the testbench's MBIST bound, which the testbench still has to follow. `signoff/pending` lists every open item with its figure.
+The RTL is frozen and the outline fixed (r05). The design is **not signed off**. The first whole sign-off run (r06) passed 23 checks, timing, IR drop, DRC and LVS among them, and failed on causes since mended in the configuration and on the testbench's MBIST bound, which the testbench still has to follow. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
