@@ -369,6 +369,6 @@ Resets and modes
    * - ``mbist_en`` high
      - The datapath is held in reset as by ``core_rst_n``, the self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``. The registers stay accessible.
    * - ``mbist_en`` low
-     - The datapath leaves reset as after ``core_rst_n``. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test.
+     - The datapath leaves reset as after ``core_rst_n``, the same number of cycles after ``mbist_en`` falls whether the test had finished or was stopped. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test.
 
 A scan test sets ``test_mode`` and ``scan_en`` and clocks both clock ports at 25 MHz. Chains 0 to 14 hold the ``core_clk`` registers and chain 15 the ``fab_clk`` registers.

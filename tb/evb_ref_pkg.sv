@@ -41,8 +41,9 @@ package evb_ref_pkg;
   localparam longint PREFIX_SLACK = 24;
   localparam longint LAG = 64;
 
-  // a header this close behind the link's previous one may be discarded while that one waits
-  localparam longint CROWDED = 20;
+  // a header this close behind the link's previous one (a fragment under 6 bytes) may be discarded while
+  // that one waits
+  localparam longint CROWDED = 16;
 
   function automatic logic [11:0] counter_address(int n);
     if (n < CNT_FRAGMENTS) return 12'h110 + 12'(4 * n);
@@ -172,6 +173,7 @@ package evb_ref_pkg;
     verdict_e verdict;
     ref_epoch epoch;
     longint release_cycle;
+    ref_fragment shadow;
 
     function new(int link, int serial);
       this.link = link;
@@ -186,6 +188,7 @@ package evb_ref_pkg;
       crowded = 0;
       epoch = null;
       overflow_count = null;
+      shadow = null;
     endfunction
 
     function int declared_words();
@@ -278,6 +281,9 @@ package evb_ref_pkg;
     ref_epoch epochs[$];
     ref_fragment races[$];
     ref_counter counters[COUNTERS];
+
+    // crowded headers that may have been taken, by link and id
+    ref_fragment lost[longint];
 
     // configuration as last written
     bit age_enable;
@@ -548,7 +554,7 @@ package evb_ref_pkg;
         bit take_output = outputs.size() > 0 && outputs[0].last_cycle <= horizon;
         if (take_header && take_output && outputs[0].last_cycle < headers[0].header_cycle) take_header = 0;
         if (take_header) begin
-          apply_header(headers.pop_front());
+          apply_next_header(headers.pop_front());
         end else if (take_output) begin
           apply_output(outputs.pop_front());
         end else begin
@@ -585,6 +591,30 @@ package evb_ref_pkg;
       void'(counters[n].add(cycle, cycle + REPORT_SLACK));
     endfunction
 
+    function longint fragment_key(ref_fragment f);
+      return longint'({f.link[2:0], f.id});
+    endfunction
+
+    // the link's earlier fragment holds the entry, so the directory drops this one if it is reported
+    function void crowded_drop(ref_fragment f, int n, longint t);
+      void'(counters[n].add(t, t + REPORT_SLACK, 1));
+      f.release_cycle = t + REPORT_SLACK;
+    endfunction
+
+    // a copy sent after a crowded fragment is a duplicate if the directory took the first one
+    function void apply_next_header(ref_fragment f);
+      longint key = fragment_key(f);
+      if (!f.crowded && lost.exists(key)) begin
+        f.shadow = lost[key];
+        lost.delete(key);
+        if (f.shadow.length != f.length || f.shadow.flags != f.flags)
+          fail(f.header_cycle, $sformatf("bench: %s differs from the crowded one it repeats", f.describe()));
+      end
+      apply_header(f);
+      if (f.shadow != null && (f.verdict == V_ALLOC || f.verdict == V_MERGE))
+        void'(counters[CNT_DROP_DUPLICATE].add(f.header_cycle, f.header_cycle + REPORT_SLACK, 1));
+    endfunction
+
     function ref_epoch allocate(ref_fragment f);
       ref_epoch e = new(f.id, f.header_cycle);
       epochs.push_back(e);
@@ -615,9 +645,14 @@ package evb_ref_pkg;
       ref_observed o;
       longint out_time;
 
-      // the bench never reuses the entry of a crowded header
+      // a crowded header is reported or discarded, so only an outcome that is the same both ways is counted
       if (f.crowded) begin
         f.verdict = V_LOST;
+        if (e != null && !slot.unresolved && !e.closed && e.mask[f.link]) begin
+          crowded_drop(f, e.id == f.id ? CNT_DROP_DUPLICATE : CNT_DROP_COLLISION, t);
+        end else begin
+          lost[fragment_key(f)] = f;
+        end
         return;
       end
 
@@ -660,7 +695,8 @@ package evb_ref_pkg;
           attach(e, f);
         end
       end else begin
-        bit young = !e.closed;
+        // a link's headers reach the directory in order, so an entry its own earlier header holds is no race
+        bit young = !e.closed && e.fragments[f.link] == null;
         foreach (e.merged[i]) if (e.merged[i].header_cycle + ALLOC_RACE < t) young = 0;
         if (young) begin
           f.verdict = V_RACE;
@@ -875,6 +911,11 @@ package evb_ref_pkg;
           end
         end
         f.release_cycle = t + 8;
+        if (f.shadow != null) begin
+          if (f.shadow.words != f.words) fail(t, $sformatf("bench: %s differs from the crowded one it repeats",
+                                                           f.describe()));
+          f.shadow.release_cycle = t + 8;
+        end
       end
 
       if (flags != expect_flags) begin
@@ -917,6 +958,11 @@ package evb_ref_pkg;
 
     // resets, counters and the end of a run
 
+    // an increment the bench saw but the model did not follow
+    function void count_extra(int n, longint cycle);
+      void'(counters[n].add(cycle, cycle));
+    endfunction
+
     function void clear_counters(longint start, longint finish);
       foreach (counters[i]) counters[i].clear(start, finish);
     endfunction
@@ -931,6 +977,7 @@ package evb_ref_pkg;
       end
       closed_queue.delete();
       races.delete();
+      lost.delete();
       for (int link = 0; link < LINKS; link++) begin
         for (int j = 0; j < held[link].size(); j++) begin
           if (held[link][j].release_cycle < 0 || held[link][j].release_cycle > finish)

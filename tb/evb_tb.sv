@@ -16,6 +16,9 @@ module evb_tb;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
+  // bank of 4096 bytes in FRAG_BLOCKS = 16 blocks
+  localparam int BLOCK_BYTES = 256;
+
   typedef struct {
     bit write;
     logic [11:0] addr;
@@ -150,6 +153,14 @@ module evb_tb;
   longint window_end;
   longint window_beats;
   int quiet;
+  logic [23:0] stall_id;
+  int stall_beat;
+  int stall_length;
+  int stall_left;
+  bit stall_armed;
+  longint overflow_bits;
+  longint arrival_bits;
+  logic [63:0] header_beat[logic [23:0]];
   int headers_seen;
   longint header_seen[logic [23:0]];
   longint done_cycle[logic [23:0]];
@@ -198,6 +209,13 @@ module evb_tb;
     window_end = -1;
     window_beats = 0;
     quiet = 0;
+    stall_id = '0;
+    stall_beat = 0;
+    stall_length = 0;
+    stall_left = 0;
+    stall_armed = 0;
+    overflow_bits = 0;
+    arrival_bits = 0;
     headers_seen = 0;
     fragments_sent = 0;
     links_finished = 0;
@@ -283,7 +301,19 @@ module evb_tb;
       end
     end
 
+    // out_ready held low for stall_length cycles from one chosen beat
+    if (valid && stall_armed) begin
+      id = current == null ? out_data[23:0] : current.beats[0][23:0];
+      if (id == stall_id && (current == null ? 0 : current.beats.size()) == stall_beat) begin
+        stall_armed = 0;
+        stall_left = stall_length;
+      end
+    end
     ready = choose_ready();
+    if (stall_left > 0) begin
+      ready = 0;
+      stall_left--;
+    end
     out_ready = ready;
 
     if (valid && ready) begin
@@ -293,6 +323,9 @@ module evb_tb;
         id = out_data[23:0];
         header_seen[id] = beat_first;
         header_evicted[id] = out_data[48];
+        header_beat[id] = out_data;
+        overflow_bits += $countones(out_data[47:40]);
+        arrival_bits += $countones(out_data[39:32]);
         headers_seen++;
         if (out_link !== 3'd0) bench_fail($sformatf("out_link %0d on the header beat of %06h", out_link, id));
       end
@@ -883,7 +916,7 @@ module evb_tb;
     int deltas[9] = '{-12, -8, -5, -3, -1, 1, 3, 6, 10};
     int pairs[4][3] = '{'{0, 1, 0}, '{2, 5, 0}, '{3, 4, 1}, '{7, 6, 2}};
 
-    watchdog = 40000;
+    watchdog = 120000;
 
     // another id on an open entry
     a = id_at_index(8'h11, 16'h1234);
@@ -924,6 +957,12 @@ module evb_tb;
     // late header for an event already released opens a new one, finished here
     send_event(a, 8);
     wait_quiet();
+
+    crowded_bursts(12);
+    collide_return_reserve();
+    collide_status_reserve();
+    collide_duplicate_merge();
+    collide_age_header_write();
 
     // fast aging from here on, so open entries show up as evicted events
     set_aging(1, 15, 8);
@@ -976,6 +1015,253 @@ module evb_tb;
              model.verdict_count[V_COLLISION], model.verdict_count[V_DUPLICATE], model.verdict_count[V_LATE],
              model.verdict_count[V_RACE], model.evicted_out);
     verdict();
+  endtask
+
+  // Three short fragments back to back on every link while all links contend for the directory. The first
+  // opens an event, the second duplicates it or collides with it, and the third opens another. The third may
+  // be discarded as a header error, so it is sent again before the other links complete either event.
+  task automatic crowded_bursts(int rounds);
+    logic [31:0] start_count[3];
+    logic [31:0] end_count[3];
+    int names[3] = '{CNT_HEADER_ERROR, CNT_DROP_DUPLICATE, CNT_DROP_COLLISION};
+    longint c0;
+    longint c1;
+
+    foreach (names[i]) reg_read(counter_address(names[i]), start_count[i], c0, c1);
+    for (int r = 0; r < rounds; r++) begin
+      logic [23:0] base = 24'hC5_0000 + 24'(r << 8);
+      int first_length = rng.range(1, 8);
+      int second_length = rng.range(1, 8);
+      symbol_q_t third[LINKS];
+
+      // one length per round for the first two so that their headers contend, and in half of the rounds
+      // the first goes alone and the other two follow with one-byte payloads
+      for (int l = 0; l < LINKS; l++) begin
+        logic [23:0] first = base + 24'(l);
+        logic [23:0] second = r % 2 == 0 ? first : id_at_index(entry_index(first), first[23:8] ^ 16'h5A5A);
+        if (r % 4 < 2) begin
+          third[l] = fragment(base + 24'(LINKS + l), rng.range(1, 8));
+          push(l, {idles(rng.below(4)), fragment(first, first_length), fragment(second, second_length), third[l]});
+        end else begin
+          third[l] = fragment(base + 24'(LINKS + l), rng.range(1, 2));
+          push(l, {idles(rng.below(4)), fragment(first, first_length), idles(40), idles(rng.below(2)),
+                   fragment(second, 1), third[l]});
+        end
+      end
+      wait_links();
+      wait_cycles(20);
+
+      for (int l = 0; l < LINKS; l++) begin
+        push(l, {third[l], idles(20)});
+        for (int k = 1; k < LINKS; k++) send(l, base + 24'(LINKS + (l + k) % LINKS), 16);
+        for (int k = 1; k < LINKS; k++) send(l, base + 24'((l + k) % LINKS), 16);
+      end
+      wait_quiet();
+    end
+    foreach (names[i]) reg_read(counter_address(names[i]), end_count[i], c0, c1);
+    $display("collide: crowded bursts gave %0d header errors, %0d duplicates, %0d collisions",
+             end_count[0] - start_count[0], end_count[1] - start_count[1], end_count[2] - start_count[2]);
+  endtask
+
+  // protocol model counterexamples
+
+  task automatic read_counter(int n, output longint value);
+    logic [31:0] data;
+    longint c0;
+    longint c1;
+    reg_read(counter_address(n), data, c0, c1);
+    value = data;
+  endtask
+
+  function automatic void distinct_entries(string name, logic [23:0] ids[$]);
+    logic [23:0] owner[logic [7:0]];
+    foreach (ids[i]) begin
+      logic [7:0] index = entry_index(ids[i]);
+      if (owner.exists(index))
+        bench_fail($sformatf("%s: bench ids %06h and %06h share entry %02h", name, owner[index], ids[i], index));
+      owner[index] = ids[i];
+    end
+  endfunction
+
+  function automatic void stall_at(logic [23:0] id, int beat, int length);
+    stall_id = id;
+    stall_beat = beat;
+    stall_length = length;
+    stall_left = 0;
+    stall_armed = length > 0;
+  endfunction
+
+  task automatic case_start(output longint overflows, output longint bits);
+    read_counter(CNT_OVERFLOW, overflows);
+    bits = overflow_bits;
+  endtask
+
+  // OVERFLOW against the overflow masks, then a full bank on every link used must fit
+  task automatic case_end(string name, longint overflows, longint bits, logic [23:0] id, logic [7:0] links);
+    longint now;
+    wait_quiet();
+    read_counter(CNT_OVERFLOW, now);
+    $display("%s: %0d fragments reported with zero length for lack of room", name, now - overflows);
+    expect_equal($sformatf("%s: OVERFLOW increase against overflow mask bits", name), now - overflows,
+                 overflow_bits - bits);
+    for (int l = 0; l < LINKS; l++) send(l, id, links[l] ? MAX_LENGTH : 8);
+    wait_quiet();
+    if (!header_beat.exists(id)) bench_fail($sformatf("%s: full-bank event %06h did not leave", name, id));
+    else if (header_beat[id][47:40] != '0)
+      bench_fail($sformatf("%s: full-bank event %06h overflow mask %02h", name, id, header_beat[id][47:40]));
+  endtask
+
+  // Link 0 has four free blocks and A takes three of them, so B's second block can only be one that A gives
+  // back while it streams. Sizes count blocks of 256 bytes.
+  task automatic collide_return_reserve();
+    logic [23:0] base = 24'hD1_0000;
+    logic [23:0] filler = 24'hD1_0080;
+    int fillers = MAX_LENGTH / BLOCK_BYTES - 4;
+    int beats = BLOCK_BYTES / 8;
+    logic [23:0] ids[$];
+    longint overflows;
+    longint bits;
+
+    for (int i = 0; i < beats + 1; i++) ids.push_back(base + 24'(i));
+    for (int i = 0; i < fillers; i++) ids.push_back(filler + 24'(i));
+    distinct_entries("collide_return_reserve", ids);
+    set_aging(0, 'h3FF, 'h40);
+    case_start(overflows, bits);
+    for (int i = 0; i < fillers; i++) send(0, filler + 24'(i), 128);
+    wait_links();
+
+    // every fourth beat of A's second block on link 0, stalls of 1 to 64 cycles
+    for (int k = 0; k < beats / 4; k++) begin
+      logic [23:0] a = base + 24'(2 * k);
+      stall_at(a, 1 + beats + 4 * k, 1 + 63 * k / (beats / 4 - 1));
+      for (int l = 1; l < LINKS; l++) send(l, a, 8);
+      wait_links();
+      push(0, {fragment(a, 3 * BLOCK_BYTES), fragment(a + 1, 2 * BLOCK_BYTES)});
+      for (int l = 1; l < LINKS; l++) send(l, a + 1, 8);
+      wait_quiet();
+    end
+
+    for (int i = 0; i < fillers; i++) begin
+      for (int l = 1; l < LINKS; l++) send(l, filler + 24'(i), 8);
+    end
+    case_end("collide_return_reserve", overflows, bits, base + 24'(beats), 8'h01);
+  endtask
+
+  // link 0 has two free blocks and A takes both, so B needs A's first block, which A keeps until complete
+  task automatic collide_status_reserve();
+    logic [23:0] base = 24'hD2_0000;
+    logic [23:0] filler = 24'hD2_0080;
+    int fillers = MAX_LENGTH / BLOCK_BYTES - 2;
+    logic [23:0] ids[$];
+    longint overflows;
+    longint bits;
+
+    for (int i = 0; i < 19; i++) ids.push_back(base + 24'(i));
+    for (int i = 0; i < fillers; i++) ids.push_back(filler + 24'(i));
+    distinct_entries("collide_status_reserve", ids);
+    case_start(overflows, bits);
+    for (int i = 0; i < fillers; i++) send(0, filler + 24'(i), 128);
+    wait_links();
+
+    for (int k = 0; k <= 8; k++) begin
+      logic [23:0] a = base + 24'(2 * k);
+      stall_at(a, 1, 4 * k);
+      for (int l = 1; l < LINKS; l++) send(l, a, 8);
+      wait_links();
+      push(0, {fragment(a, 2 * BLOCK_BYTES), fragment(a + 1, 128)});
+      for (int l = 1; l < LINKS; l++) send(l, a + 1, 8);
+      wait_quiet();
+    end
+
+    for (int i = 0; i < fillers; i++) begin
+      for (int l = 1; l < LINKS; l++) send(l, filler + 24'(i), 8);
+    end
+    case_end("collide_status_reserve", overflows, bits, base + 24'd18, 8'h01);
+  endtask
+
+  // link 0's duplicate and link 1's header of A end their headers together, with a skew of -2 to 2 cycles
+  task automatic collide_duplicate_merge();
+    logic [23:0] base = 24'hD4_0000;
+    longint overflows;
+    longint bits;
+    longint duplicates;
+    longint now;
+
+    case_start(overflows, bits);
+    read_counter(CNT_DROP_DUPLICATE, duplicates);
+    for (int k = 0; k < 5; k++) begin
+      logic [23:0] a = base + 24'(k);
+      push(0, {fragment(a, 64), fragment(a, 64)});
+      push(1, {idles(74 + k - 2), fragment(a, 64)});
+      wait_links();
+      for (int l = 2; l < LINKS; l++) send(l, a, 64);
+      wait_quiet();
+    end
+    read_counter(CNT_DROP_DUPLICATE, now);
+    expect_equal("collide_duplicate_merge: DROP_DUPLICATE increase", now - duplicates, 5);
+    case_end("collide_duplicate_merge", overflows, bits, base + 24'd8, 8'hFF);
+  endtask
+
+  // The scan evicts and writes on almost every pass while link 1's header follows link 0's by 0 to 6 cycles.
+  // The output is stalled meanwhile, so a header after an eviction always finds its entry closed.
+  task automatic collide_age_header_write();
+    logic [23:0] base = 24'hD3_0000;
+    logic [23:0] filler = 24'hD3_0080;
+    logic [23:0] ids[$];
+    int counted[] = '{CNT_DROP_LATE, CNT_DROP_DUPLICATE, CNT_DROP_COLLISION, CNT_FRAGMENTS, CNT_FRAGMENTS + 1,
+                      CNT_FRAGMENTS + 2, CNT_FRAGMENTS + 3, CNT_FRAGMENTS + 4, CNT_FRAGMENTS + 5,
+                      CNT_FRAGMENTS + 6, CNT_FRAGMENTS + 7};
+    longint start_count[];
+    longint end_count[];
+    longint start_bits;
+    longint reported;
+    longint accounted;
+    longint overflows;
+    longint bits;
+
+    for (int i = 0; i < 15; i++) ids.push_back(base + 24'(i));
+    for (int i = 0; i < 10; i++) ids.push_back(filler + 24'(i));
+    distinct_entries("collide_age_header_write", ids);
+    start_count = new[counted.size()];
+    end_count = new[counted.size()];
+    case_start(overflows, bits);
+    foreach (counted[i]) read_counter(counted[i], start_count[i]);
+    start_bits = arrival_bits;
+    set_aging(1, 0, 1);
+    for (int i = 0; i < 10; i++) send(0, filler + 24'(i), 16);
+    wait_links();
+
+    for (int k = 0; k < 14; k++) begin
+      logic [23:0] a = base + 24'(k);
+      int skew = k % 7;
+      ready_mode = 1;
+      while (cycle % 2 != k / 7) @(cycle_done);
+      push(0, fragment(a, 16));
+      push(1, {idles(skew), fragment(a, 16)});
+      for (int l = 2; l < LINKS; l++) push(l, {idles(skew + 2), fragment(a, 16)});
+      wait_links();
+      wait_cycles(60);
+      ready_mode = 0;
+      wait_quiet(40);
+    end
+
+    // fillers finish on the other links as second copies, which the scan evicts too
+    for (int i = 0; i < 10; i++) begin
+      for (int l = 1; l < LINKS; l++) send(l, filler + 24'(i), 16);
+    end
+    wait_links();
+    wait_quiet(700);
+    set_aging(1, 'h3FF, 'h40);
+    model.flush();
+    expect_equal("collide_age_header_write: events still open", model.open_events(), 0);
+
+    foreach (counted[i]) read_counter(counted[i], end_count[i]);
+    reported = 0;
+    for (int i = 3; i < counted.size(); i++) reported += end_count[i] - start_count[i];
+    accounted = arrival_bits - start_bits;
+    for (int i = 0; i < 3; i++) accounted += end_count[i] - start_count[i];
+    expect_equal("collide_age_header_write: headers in arrival masks or dropped", accounted, reported);
+    case_end("collide_age_header_write", overflows, bits, base + 24'd14, 8'hFF);
   endtask
 
   // aging
@@ -1040,8 +1326,32 @@ module evb_tb;
     ready_mode = 0;
     wait_quiet();
 
+    // aging after a core reset in mid-traffic, which also restores the registers
+    for (int e = 0; e < 4; e++) send_event(id_at_index(8'h58 + 8'(e), 16'h5800), 256, 8'h3F);
+    wait_cycles(60);
+    begin
+      longint asserted;
+      longint released;
+      core_reset(12, asserted, released);
+      wait_cycles(4);
+      after_core_reset(asserted, released);
+    end
+    reg_expect(REG_AGE_LIMIT, 32'h40, "AGE_LIMIT after core reset");
+    set_aging(1, 15, 8);
+    for (int e = 0; e < 4; e++) send_event(id_at_index(8'h58 + 8'(e), 16'h5800), 32, 8'h3F);
+    wait_links();
+    sent_at = cycle;
+    for (int e = 0; e < 4; e++) begin
+      id = id_at_index(8'h58 + 8'(e), 16'h5800);
+      wait_header(id, 2000, seen);
+      if (seen >= 0 && seen - sent_at > model.evict_max_quiet() + 20)
+        bench_fail($sformatf("event %06h evicted %0d cycles after allocation, limit %0d", id, seen - sent_at,
+                             model.evict_max_quiet()));
+    end
+    wait_quiet();
+
     end_checks();
-    expect_equal("evicted events", model.evicted_out, 6);
+    expect_equal("evicted events", model.evicted_out, 10);
     expect_equal("late headers", model.verdict_count[V_LATE], 6);
     if (done_count[e3] != 1 || done_count[e4] != 1 || done_count[e5] != 1)
       bench_fail("an event of the stalled phase was not sent exactly once");
@@ -1249,6 +1559,9 @@ module evb_tb;
     logic [23:0] b = 24'h2B_0102;
     logic [23:0] c = 24'h2B_0103;
     logic [23:0] d = 24'h2B_0104;
+    logic [23:0] e = 24'h2B_0105;
+    logic [23:0] f = 24'h2B_0106;
+    logic [23:0] h = id_at_index(entry_index(e), 16'h240E);
 
     watchdog = 40000;
 
@@ -1274,10 +1587,24 @@ module evb_tb;
     send(6, d, 4096);
     wait_quiet();
 
+    // dropped two-block fragments give back every block, in both fragment contexts of every link
+    send_event(e, 32, 8'h7F);
+    wait_links();
+    wait_cycles(60);
+    for (int l = 0; l < LINKS; l++) push(l, {fragment(h, 512), fragment(h, 512)});
+    wait_links();
+    wait_cycles(60);
+    send(7, e, 32);
+    wait_quiet();
+
+    // a full bank's worth on every link
+    send_event(f, 4096);
+    wait_quiet();
+
     end_checks();
     expect_equal("overflowed fragments", model.overflows, 3);
-    expect_equal("drops", model.drops(), 0);
-    expect_equal("events", model.events_out, 5);
+    expect_equal("drops", model.drops(), 16);
+    expect_equal("events", model.events_out, 7);
     verdict();
   endtask
 
@@ -1595,6 +1922,19 @@ module evb_tb;
     background(base + 24'h200, 6, 40);
     wait_quiet();
 
+    // core reset while the output reads every bank, then the first events after it
+    ready_mode = 1;
+    for (int e = 0; e < 3; e++) send_event(base + 24'h300 + 24'(e), 256);
+    wait_links();
+    wait_cycles(20);
+    ready_mode = 0;
+    wait_cycles(300);
+    core_reset(12, asserted, released);
+    wait_cycles(4);
+    after_core_reset(asserted, released);
+    for (int e = 0; e < 3; e++) send_event(base + 24'h300 + 24'(e), 24 + 8 * e);
+    wait_quiet();
+
     end_checks();
     verdict();
   endtask
@@ -1620,22 +1960,9 @@ module evb_tb;
     ahb_active = 0;
   endtask
 
-  // memory self-test in mid-traffic
+  // memory self-test
 
-  task automatic test_mbist();
-    logic [23:0] base = 24'h8B_0000;
-    logic [31:0] data;
-    longint c0;
-    longint c1;
-    longint entered;
-    longint done_at;
-    longint left;
-
-    watchdog = 45000;
-    for (int e = 0; e < 6; e++) send_event(base + 24'(e), 256);
-    wait_cycles(3 * 266 + 120);
-
-    // enter with every link in the middle of a payload
+  task automatic mbist_start(output longint entered);
     @(cycle_done);
     mbist_en = 1'b1;
     mbist_state = 1;
@@ -1647,17 +1974,11 @@ module evb_tb;
     model.datapath_reset(entered, entered + 8);
     wait_cycles(2);
     hold_check = 1;
+  endtask
 
-    // links are ignored during the test
-    send_event(base + 24'h80, 32);
-
-    reg_read(REG_MBIST_STATUS, data, c0, c1);
-    if (data[18] !== 1'b1 || data[16] !== 1'b0)
-      bench_fail($sformatf("MBIST_STATUS %08h during the test, expected running", data));
-    reg_expect(REG_CTRL, 32'h1, "CTRL during the self-test");
-
+  task automatic mbist_wait_done(longint entered, output longint done_at);
     done_at = -1;
-    while (cycle < entered + 14000) begin
+    while (cycle < entered + 52000) begin
       @(cycle_done);
       if (mbist_done === 1'b1) begin
         done_at = cycle;
@@ -1666,30 +1987,109 @@ module evb_tb;
       end
     end
     if (done_at < 0) begin
-      bench_fail("mbist_done not raised within 14,000 cycles");
+      bench_fail("mbist_done not raised within 52,000 cycles");
     end else begin
       $display("mbist: done %0d cycles after mbist_en", done_at - entered);
       if (mbist_fail !== 1'b0) bench_fail("mbist_fail set on good memories");
     end
-    reg_read(REG_MBIST_STATUS, data, c0, c1);
-    if (data !== 32'h0001_0000) bench_fail($sformatf("MBIST_STATUS %08h after the test, expected 00010000", data));
+  endtask
 
-    // status kept after exit
+  // Each link starts a zero-length fragment 4 + 2i cycles after mbist_en falls, and the FRAGMENTS counters
+  // show which were received. The datapath leaves reset the same way however the test ended, so every exit
+  // must receive the same links as the one after a finished test.
+  task automatic mbist_stop(longint stop_at, output logic [7:0] received);
+    logic [31:0] start_count[LINKS];
+    logic [31:0] data;
+    longint c0;
+    longint c1;
+
+    for (int l = 0; l < LINKS; l++) reg_read(counter_address(CNT_FRAGMENTS + l), start_count[l], c0, c1);
+    wait_until(stop_at);
     @(cycle_done);
     mbist_en = 1'b0;
-    left = cycle;
+    for (int l = 0; l < LINKS; l++)
+      push(l, {idles(4 + 2 * l), fragment(id_at_index(8'hE0 + 8'(l), 16'h9D00 + 16'(stop_at)), 0)});
     wait_cycles(4);
     hold_check = 0;
     wait_cycles(30);
-    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed after exit");
-    reg_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after exit");
     model.hold = 0;
     monitor_on = 1;
+    wait_cycles(10);
 
-    // traffic after exit, reusing the entries of the events lost at entry
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read(counter_address(CNT_FRAGMENTS + l), data, c0, c1);
+      received[l] = data != start_count[l];
+      if (received[l]) model.count_extra(CNT_FRAGMENTS + l, c0);
+    end
+    $display("mbist: exit at cycle %0d received the fragments of links %08b", stop_at, received);
+  endtask
+
+  function automatic void same_exit(string what, logic [7:0] received, logic [7:0] finished);
+    if (received != finished)
+      bench_fail($sformatf("exit %s received links %08b, the exit after a finished test %08b", what, received,
+                           finished));
+  endfunction
+
+  task automatic test_mbist();
+    logic [23:0] base = 24'h8B_0000;
+    logic [31:0] data;
+    longint c0;
+    longint c1;
+    longint entered;
+    longint done_at;
+    logic [7:0] finished;
+    logic [7:0] in_bank;
+    logic [7:0] in_drain;
+
+    // March C- takes ten operations a word and each macro ends with an eight-cycle drain
+    longint bank_test = 10 * BANK_WORDS + 8;
+    longint other_test = 10 * ENTRIES + 8;
+    longint test_cycles = 51302;
+    longint first_drain_end = test_cycles - 7 * bank_test - 4 * other_test;
+
+    watchdog = 150000;
+    for (int e = 0; e < 6; e++) send_event(base + 24'(e), 256);
+    wait_cycles(3 * 266 + 120);
+
+    // enter with every link in the middle of a payload
+    mbist_start(entered);
+
+    // links are ignored during the test
+    send_event(base + 24'h80, 32);
+
+    reg_read(REG_MBIST_STATUS, data, c0, c1);
+    if (data !== 32'h0004_0000) bench_fail($sformatf("MBIST_STATUS %08h during the test, expected 00040000", data));
+    reg_expect(REG_CTRL, 32'h1, "CTRL during the self-test");
+
+    // stopped in bank 6's final read element, 256 cycles before its drain; the fail bits stay clear after it
+    mbist_stop(entered + first_drain_end - 8 + 6 * bank_test - 256, in_bank);
+    reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a stopped self-test");
+    mbist_state = 0;
     for (int e = 0; e < 6; e++) send_event(base + 24'(e), 48);
     wait_quiet();
     check_counters();
+    reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after traffic");
+
+    // started again in mid-traffic, it runs to the end
+    for (int e = 0; e < 6; e++) send_event(base + 24'h200 + 24'(e), 256);
+    wait_cycles(3 * 266 + 120);
+    mbist_start(entered);
+    wait_cycles(20);
+    reg_expect(REG_MBIST_STATUS, 32'h0004_0000, "MBIST_STATUS in a new self-test");
+    mbist_wait_done(entered, done_at);
+    expect_equal("self-test cycles", done_at - entered, test_cycles);
+    reg_read(REG_MBIST_STATUS, data, c0, c1);
+    if (data !== 32'h0001_0000) bench_fail($sformatf("MBIST_STATUS %08h after the test, expected 00010000", data));
+
+    // status kept after exit and after traffic
+    mbist_stop(cycle, finished);
+    same_exit("in bank 6", in_bank, finished);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed after exit");
+    reg_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after exit");
+    for (int e = 0; e < 6; e++) send_event(base + 24'h200 + 24'(e), 64);
+    wait_quiet();
+    check_counters();
+    reg_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after traffic");
 
     // core reset clears the result
     begin
@@ -1704,11 +2104,19 @@ module evb_tb;
     send_event(base + 24'h100, 32);
     wait_quiet();
 
+    // stopped ten cycles before the tag macro's drain ends, then traffic through the directory
+    mbist_start(entered);
+    mbist_stop(entered + first_drain_end + 7 * bank_test + other_test - 10, in_drain);
+    same_exit("in the drain", in_drain, finished);
+    reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a self-test stopped in a drain");
+    mbist_state = 0;
+    for (int e = 0; e < 6; e++) send_event(base + 24'h400 + 24'(e), 32);
+    wait_quiet();
+
     end_checks();
     expect_equal("events after the self-test", done_count.exists(base + 24'h100) ? 1 : 0, 1);
     verdict();
   endtask
-
 
   initial begin
     @(cycle_done);
