@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D3 were made while the units were specified. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D4 were made while the units were specified and measured, and P1 to P4 by the protocol models of *Entry and block ownership protocol*. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - medium
      - The self-test runs one macro at a time, each at one operation a cycle over its own depth, so at most one macro is active.
      - ``check-power`` on the final netlist; ``mbist``
+   * - P1
+     - The message model found that a bank port which returns a block and reads the block's link entry afterwards reads an entry of a block the ingress may already have handed out again.
+     - high
+     - A block is returned only after the cursor has stepped past it.
+     - protocol model variant that must fail; ``collide`` case ``collide_return_reserve``
+   * - P2
+     - The message model found that returning a fragment's first block before the fragment is seen complete lets its status lookup pass through a freed block.
+     - high
+     - The bank port holds the first block until it has seen the fragment complete.
+     - ``collide`` case ``collide_status_reserve``
+   * - P3
+     - The cycle model found that "an operation every two cycles at most" still lets a read issue three cycles after a writing operation and meet its write on the single tag port.
+     - high
+     - A pending write takes the port before a new read.
+     - protocol model variant that must fail; ``collide`` case ``collide_age_header_write``
+   * - P4
+     - The cycle model found that a pointer write masked for every merged header lets a dropped duplicate overwrite the accepted link's pointer.
+     - high
+     - The mask covers only the links that the compare stage accepted.
+     - protocol model variant that must fail; ``collide`` case ``collide_duplicate_merge``

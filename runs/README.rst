@@ -77,6 +77,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0
      - 1.280 cells, 5.160 core
      - `r06_first_signoff.rst`_
+   * - r07
+     - 1c191ae
+     - mutants on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r07_mutants.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -84,5 +94,6 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r04_placement.rst: r04_placement.rst
 .. _r05_freeze_and_route.rst: r05_freeze_and_route.rst
 .. _r06_first_signoff.rst: r06_first_signoff.rst
+.. _r07_mutants.rst: r07_mutants.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
