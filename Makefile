@@ -76,7 +76,7 @@ model:
 signoff: pnr-route
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # the test command of the README

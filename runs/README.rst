@@ -87,6 +87,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - \-
      - `r07_mutants.rst`_
+   * - r08
+     - 1c191ae
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +0.045
+     - 0
+     - +0.072
+     - 32 edges
+     - 0
+     - 1.280 cells, 5.160 core
+     - `r08_clean_signoff.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -95,5 +105,8 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r05_freeze_and_route.rst: r05_freeze_and_route.rst
 .. _r06_first_signoff.rst: r06_first_signoff.rst
 .. _r07_mutants.rst: r07_mutants.rst
+.. _r08_clean_signoff.rst: r08_clean_signoff.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
+
+``signoff.csv`` holds the main figures of r08, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.

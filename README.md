@@ -4,31 +4,31 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of runs r05 and r06: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of runs r05 to r08: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
 
 ## Targets and results
 
-The RTL is frozen and the outline fixed (r05). The design is **not signed off**. The first whole sign-off run (r06) passed 23 checks, timing, IR drop, DRC and LVS among them, and failed on causes since mended in the configuration and on the testbench's MBIST bound, which the testbench still has to follow. `signoff/pending` lists every open item with its figure.
+The RTL is frozen and the outline fixed (r05). A whole sign-off run from a clean checkout (r08) gives **SIGNOFF PASS** from the sign-off command, with 29 checks passed. The design is still **not signed off**, because the project's own clock check fails: register skew after routing and the SRAM clock advance of four banks miss the plan's targets. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r06 (testbench `workload`), 835583a |
-| fragments dropped at peak load | 0 | 0 | r06, 835583a |
-| latency without contention | 14 cycles or fewer | 13 | r06 (testbench `latency`), 835583a |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.045 ns (func, mbist), +16.04 ns (shift) | r06, 835583a |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r06, 835583a |
-| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.254 ns slow, +0.072 ns fast | r06, 835583a |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r06, 835583a |
-| register skew at slow | under 200 ps (plan) | 299 ps, open | r06, 835583a |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.938 to 1.026 ns, open | r06, 835583a |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r08 (testbench `workload`), 1c191ae |
+| fragments dropped at peak load | 0 | 0 | r08, 1c191ae |
+| latency without contention | 14 cycles or fewer | 13 | r08 (testbench `latency`), 1c191ae |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.045 ns (func, mbist), +16.04 ns (shift) | r08, 1c191ae |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r08, 1c191ae |
+| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.254 ns slow, +0.072 ns fast | r08, 1c191ae |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r08, 1c191ae |
+| register skew at slow | under 200 ps (plan) | 299 ps, open | r08, 1c191ae |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.938 to 1.026 ns, open | r08, 1c191ae |
 | outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die, 51.7% after placement and repair | r05, 835583a |
-| instances | about 31,000 | 38,150 synthesized, 55,185 placed | r01, r06 |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r06, 835583a |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r06, 835583a |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.19% (2.29 mV) at 38.44 mW | r06, 835583a |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 37% of that share, worst via 4% | r06, 835583a |
-| MBIST power | below the workload's | 26.0 mW per bank against 38.44 mW | r06, 835583a |
-| DRC and LVS | clean, no waiver | 0 markers (main rules; extra rules not run), LVS clean | r06, 835583a |
+| instances | about 31,000 | 38,150 synthesized, 55,185 placed | r01, r08 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r08, 1c191ae |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r08, 1c191ae |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.19% (2.29 mV) at 38.44 mW | r08, 1c191ae |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 37% of that share, worst via 4% | r08, 1c191ae |
+| MBIST power | below the workload's | 26.0 mW per bank against 38.44 mW | r08, 1c191ae |
+| DRC and LVS | clean, no waiver | 0 markers (main rules; extra rules not run), LVS clean | r08, 1c191ae |
 
 ## Building and testing
 
@@ -59,8 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- The testbench's MBIST run still waits 14,000 cycles for `mbist_done`, against 51,302 since the self-test runs one macro at a time, so bench, coverage, mutants and gate-level simulation fail on that run alone.
-- Register skew after routing (299 ps) and the SRAM clock advance of four banks (up to 1.026 ns) miss the plan's targets; three attempts on the tree missed the skew.
-- Global routing overflows on 32 gcell edges that still have free tracks; detailed routing is clean.
+- Register skew after routing (299 ps) and the SRAM clock advance of four banks (up to 1.026 ns) miss the plan's targets. Three attempts on the tree missed the skew.
+- Global routing overflows on 32 gcell edges that still have free tracks. Detailed routing is clean.
 - The synthesized instance count is above the planned 31,000 (r01 gives the reasons).
 - The kit's extra DRC rules and its density rules were not run.
