@@ -63,3 +63,4 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - Global routing overflows on 32 gcell edges that still have free tracks. Detailed routing is clean.
 - The synthesized instance count is above the planned 31,000 (r01 gives the reasons).
 - The kit's extra DRC rules and its density rules were not run.
+- The flow writes GDS, DEF and the netlist; the abstract LEF, the Liberty timing views, SPEF and the SDC set for hand-off have no make target yet.
