@@ -9,16 +9,7 @@ set port_share 0.02
 set port_floor 0.300
 set tree_root_loads 64
 
-set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "ok    $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set file [open $report_file]
 set lines [split [read $file] \n]

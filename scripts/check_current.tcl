@@ -7,16 +7,7 @@ set tolerance 0.005
 set via_reach 10.0
 set least_matched 0.50
 
-set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "ok    $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # limits in mA per um of width, or per cut
 set limits {}

@@ -23,16 +23,7 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$tech getDbUnitsPerMicron]
-set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "ok    $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc microns {value} {
   expr {double($value) / $::scale}

@@ -3,16 +3,7 @@ lassign $argv report_file signoff_report
 set macro_names {u_bank[0] u_bank[1] u_bank[2] u_bank[3] u_bank[4] u_bank[5] u_bank[6] u_bank[7] u_dir_tag u_dir_ptr[0]
   u_dir_ptr[1] u_cq}
 set least_annotated 0.95
-set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "ok    $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set file [open $report_file]
 set power {}
