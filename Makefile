@@ -12,6 +12,11 @@ STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/evb.toml
 # e.g. --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# DRC rules of the whole sign-off: main, or all for the kit's extra and density rules as well
+DRC_RULES ?= main
+ifneq ($(filter-out main all,$(DRC_RULES)),)
+$(error DRC_RULES must be main or all)
+endif
 
 # FRAG_BLOCKS=16, 32 or 64 builds a synthesis trial with that many blocks per link in a folder of its own
 FRAG_BLOCKS ?=
@@ -75,7 +80,7 @@ model:
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks
 signoff: pnr-route
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

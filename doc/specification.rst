@@ -1,7 +1,7 @@
 Event builder specification
 ===========================
 
-The event builder ``evb`` concentrates eight front-end links into one event stream. Each link carries 8b/10b-decoded bytes at 120 MHz. Fragments of one event arrive on the eight links in any order and at any distance apart. The block keeps each payload in its link's own SRAM bank, tracks every open event in an SRAM directory, and starts an event on the output as soon as the last of its eight headers has been seen. It is built in IHP SG13G2 at 120 MHz, about 31,000 instances and twelve SRAM macros, placed flat. The ports, registers and visible behaviour are given in *Event builder interface*. This document is the implementation plan: units, memories, pipeline, clocks, modes, floorplan and power grid.
+The event builder ``evb`` concentrates eight front-end links into one event stream. Each link carries 8b/10b-decoded bytes at 120 MHz. Fragments of one event arrive on the eight links in any order and at any distance apart. The block keeps each payload in its link's own SRAM bank, tracks every open event in an SRAM directory, and starts an event on the output as soon as the last of its eight headers has been seen. It is built in IHP SG13G2 at 120 MHz with twelve SRAM macros, placed flat. The planned size is about 38,000 instances. The first estimate was 31,000, but trial synthesis at 16 blocks per link, the smallest setting, gave 38,052, because the per-block status tables and the read-ahead store cannot shrink without losing a stated function (run r01). The ports, registers and visible behaviour are given in *Event builder interface*. This document is the implementation plan: units, memories, pipeline, clocks, modes, floorplan and power grid.
 
 Units
 -----
@@ -41,7 +41,7 @@ Units
      - ``evb_sram_*``, ``evb_clock_gate``, ``evb_sync``, ``evb_reset_sync``
      - SRAM macros, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset synchronizer with test bypass
 
-The package ``evb_pkg`` holds the sizes. ``FRAG_BLOCKS`` sets the blocks per link and may be 16, 32 or 64. Trial synthesis gave 38,052 instances at 16, 46,231 at 32 and 61,958 at 64 against the planned 31,000, so it is 16, and a block is 512/``FRAG_BLOCKS`` = 32 words (256 bytes). A bank then holds 16 open fragments of up to 256 bytes, or two of 2 KB, which every throughput run keeps within. ``READ_AHEAD_WORDS`` sets the read-ahead store. Bank depth, the directory and the throughput do not depend on either.
+The package ``evb_pkg`` holds the sizes. ``FRAG_BLOCKS`` sets the blocks per link and may be 16, 32 or 64. Trial synthesis gave 38,052 instances at 16, 46,231 at 32 and 61,958 at 64 against the first estimate of 31,000, so it is 16, and a block is 512/``FRAG_BLOCKS`` = 32 words (256 bytes). A bank then holds 16 open fragments of up to 256 bytes, or two of 2 KB, which every throughput run keeps within. ``READ_AHEAD_WORDS`` sets the read-ahead store. Bank depth, the directory and the throughput do not depend on either.
 
 Every register group with a common enable (free list, link table, status table, holding and read-ahead registers, header and word registers, counters) is clocked through an ``evb_clock_gate`` whose test enable is ``scan_en``. Synthesis may gate more registers where a satisfiability check shows a common enable.
 

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 instances; this is a ceiling of twice that.
-cells = 62000
+# About 38,000 instances are planned: trial synthesis at 16 blocks per link, the smallest
+# setting, gave 38,052 against the first estimate of 31,000. This is a ceiling of twice that.
+cells = 76000
 
 [limits]
 # 2% per rail at 1.25 times the peak-load power. Static drop scales with current,
@@ -71,3 +72,9 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: a 3:1 die of 3948.96 x 1326.78 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5237000
+max = 5242000

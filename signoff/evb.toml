@@ -1,5 +1,9 @@
-include = "signoff/evb.limits.toml"
+include = ["signoff/evb.limits.toml", "signoff/evb-$rules.decks.toml"]
 design = "design.json"
+
+# DRC rule set, main or all (the kit's extra and density rules as well)
+[vars]
+rules = "main"
 
 [files]
 synth = "build/synth/evb.synth.v"
@@ -113,9 +117,6 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=workload"
 sources.VDD = [["TopMetal1", 387.9, 663.39], ["TopMetal1", 1177.7, 663.39], ["TopMetal1", 1967.5, 663.39], ["TopMetal1", 2757.3, 663.39], ["TopMetal1", 3547.1, 663.39]]
 sources.VSS = [["TopMetal1", 401.9, 663.39], ["TopMetal1", 1191.7, 663.39], ["TopMetal1", 1981.5, 663.39], ["TopMetal1", 2771.3, 663.39], ["TopMetal1", 3561.1, 663.39]]
-
-[decks]
-extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
