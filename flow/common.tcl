@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set_thread_count $thread_count
 
@@ -24,7 +25,7 @@ proc open_stage {previous} {
   read_libraries
   read_db $::results_dir/$previous.odb
   read_constraints
-  source $::env(RC_FILE)
+  read_wire_values
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }

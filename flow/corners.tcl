@@ -15,7 +15,7 @@ proc open_corners {previous} {
   read_db $::results_dir/$previous.odb
   set ::clock_tree_built 1
   read_constraints
-  source $::env(RC_FILE)
+  read_wire_values $::corners
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }

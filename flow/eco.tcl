@@ -15,7 +15,8 @@ if {$spef_dir ne ""} {
     read_spef -corner $corner [lindex $files 0]
   }
 } else {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  write_corner_parasitics $results_dir/parasitics_eco
+  read_corner_parasitics $results_dir/parasitics_eco $corners
 }
 report_corners eco_before
 
@@ -109,5 +110,6 @@ if {$markers || $antennas} {
 
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage 16_eco
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_corner_parasitics $results_dir/parasitics_eco
+read_corner_parasitics $results_dir/parasitics_eco $corners
 report_corners eco_after

@@ -40,7 +40,8 @@ set file [open $reports_dir/final.rpt w]
 puts $file $summary
 close $file
 
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# timing on extracted wires, as the sign-off reads them
+write_corner_parasitics $results_dir/parasitics
+read_corner_parasitics $results_dir/parasitics $corners
 report_corners final
 report_clock_latency

@@ -10,7 +10,8 @@ pnr_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 pnr_macros = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 pnr_macro_lefs = $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lef/$(macro).lef)
-pnr_slow_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The sign-off times with the platform's cell views, which differ from the kit's in revision.
+pnr_slow_libs = $(pnr_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_THREADS) \
@@ -131,9 +132,11 @@ pnr-clean:
 
 # clock tree to GDS
 # Stages after the tree time hold at the fast corner as well, and the final one reads extracted wires.
-pnr_fast_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+pnr_fast_libs = $(pnr_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_platform)/rcx_patterns.rules
+# extraction rules of the sign-off
+pnr_rcx_rules = $(pnr_platform)/IHP_rcx_patterns.rules
+route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules)
 route_gds = $(pnr_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/gds/$(macro).gds)
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $results_dir/9_detail_place.odb
 read_constraints $::env(MODE_SDC)
-source $::env(RC_FILE)
+read_wire_values
 estimate_parasitics -placement
 
 set mode $::env(MODE)

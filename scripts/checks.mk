@@ -159,7 +159,7 @@ $(power_dir)/power.rpt: $(CHECK_NETLIST_DB) $(power_dir)/workload.saif \
 	@for run in workload $(addprefix macro_,$(power_macros)); do \
 	  sdc=constraints/evb_$$([ $$run = workload ] && echo func || echo mbist).sdc; \
 	  THREADS=$(THREADS) POWER_DB=$(CHECK_NETLIST_DB) POWER_SDC=$$sdc SAIF_FILE=$(power_dir)/$$run.saif POWER_LABEL=$$run \
-	    POWER_SPEF=$(power_dir)/evb.spef POWER_REPORT=$@.tmp $(PNR) scripts/power_report.tcl \
+	    POWER_SPEF=$(power_dir)/evb.spef POWER_REPORT=$@.tmp RCX_RULES=$(pnr_rcx_rules) $(PNR) scripts/power_report.tcl \
 	    > $(power_dir)/$$run.power.log 2>&1 || { tail -n 20 $(power_dir)/$$run.power.log; exit 1; }; \
 	done
 	@mv $@.tmp $@
@@ -186,7 +186,7 @@ check-clock: $(CHECK_LAYOUT_DB)
 	@echo "check: clock tree and utilization of $(CHECK_LAYOUT_DB)"
 	@mkdir -p $(clock_dir)
 	@THREADS=$(THREADS) CLOCK_DB=$(CHECK_LAYOUT_DB) CLOCK_SDC=constraints/evb_func.sdc \
-	  CLOCK_REPORT=$(clock_dir)/clock.rpt $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
+	  CLOCK_REPORT=$(clock_dir)/clock.rpt RCX_RULES=$(pnr_rcx_rules) $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
 	  { tail -n 20 $(clock_dir)/clock.log; exit 1; }
 	@tclsh scripts/check_clock.tcl $(clock_dir)/clock.rpt
 

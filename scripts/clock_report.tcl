@@ -2,8 +2,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 set database $::env(CLOCK_DB)
 
-# slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# slow corner, with the platform's cell views as the sign-off reads them
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {512x64 256x48 256x64 256x16} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
@@ -21,10 +21,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef_file [file rootname $::env(CLOCK_REPORT)].spef
-  write_spef $spef_file
-  read_spef $spef_file
+  source [file join [file dirname [info script]] .. flow parasitics.tcl]
+  set parasitics_dir [file rootname $::env(CLOCK_REPORT)]_parasitics
+  write_corner_parasitics $parasitics_dir
+  read_spef $parasitics_dir/slow.spef
 } else {
   estimate_parasitics -placement
 }

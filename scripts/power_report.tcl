@@ -21,7 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   set spef_file $::env(POWER_SPEF)
   if {![file exists $spef_file]} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef_file
   }
   read_spef $spef_file

@@ -1,0 +1,53 @@
+# The sign-off's slow corner extracts 12% more capacitance than nominal, its fast corner 12% less.
+set extraction_scale {slow 1.12 fast 0.88}
+
+# Wire values for estimates come from the platform's table. The sign-off extracts its slow corner with
+# capacitance raised by the factor in extraction_scale and its fast corner with it lowered, so estimates
+# take the same factors.
+proc read_wire_values {{corners {}}} {
+  set file [open $::env(RC_FILE)]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+    set scale [dict get $::extraction_scale $corner]
+    foreach line $lines {
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0 && [lsearch -exact $words -via] < 0} {
+        lset words $at+1 [expr {[lindex $words $at+1] * $scale}]
+      }
+      if {[llength $corners]} {
+        lappend words -corner $corner
+      }
+      {*}$words
+    }
+  }
+}
+
+# Extracted wires, written once and read by each corner with its capacitance factor, as the sign-off
+# reads them.
+proc write_corner_parasitics {directory} {
+  file mkdir $directory
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $directory/nominal.spef
+  set file [open $directory/nominal.spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::extraction_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $directory/nominal.spef"
+    }
+    set file [open $directory/$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+
+proc read_corner_parasitics {directory corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $directory/$corner.spef
+  }
+}
