@@ -97,6 +97,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0
      - 1.280 cells, 5.160 core
      - `r08_clean_signoff.rst`_
+   * - r09
+     - 5dc2c7a
+     - GDS, then the sign-off's slack, clocks and electrical checks
+     - +0.191
+     - 0
+     - +0.060
+     - 11 edges
+     - \-
+     - 1.277 cells, 5.160 core
+     - `r09_timing_correlation.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -106,6 +116,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r06_first_signoff.rst: r06_first_signoff.rst
 .. _r07_mutants.rst: r07_mutants.rst
 .. _r08_clean_signoff.rst: r08_clean_signoff.rst
+.. _r09_timing_correlation.rst: r09_timing_correlation.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
 
