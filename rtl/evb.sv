@@ -208,6 +208,7 @@ module evb
   mbist_cmd_t        mbist_cmd;
   logic [MACROS-1:0] bist_fail;
   logic              mbist_running;
+  logic [MACROS-1:0] mbist_fail_bits;
 
   // ahb handshake
   logic              hs_req;
@@ -560,7 +561,7 @@ module evb
     .cnt_duplicate  (cnt_duplicate),
     .cnt_evicted    (cnt_evicted),
     .cnt_event_out  (cnt_event_out),
-    .bist_fail      (bist_fail),
+    .bist_fail      (mbist_fail_bits),
     .mbist_running  (mbist_running),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
@@ -576,7 +577,8 @@ module evb
     .bist_fail    (bist_fail),
     .mbist_running(mbist_running),
     .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
+    .mbist_fail   (mbist_fail),
+    .mbist_fail_bits(mbist_fail_bits)
   );
 
 endmodule

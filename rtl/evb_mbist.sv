@@ -11,7 +11,8 @@ module evb_mbist
   input  logic [MACROS-1:0] bist_fail,
   output logic              mbist_running,
   output logic              mbist_done,
-  output logic              mbist_fail
+  output logic              mbist_fail,
+  output logic [MACROS-1:0] mbist_fail_bits
 );
 
   typedef enum logic [2:0] {
@@ -227,6 +228,22 @@ module evb_mbist
       end
     end
   end
+
+  // The bank ports clear their fail bits only when run rises, so the bits read as zero from a test start
+  // until then, also when mbist_en falls first.
+  logic fail_masked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_masked <= 1'b0;
+    end else if (phase == IDLE && enable) begin
+      fail_masked <= 1'b1;
+    end else if (mbist_cmd.run) begin
+      fail_masked <= 1'b0;
+    end
+  end
+
+  assign mbist_fail_bits = bist_fail & {MACROS{!fail_masked}};
 
   // run never rises except at the start of a test
   a_run_start : assert property (@(posedge clk) disable iff (!rst_n)

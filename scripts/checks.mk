@@ -23,6 +23,8 @@ check_netlist_models := +define+FUNCTIONAL $(check_cell_dir)/sg13g2_udp.v $(chec
 check_rtl_models := +define+FUNCTIONAL $(RTL_PACKAGE) $(RTL_UNITS) $(check_macro_models) tb/models/sg13g2_slgcp_1.v
 check_stuck_models := $(subst $(check_sram_dir)/RM_IHPSG13_1P_512x64_c2_bm_bist.v,\
   tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v,$(check_netlist_models))
+check_rtl_stuck_models := $(subst $(check_sram_dir)/RM_IHPSG13_1P_512x64_c2_bm_bist.v,\
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v,$(check_rtl_models))
 
 check_sim_tools = $(if $(SIM),,$(error SIM is not set: tools/tools.mk names the simulator))
 
@@ -37,10 +39,10 @@ check_shows = for pattern in $(2); do grep -q -- "$$pattern" $(1) || \
 $(PNR_DIR)/7_scan_stitch.v: $(PNR_DIR)/7_scan_stitch.odb ;
 
 .PHONY: checks check-cases check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
-.PHONY: check-mbist check-mbist-bad check-clock check-clock-bad check-power check-power-bad
+.PHONY: check-mbist check-mbist-bad check-mbist-status check-clock check-clock-bad check-power check-power-bad
 .PHONY: check-current check-current-good check-current-bad
 
-checks: check-scan check-reset check-mbist check-clock check-power check-current
+checks: check-scan check-reset check-mbist check-mbist-status check-clock check-power check-current
 check-cases: check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
   check-current-bad
 
@@ -128,6 +130,20 @@ check-mbist-bad: $(CHECK_NETLIST) tb/evb_mbist_tb.sv tb/models/RM_IHPSG13_1P_512
 	@grep -E '(stuck at|^mbist|^MBIST)' $(mbist_dir)/stuck.log
 	@$(call check_shows,$(mbist_dir)/stuck.log,'mbist_fail 1' 'MBIST_STATUS 00030020. failing macros: u_bank\[5\]$$')
 	@echo "MBIST names the stuck bank as expected"
+
+# MBIST_STATUS over a stopped test, a three-cycle mbist_en pulse and a whole test, on the RTL with bit 5 of word 17
+# in bank 1 stuck at 0
+mbist_status_dir = $(CHECKS_DIR)/mbist/rtl
+
+check-mbist-status: $(RTL_PACKAGE) $(RTL_UNITS) tb/evb_mbist_status_tb.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v
+	$(check_sim_tools)
+	@echo "check: MBIST status on the RTL with a stuck cell in bank 1"
+	@$(call check_list,$(mbist_status_dir)/files.f,$(check_rtl_stuck_models) tb/evb_mbist_status_tb.sv)
+	@$(call sim_run,$(mbist_status_dir)/files.f,evb_mbist_status_tb,$(mbist_status_dir)/sim.log,\
+	  '+stuck_macro=u_bank[1]' +stuck_address=17 +stuck_bit=5 +stuck_value=0) || \
+	  { tail -n 30 $(mbist_status_dir)/sim.log; exit 1; }
+	@grep -E '(stuck at|reads|mbist)' $(mbist_status_dir)/sim.log
+	@grep -q '^mbist status: stop, pulse and stuck cell read as specified' $(mbist_status_dir)/sim.log
 
 # MBIST power of every macro's window against the workload's
 power_dir = $(CHECKS_DIR)/power/$(check_tag)
