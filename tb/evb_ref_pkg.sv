@@ -487,8 +487,12 @@ package evb_ref_pkg;
       if (f.blocks(2, 0) > 0) held[link].push_back(f);
       headers.push_back(f);
 
+      // an overflow fragment's payload is skipped like bytes outside a fragment, so its errors are not counted
       if (f.length == 0) begin
         state[link] = EOF_DUE;
+      end else if (f.overflow == OVF_YES) begin
+        current[link] = null;
+        state[link] = HUNT;
       end else begin
         state[link] = PAYLOAD;
       end

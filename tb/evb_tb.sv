@@ -743,6 +743,32 @@ module evb_tb;
     verdict();
   endtask
 
+  // A zero-length fragment is reported a cycle after its header, so it is not merged with a normal header of the
+  // same event that ends with it, and the event still leaves within 14 cycles.
+  task automatic empty_header_latency(inout logic [23:0] id);
+    for (int skew = -1; skew <= 1; skew++) begin
+      int normal_wait = skew < 0 ? -skew : 0;
+      int empty_wait = skew > 0 ? skew : 0;
+      longint last_header;
+      longint seen;
+      send_event(id, 32, 8'h3F);
+      wait_cycles(100);
+      push(6, {idles(normal_wait), fragment(id, 32)});
+      push(7, {idles(empty_wait), fragment(id, 0)});
+      last_header = cycle + 9 + (normal_wait > empty_wait ? normal_wait : empty_wait);
+      wait_header(id, 200, seen);
+      if (seen >= 0) begin
+        $display("latency: zero-length header %0d cycles after a normal one, header beat after %0d cycles", skew,
+                 seen - last_header);
+        if (seen - last_header > 14)
+          bench_fail($sformatf("latency: event %06h header beat %0d cycles after its last header, at most 14", id,
+                               seen - last_header));
+      end
+      wait_quiet(40);
+      id++;
+    end
+  endtask
+
   // latency without contention
 
   task automatic test_latency();
@@ -790,6 +816,7 @@ module evb_tb;
     send(7, id, 40, 1);
     wait_quiet(40);
     id++;
+    empty_header_latency(id);
 
     end_checks();
     expect_no_drops();
@@ -1548,7 +1575,238 @@ module evb_tb;
     expect_equal("payload errors", model.payload_errors, 14);
     expect_equal("drops", model.drops(), 0);
     expect_equal("events", model.events_out, id - 24'h0E_0000);
+    truncated_walk();
+    empty_error_source();
+    end_checks();
     verdict();
+  endtask
+
+  // beats as they leave, started while the output is quiet so that the first beat is a header
+  logic [63:0] log_data[$];
+  logic [2:0] log_link[$];
+  bit log_last[$];
+  bit log_err[$];
+  bit log_on;
+
+  task automatic beat_log();
+    forever begin
+      @(cycle_done);
+      if (!log_on) break;
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        log_data.push_back(out_data);
+        log_link.push_back(out_link);
+        log_last.push_back(out_last === 1'b1);
+        log_err.push_back(out_err === 1'b1);
+      end
+    end
+  endtask
+
+  task automatic log_start();
+    log_data.delete();
+    log_link.delete();
+    log_last.delete();
+    log_err.delete();
+    log_on = 1;
+    fork
+      beat_log();
+    join_none
+  endtask
+
+  // index of an event's header beat in the log, -1 if it has not left
+  function automatic int logged_event(logic [23:0] id, output int beats);
+    beats = 0;
+    for (int i = 0; i < log_data.size(); i++) begin
+      if ((i == 0 || log_last[i-1]) && log_data[i][23:0] == id) begin
+        for (int j = i; j < log_data.size(); j++) begin
+          if (log_last[j]) begin
+            beats = j - i + 1;
+            return i;
+          end
+        end
+      end
+    end
+    bench_fail($sformatf("event %06h not found among the beats logged", id));
+    return -1;
+  endfunction
+
+  // header beat fields and payload length of a logged event
+  function automatic int check_logged(string name, logic [23:0] id, logic [7:0] overflow_mask, int words, bit err);
+    int beats;
+    int first = logged_event(id, beats);
+    if (first < 0) return -1;
+    if (log_data[first][39:32] != 8'hFF || log_data[first][47:40] != overflow_mask)
+      bench_fail($sformatf("%s: event %06h arrival mask %02h overflow mask %02h, expected ff and %02h", name, id,
+                           log_data[first][39:32], log_data[first][47:40], overflow_mask));
+    if (beats != words + 1)
+      bench_fail($sformatf("%s: event %06h left as %0d beats, expected %0d", name, id, beats, words + 1));
+    if (log_err[first + beats - 1] != err)
+      bench_fail($sformatf("%s: event %06h out_err %0b on its last beat, expected %0b", name, id,
+                           log_err[first + beats - 1], err));
+    return first;
+  endfunction
+
+  function automatic logic [63:0] counted_word(logic [23:0] id, int w);
+    return {8'h5A, id, 32'(w)};
+  endfunction
+
+  // payload word w of the fragment reads counted_word(id, w)
+  function automatic symbol_q_t counted_fragment(logic [23:0] id, int length);
+    symbol_q_t q = fragment(id, length);
+    for (int i = 0; i < length; i++) begin
+      logic [63:0] word = counted_word(id, i / 8);
+      q[PAYLOAD_AT+i] = symbol(word[8*(i%8)+:8]);
+    end
+    return q;
+  endfunction
+
+  function automatic logic [63:0] sent_word(symbol_q_t q, int w);
+    logic [63:0] word;
+    for (int j = 0; j < 8; j++) word[8*j+:8] = q[PAYLOAD_AT+8*w+j].data;
+    return word;
+  endfunction
+
+  // Bank 2 is chained end to end by a 4 KB fragment, so every link entry holds a stale successor. A fragment of
+  // three blocks cut in its first block must free only that block, or the walk past its written words frees
+  // blocks of the 15-block fragment behind it, the next header gets them, and that fragment leaves corrupted.
+  task automatic truncated_walk();
+    logic [23:0] chained = 24'h00_0100;
+    logic [23:0] cut = 24'h00_0101;
+    logic [23:0] full = 24'h00_0102;
+    logic [23:0] late = 24'h00_0103;
+    symbol_q_t q;
+    longint overflows;
+    longint errors;
+    longint now;
+    int first;
+
+    watchdog = cycle + 20000;
+    set_aging(0, 'h3FF, 'h40);
+    wait_quiet(40);
+    log_start();
+    for (int l = 0; l < LINKS; l++) send(l, chained, l == 2 ? MAX_LENGTH : 0);
+    wait_quiet(40);
+    read_counter(CNT_OVERFLOW, overflows);
+    read_counter(CNT_PAYLOAD_ERROR, errors);
+
+    // link 7 holds both events open while bank 2 fills
+    q = fragment(cut, 768);
+    q[PAYLOAD_AT+40].err = 1'b1;
+    push(2, {q, counted_fragment(full, 3840)});
+    for (int l = 0; l < 7; l++) if (l != 2) push(l, {fragment(cut, 0), idles(768), fragment(full, 0)});
+    wait_links();
+    wait_cycles(20);
+    send(7, cut, 0);
+    while (!done_count.exists(cut) && cycle < watchdog) @(cycle_done);
+    wait_cycles(200);
+    read_counter(CNT_PAYLOAD_ERROR, now);
+    expect_equal("truncated_walk: PAYLOAD_ERROR increase", now - errors, 1);
+
+    // only the cut fragment's first block is free again
+    for (int l = 0; l < 7; l++) send(l, late, l == 2 ? 2 * BLOCK_BYTES : 0);
+    wait_links();
+    wait_cycles(40);
+    read_counter(CNT_OVERFLOW, now);
+    expect_equal("truncated_walk: OVERFLOW increase for two blocks on bank 2", now - overflows, 1);
+    push(7, {fragment(full, 0), idles(20), fragment(late, 0)});
+    wait_quiet(40);
+    log_on = 0;
+
+    first = check_logged("truncated_walk", cut, 8'h00, 96, 1);
+    if (first >= 0) begin
+      for (int w = 0; w < 96; w++) begin
+        logic [63:0] expected = w < 5 ? sent_word(q, w) : '0;
+        if (log_data[first+1+w] !== expected || log_link[first+1+w] !== 3'd2) begin
+          bench_fail($sformatf("truncated_walk: %06h word %0d link %0d data %016h, expected link 2 data %016h", cut, w,
+                               log_link[first+1+w], log_data[first+1+w], expected));
+          break;
+        end
+      end
+    end
+    first = check_logged("truncated_walk", full, 8'h00, 480, 0);
+    if (first >= 0) begin
+      for (int w = 0; w < 480; w++) begin
+        if (log_data[first+1+w] !== counted_word(full, w) || log_link[first+1+w] !== 3'd2) begin
+          bench_fail($sformatf("truncated_walk: %06h word %0d link %0d data %016h, expected link 2 data %016h", full,
+                               w, log_link[first+1+w], log_data[first+1+w], counted_word(full, w)));
+          break;
+        end
+      end
+    end
+    void'(check_logged("truncated_walk", late, 8'h04, 0, 0));
+    $display("truncated_walk: cut fragment freed one block, %06h left intact", full);
+  endtask
+
+  // A zero-length fragment's error comes only from bit 0 of its report. Bank 4's status entries are all left
+  // with the error bit set, and a clean zero-length fragment must still leave with out_err clear.
+  task automatic empty_error_source();
+    logic [23:0] base = 24'h00_0400;
+    logic [23:0] clean = 24'h00_0410;
+    logic [23:0] late_eof = 24'h00_0500;
+    logic [23:0] too_long = 24'h00_0501;
+    symbol_q_t q[16];
+    longint errors;
+    longint now;
+    longint asserted;
+    longint released;
+    int first;
+
+    watchdog = cycle + 30000;
+    set_aging(0, 'h3FF, 'h40);
+    wait_quiet(40);
+    read_counter(CNT_PAYLOAD_ERROR, errors);
+    log_start();
+
+    // sixteen one-block fragments cut in their last word fill bank 4
+    for (int e = 0; e < 16; e++) begin
+      q[e] = fragment(base + 24'(e), 64);
+      q[e][PAYLOAD_AT+60].err = 1'b1;
+      push(4, q[e]);
+      for (int l = 0; l < 7; l++) if (l != 4) push(l, {fragment(base + 24'(e), 0), idles(64)});
+    end
+    wait_links();
+    wait_cycles(20);
+    for (int e = 0; e < 16; e++) push(7, {fragment(base + 24'(e), 0), idles(10)});
+    wait_quiet(40);
+    read_counter(CNT_PAYLOAD_ERROR, now);
+    expect_equal("empty_error_source: PAYLOAD_ERROR increase", now - errors, 16);
+
+    send_event(clean, 0);
+    wait_quiet(40);
+    log_on = 0;
+    for (int e = 0; e < 16; e++) begin
+      first = check_logged("empty_error_source", base + 24'(e), 8'h00, 8, 1);
+      if (first < 0) continue;
+      for (int w = 0; w < 8; w++) begin
+        logic [63:0] expected = w < 7 ? sent_word(q[e], w) : '0;
+        if (log_data[first+1+w] !== expected || log_link[first+1+w] !== 3'd4)
+          bench_fail($sformatf("empty_error_source: %06h word %0d link %0d data %016h, expected link 4 data %016h",
+                               base + 24'(e), w, log_link[first+1+w], log_data[first+1+w], expected));
+      end
+    end
+    void'(check_logged("empty_error_source", clean, 8'h00, 0, 0));
+
+    // clean status after a core reset, with the error at the EOF position
+    core_reset(12, asserted, released);
+    wait_cycles(4);
+    after_core_reset(asserted, released);
+    log_start();
+    q[0] = fragment(late_eof, 0);
+    q[0][PAYLOAD_AT] = symbol(8'h00);
+    q[0].push_back(symbol(EOF, 1));
+    error_event(late_eof, 4, q[0], 0);
+    wait_quiet(40);
+
+    // an overflow fragment's payload is skipped, so its error is neither counted nor reported
+    q[1] = fragment(too_long, 5000);
+    q[1][PAYLOAD_AT+10].err = 1'b1;
+    error_event(too_long, 4, q[1], 0);
+    wait_quiet(40);
+    log_on = 0;
+    void'(check_logged("empty_error_source", late_eof, 8'h00, 0, 1));
+    void'(check_logged("empty_error_source", too_long, 8'h10, 0, 0));
+    reg_expect(counter_address(CNT_PAYLOAD_ERROR), 32'd1, "empty_error_source: PAYLOAD_ERROR after core reset");
+    reg_expect(counter_address(CNT_OVERFLOW), 32'd1, "empty_error_source: OVERFLOW after core reset");
+    $display("empty_error_source: zero-length fragments reported their own error bit only");
   endtask
 
   // fragments that do not fit
@@ -1634,6 +1892,52 @@ module evb_tb;
     check_pace($sformatf("long %0d-byte", length), ids, length + 10);
   endtask
 
+  // The read-ahead store must hold a link's own words from request to beat as well as the words read ahead for
+  // the next link. Seven 2 KB fragments end together and the event completes 100 cycles later, so the output
+  // runs on what the banks already hold, and then 16 events of 2 KB arrive on every link at full rate.
+  task automatic store_pace();
+    logic [23:0] bound = 24'h00_0200;
+    logic [23:0] base = 24'h00_0300;
+    logic [23:0] ids[$];
+    int names[5] = '{CNT_OVERFLOW, CNT_DROP_COLLISION, CNT_DROP_LATE, CNT_DROP_DUPLICATE, CNT_EVENTS_OUT};
+    longint at_start[5];
+    longint after;
+    longint idle;
+
+    watchdog = cycle + 45000;
+    wait_quiet(40);
+    for (int l = 0; l < 7; l++) send(l, bound, 2048);
+    push(7, {idles(2048 + 9 + 100 - 8), fragment(bound, 0)});
+    wait_quiet(40);
+    if (!header_seen.exists(bound) || !done_cycle.exists(bound)) begin
+      bench_fail($sformatf("store_pace: event %06h did not leave", bound));
+    end else begin
+      idle = done_cycle[bound] - header_seen[bound] + 1 - (1 + 7 * 256);
+      $display("store_pace: event %06h left in %0d cycles with %0d cycles without a beat", bound,
+               done_cycle[bound] - header_seen[bound] + 1, idle);
+      if (idle > 48) bench_fail($sformatf("store_pace: %0d cycles without a beat in event %06h, at most 48", idle,
+                                          bound));
+    end
+
+    foreach (names[i]) read_counter(names[i], at_start[i]);
+    for (int e = 0; e < 16; e++) send_event(base + 24'(e), 2048);
+    wait_quiet();
+    foreach (names[i]) begin
+      read_counter(names[i], after);
+      expect_equal($sformatf("store_pace: %s increase", counter_name(names[i])), after - at_start[i],
+                   names[i] == CNT_EVENTS_OUT ? 16 : 0);
+    end
+    for (int e = 0; e < 16; e++) begin
+      logic [23:0] id = base + 24'(e);
+      if (!header_beat.exists(id)) bench_fail($sformatf("store_pace: event %06h did not leave", id));
+      else if (header_beat[id][47:32] != 16'h00FF)
+        bench_fail($sformatf("store_pace: event %06h arrival mask %02h overflow mask %02h", id, header_beat[id][39:32],
+                             header_beat[id][47:40]));
+      if (e > 0) ids.push_back(id);
+    end
+    check_pace("store_pace 2048-byte", ids, 2048 + 10);
+  endtask
+
   task automatic test_long();
     watchdog = 40000;
     full_rate(24'h3C_0000, 16, 256, 3);
@@ -1641,6 +1945,8 @@ module evb_tb;
     end_checks();
     expect_no_drops();
     expect_equal("events", model.events_out, 21);
+    store_pace();
+    end_checks();
     verdict();
   endtask
 
@@ -2030,6 +2336,41 @@ module evb_tb;
                            finished));
   endfunction
 
+  // The self-test holds the datapath only, so configuration written before it is still there after it.
+  task automatic mbist_config_write();
+    set_aging(0, 'h3FF, 'h10);
+  endtask
+
+  task automatic mbist_config_kept();
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a self-test");
+    reg_expect(REG_AGE_LIMIT, 32'h10, "AGE_LIMIT after a self-test");
+    set_aging(1, 'h3FF, 'h40);
+  endtask
+
+  // An mbist_en pulse too short for the run bit to rise still starts a test. It clears done, fail and the
+  // per-macro bits in its first cycle, and it resets the datapath as a whole test does.
+  task automatic mbist_pulse(logic [23:0] id);
+    longint entered;
+    wait_quiet(40);
+    @(cycle_done);
+    mbist_en = 1'b1;
+    mbist_state = 1;
+    entered = cycle;
+    model.hold = 1;
+    monitor_on = 0;
+    wait_cycles(3);
+    mbist_en = 1'b0;
+    wait_cycles(30);
+    model.datapath_reset(entered, cycle);
+    model.hold = 0;
+    monitor_on = 1;
+    mbist_state = 0;
+    reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a 3-cycle mbist_en pulse");
+    send_event(id, 32);
+    wait_quiet();
+    if (!done_count.exists(id)) bench_fail($sformatf("event %06h did not leave after a 3-cycle mbist_en pulse", id));
+  endtask
+
   task automatic test_mbist();
     logic [23:0] base = 24'h8B_0000;
     logic [31:0] data;
@@ -2071,11 +2412,14 @@ module evb_tb;
     reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after traffic");
 
     // started again in mid-traffic, it runs to the end
+    mbist_config_write();
     for (int e = 0; e < 6; e++) send_event(base + 24'h200 + 24'(e), 256);
     wait_cycles(3 * 266 + 120);
     mbist_start(entered);
     wait_cycles(20);
     reg_expect(REG_MBIST_STATUS, 32'h0004_0000, "MBIST_STATUS in a new self-test");
+    wait_until(entered + 20000);
+    reg_expect(REG_MBIST_STATUS, 32'h0004_0000, "MBIST_STATUS at cycle 20,000 of a self-test");
     mbist_wait_done(entered, done_at);
     expect_equal("self-test cycles", done_at - entered, test_cycles);
     reg_read(REG_MBIST_STATUS, data, c0, c1);
@@ -2086,10 +2430,12 @@ module evb_tb;
     same_exit("in bank 6", in_bank, finished);
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) bench_fail("mbist_done or mbist_fail changed after exit");
     reg_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after exit");
+    mbist_config_kept();
     for (int e = 0; e < 6; e++) send_event(base + 24'h200 + 24'(e), 64);
     wait_quiet();
     check_counters();
     reg_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after traffic");
+    mbist_pulse(base + 24'h500);
 
     // core reset clears the result
     begin
