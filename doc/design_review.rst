@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D4 were made while the units were specified and measured, and P1 to P4 by the protocol models of *Entry and block ownership protocol*. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D4 were made while the units were specified and measured, and P1 to P4 by the protocol models of *Entry and block ownership protocol*. A review of the later changes (read-ahead store, ``out_link``, per-fragment error bits, zero fill of truncated fragments, MBIST fail bits, one-macro self-test) against the documents added V1 to V4, each with a directed test in the run named. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,23 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - high
      - The mask covers only the links that the compare stage accepted.
      - protocol model variant that must fail; ``collide`` case ``collide_duplicate_merge``
+   * - V1
+     - A fragment of three blocks is cut in its first block after a 4 KB fragment has chained the whole bank. If the bank port walks the link table past the written words, it frees blocks of the next fragment on the link, the next header takes them, and that event leaves with wrong payload and ``out_err`` clear.
+     - high
+     - A block is allocated only when its first word is written. The cursor stops at the written count and returns the block of the last written word there, and no block for later words.
+     - ``errors`` case ``truncated_walk``
+   * - V2
+     - The store sizing budgets eight entries for in-order words, but at 2 KB a link's own words wait about 33 cycles each for their beats. With at most eight in-order entries each link streams at 7/8 of a beat a cycle, and full-rate 2 KB traffic overflows a bank at about the fourth event.
+     - medium
+     - One pool. The read at the cursor may book any free entry, other reads only while fewer than 40 entries hold words beyond the cursor's fragment. The sizing is given for the words a link holds from request to beat.
+     - ``long`` case ``store_pace``
+   * - V3
+     - The error of a zero-word fragment could be read from bit 0 of its block field or from the status entry of that block. Status entries are never cleared, so a clean zero-length fragment after 16 faulty fragments on its link would leave with ``out_err`` set, and an error at the EOF position after a reset would be lost.
+     - medium
+     - Every report with zero words has a block field of 0 except bit 0, which is 0 for an overflow. The output stage takes the error from that bit only and opens no fragment of zero words.
+     - ``errors`` case ``empty_error_source``
+   * - V4
+     - The self-test's effect on configuration and counters, the status after a stopped test and the start of a test were not defined. A test shorter than the run bit's rise cleared done and fail but left the per-macro bits of the test before.
+     - medium
+     - The hold resets the datapath only. ``MBIST_STATUS`` is defined bit by bit, and a test start clears bits 11:0 with done and fail, the controller masking the local bits until the run bit clears them (RTL change in ``evb_mbist``).
+     - ``mbist`` (configuration kept, short pulse); ``check-mbist-status`` on the RTL with a stuck cell in bank 1

@@ -211,7 +211,7 @@ Headers, evictions by the aging scan and releases by the output stage are applie
    * - requests
      - outcome
    * - headers of one event ending in the same cycle on several links
-     - merged into one operation; the latency bound applies to them
+     - merged into one operation; the latency bound applies to them. A zero-length fragment is reported a cycle after its header ends, so its header takes a later operation, and the event still leaves within the bound
    * - two headers with different IDs for one free entry
      - one allocates the entry, the other is a collision; which one is free
    * - header and eviction of the same open entry
@@ -345,7 +345,29 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hbu
      - ``MBIST_STATUS``
      - RO
      - 0
-     - bits 11:0 per-macro fail (banks 0 to 7, tag, pointer 0, pointer 1, completion queue), bit 16 done, bit 17 fail, bit 18 running
+     - self-test result, in the table below
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - bits
+     - field
+     - behaviour
+   * - 11:0
+     - per-macro fail
+     - banks 0 to 7, tag, pointer 0, pointer 1, completion queue; set when a read of that macro miscompares, read live during a test and kept after it
+   * - 16
+     - done
+     - set when the last macro has been tested
+   * - 17
+     - fail
+     - set with done, as the OR of bits 11:0, and 0 while a test runs
+   * - 18
+     - running
+     - a test is running
+
+A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. Bits 11:0, 16 and 17 are cleared in that cycle, also when ``mbist_en`` falls again before the first macro is tested. A test stopped by ``mbist_en`` leaves done and fail at 0 and keeps bits 11:0. ``mbist_done`` and ``mbist_fail`` follow bits 16 and 17. ``core_rst_n`` clears the register.
 
 Core registers are 0x100 and up. Counters are 32 bits and wrap. When several units count the same event class in one cycle the counter advances by their number. A clear and an increment in the same cycle leave the counter at the number of increments, so no event is lost. A read returns the counter as it was in the ``core_clk`` cycle in which the request was taken. A write takes effect in the cycle in which it is taken.
 
@@ -367,8 +389,8 @@ Resets and modes
    * - ``fab_rst_n`` released
      - A transfer is accepted from the third ``fab_clk`` cycle after the release and completes normally, with extra wait states while an abandoned crossing drains.
    * - ``mbist_en`` high
-     - The datapath is held in reset as by ``core_rst_n``, the self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``. The registers stay accessible.
+     - The datapath is held in reset as by ``core_rst_n``. Configuration registers and counters keep their values, and register accesses are answered normally. The self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``.
    * - ``mbist_en`` low
-     - The datapath leaves reset as after ``core_rst_n``, the same number of cycles after ``mbist_en`` falls whether the test had finished or was stopped. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test.
+     - The datapath leaves reset as after ``core_rst_n``, the same number of cycles after ``mbist_en`` falls whether the test had finished or was stopped. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test. A stopped test leaves ``mbist_done`` and ``mbist_fail`` low.
 
 A scan test sets ``test_mode`` and ``scan_en`` and clocks both clock ports at 25 MHz. Chains 0 to 14 hold the ``core_clk`` registers and chain 15 the ``fab_clk`` registers.

@@ -82,7 +82,7 @@ A block has one owner at a time.
 
 The header reserves a count of blocks for the declared length. The first block is allocated at once so that the header can carry it, and the others as the words reach them, so the reservation always covers the fragment. A fragment without room is reported with zero length and owns no block. Ownership passes to the entry in the compare cycle that accepts the header, not when the verdict reaches the ingress, and blocks allocated after that belong to the entry from the start. On a drop verdict the ingress stops writing the fragment, gives back the rest of its reservation, and returns the blocks it has allocated by walking its own link table.
 
-The bank port returns a block only after its cursor has stepped past it, because the step reads the block's link table entry. A block whose successor is not yet allocated therefore stays with the bank port until the writer allocates one, which the reservation guarantees. The last block goes back after its last word. The bank port also keeps a fragment's first block until it has seen the fragment complete, because the fragment status is looked up through that block, and the status is frozen from then on.
+The bank port returns a block only after its cursor has stepped past it, because the step reads the block's link table entry. A block whose successor is not yet allocated therefore stays with the bank port until the writer allocates one, which the reservation guarantees. The last block goes back after its last word. A truncated fragment owns only the blocks that hold its written words, at least its first. Its cursor stops at the written count and returns the block of the last written word there. It reads no link table entry beyond that block, because such entries are left from earlier fragments and may name blocks that other fragments own. The models leave out payload errors, so the testbench's ``errors`` run checks this case. The bank port also keeps a fragment's first block until it has seen the fragment complete, because the fragment status is looked up through that block, and the status is frozen from then on.
 
 Directory pipeline
 ------------------

@@ -93,7 +93,7 @@ The tag keeps only the upper 16 bits of the event ID. Bits 7 to 0 follow from th
 Ingress
 -------
 
-The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Later blocks are allocated as the words reach them and are chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. An overflow fragment's payload is skipped unread, like bytes outside a fragment.
+The ingress registers its link's byte, ``k`` and ``err`` in the first cycle, then frames, captures the header and assembles words. Framing follows *Event builder interface*, section Link framing. When the last header byte has been registered it computes the index and the word count, ceil(length/8), and reserves ceil(words/``BLOCK_WORDS``) blocks. The first block is allocated at once, so that the header can report it. Each later block is allocated when its first word is complete and is chained in the link table. A fragment without room, or longer than 4096 bytes, is reported with zero words and ``hdr_overflow`` and its payload is discarded. A fragment of zero declared length is reported one cycle after its EOF position, with zero words and bit 0 of ``hdr_block`` set when that position held a payload error, so that the output stage can report it. In every report with zero words the other bits of ``hdr_block`` are 0, and bit 0 is 0 for an overflow fragment. An overflow fragment's payload is skipped unread, like bytes outside a fragment.
 
 The header request crosses to the directory as a toggle handshake, because the wire is long and is registered at both ends. The ingress places the fields and inverts ``hdr_req``. The directory inverts ``hdr_done`` when it takes the request into an operation, and the request is pending while the two differ. The ingress holds one header while it waits. A header that completes while one is still pending, or while two verdicts are outstanding, is discarded and counted as a header error. At full rate and 32-byte fragments a header waits at most 16 cycles, far less than the 42-cycle fragment. ``hdr_done`` and the verdicts are registered where they arrive. The room check is made one cycle before the last header byte, so a block returned in that cycle counts for the next header. A SOF or EOF character flagged by ``link_err`` is taken as an error, not as a SOF or EOF.
 
@@ -101,7 +101,7 @@ For every header it takes, the directory returns one verdict, in order: ``res_va
 
 Word assembly fills a 64-bit register, byte *j* into bits 8\ *j*\ +7 to 8\ *j*. A complete word moves to the one-word holding register (``wr_valid``, ``wr_addr``, ``wr_data``), which the bank port writes in the link's slot and acknowledges with ``wr_taken``. A link delivers one word in eight cycles and has one slot in eight, so a full word always finds the holding register free. A short last word can complete one to seven cycles after the word before it, and then waits in the assembly register. A fragment can therefore finish up to about 16 cycles after its last byte, after the next fragment's header has been reported, so the ingress keeps two fragment contexts (first block, words written, error).
 
-The fragment status table holds, for each block that starts a fragment, an error bit and the count of words written. It is written once, when the fragment completes, and a lookup of a fragment still open comes from its context. A fragment is complete once its EOF position has been checked, or a payload error has ended it, and every word it keeps is in the bank, so its error bit is final when it reports complete. A truncated fragment keeps the count of words it actually wrote, returns its unused reservation, and never allocates the blocks after the faulty word. The bank port reads the status by first block (``status_block``) and the link table by block (``chain_block``, ``chain_next``), both combinationally. The free list is a bitmap, so a release from the bank port and a release after a drop can land in one cycle.
+The fragment status table holds, for each block that starts a fragment, an error bit and the count of words written. It is written once, when the fragment completes, and a lookup of a fragment still open comes from its context. A fragment is complete once its EOF position has been checked, or a payload error has ended it, and every word it keeps is in the bank, so its error bit is final when it reports complete. A truncated fragment keeps the count of words it actually wrote, returns its unused reservation, and never allocates the blocks after the faulty word. With a written count *N* it holds max(1, ceil(*N*/32)) blocks, because a block is allocated only when its first word is written. The bank port reads the status by first block (``status_block``) and the link table by block (``chain_block``, ``chain_next``), both combinationally. The free list is a bitmap, so a release from the bank port and a release after a drop can land in one cycle.
 
 .. list-table:: Ingress to bank port
    :header-rows: 1
@@ -131,9 +131,9 @@ Bank schedule
 
 A macro samples its inputs at its clock edge at the end of the cycle in which they are driven (the access cycle). That edge comes 0.8 to 1.0 ns early, which the logic driving the inputs must allow for, and the read register captures ``A_DOUT`` at the end of the next cycle. A free-running count modulo 8, kept in lock-step in every bank port and in the output stage from the same reset, gives each bank its write slot: bank *i* writes in the access cycles in which the count equals *i*, and only then. The slot is reserved whether or not a word is waiting. The output stage never schedules a read that would reach bank *i*'s SRAM in that slot, so no write ever displaces a read in flight.
 
-The output stage opens one fragment at a time on each bank port (``rd_open`` with its first block and declared words) and then requests words one at a time (``rd_req``). A bank port has at most one open fragment. Each request reads the next word at the bank port's cursor, which walks the block chain. Requests cross to the bank port through a register at each end. A request on ``rd_req`` in cycle *t* drives the macro's inputs in cycle *t* + 1 (the access cycle), the word is captured in the bank port's read register at the end of cycle *t* + 2, and it is on ``rd_data`` (gated by its valid flag, 0 otherwise) in cycle *t* + 3. The output stage never issues a request whose access cycle is the bank's write slot. A word at or beyond the fragment's written count after a truncation is not read: the bank port returns 0 for it in the same cycle it would have returned data. A block is returned to the ingress (``free_valid``, ``free_block``) when the cursor steps past it, since its link entry is read at that step, and the last block at the fragment's last word. The first block is kept until ``rd_complete`` has been seen, so that its status entry cannot pass to a new fragment while this one still reads it. An open of zero words reports complete at once with nothing to request. The count is 0 in the first cycle after reset, and ``wr_taken`` is high in the write's access cycle. The holding register drives the macro's data and write-enable pins directly, and only the address passes the write and read mux.
+The output stage opens one fragment at a time on each bank port (``rd_open`` with its first block and declared words) and then requests words one at a time (``rd_req``). A bank port has at most one open fragment. Each request reads the next word at the bank port's cursor, which walks the block chain. Requests cross to the bank port through a register at each end. A request on ``rd_req`` in cycle *t* drives the macro's inputs in cycle *t* + 1 (the access cycle), the word is captured in the bank port's read register at the end of cycle *t* + 2, and it is on ``rd_data`` (gated by its valid flag, 0 otherwise) in cycle *t* + 3. The output stage never issues a request whose access cycle is the bank's write slot. A word at or beyond the fragment's written count after a truncation is not read: the bank port returns 0 for it in the same cycle it would have returned data. A block is returned to the ingress (``free_valid``, ``free_block``) when the cursor steps past it, since its link entry is read at that step, and the last block at the fragment's last word. The first block is kept until ``rd_complete`` has been seen, so that its status entry cannot pass to a new fragment while this one still reads it. For a truncated fragment with written count *N* the cursor stops at word *N*. It does not step through the link table for the words from *N* on, because the entries beyond the written blocks are stale, and it returns no block for them. The block that holds word *N* − 1 (the first block when *N* is 0) is returned at the request of word *N*. The output stage never opens a fragment of zero words. The count is 0 in the first cycle after reset, and ``wr_taken`` is high in the write's access cycle. The holding register drives the macro's data and write-enable pins directly, and only the address passes the write and read mux.
 
-``rd_avail`` tells the output stage how many words of the open fragment may be requested in total. While the fragment is still arriving it is the written count, but never the last declared word. Once the fragment is complete it is the declared count. Holding back the last word means that ``rd_err``, which is valid with ``rd_complete``, is final before the event's last beat, so ``out_err`` can report an error found late in the fragment. After ``rd_open`` the three signals are 0 for one cycle and valid from the second.
+``rd_avail`` tells the output stage how many words of the open fragment may be requested in total. While the fragment is still arriving it is the written count, but never the last declared word. Once the fragment is complete it is the declared count. Holding back the last word means that ``rd_err``, which is valid with ``rd_complete``, is final before the event's last beat, so ``out_err`` can report an error found late in the fragment. After ``rd_open`` the three signals are 0 for one cycle and valid from the second. A fragment of zero words takes its error only from bit 0 of its block field, never from a bank port, so a status entry left by an earlier fragment cannot reach ``out_err``.
 
 .. list-table:: Output stage to bank port
    :header-rows: 1
@@ -158,7 +158,9 @@ The output stage opens one fragment at a time on each bank port (``rd_open`` wit
 Output stage
 ------------
 
-Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link. A store entry is booked when its read is issued, and eight entries are kept for in-order words. While a link of *W* words streams, about *W*/8 of the reads must come from other banks and wait in the store, 32 words at 2 KB, and about eight in-order words are between request and beat, so the store has 48 entries. With 32 the 2 KB run fell behind by 71 cycles an event.
+Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link. The store is one pool. An entry is booked when its read is issued and freed when its beat is transferred. A read of the cursor's word may book any free entry. Any other read books an entry only while fewer than ``READ_AHEAD_WORDS`` − 8 entries hold words of fragments beyond the cursor's fragment. Words of the cursor's fragment and of fragments the cursor has passed always drain as beats, so the read at the cursor never waits for an entry and the store cannot deadlock.
+
+While a link of *W* words streams, its bank gives up *W*/8 cycles to its write slot, so about *W*/8 + 1 of its words must be read ahead while the link before it is sent. At 2 KB that is about 33 words. They are sent first when the link starts, and the words the cursor reads meanwhile wait about 33 cycles each for their beats, so a link's own words fill most of the store as well. With 48 entries seven 2 KB fragments that end together, in an event that completes 100 cycles later, leave with at most 48 cycles without a beat, and 2 KB events on every link at full rate keep pace with no overflow. With 32 entries the 2 KB run fell behind by 71 cycles an event.
 
 The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It holds two event contexts, the event being sent and the next one, and has one release outstanding at a time. A fragment is opened once every word of the previous fragment on its bank has been requested, the older event's first, and ``rd_err`` is sampled with ``rd_complete`` when a fragment's last word is requested. The bank port shows ``rd_avail``, ``rd_complete`` and ``rd_err`` of a newly opened fragment within three cycles of ``rd_open``. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
 
@@ -205,6 +207,8 @@ Latency
      - 1
    * - total
      - 12, with 2 in reserve
+
+A zero-length fragment is reported one cycle after its header ends, so its header is not merged with a normal header of the same event that ends in the same cycle. The normal header is arbitrated three cycles after its last byte, and the zero-length one waits for the two-cycle operation spacing, so the header beat comes 14 cycles after the last header byte. That case uses both reserve cycles.
 
 Three paths are long by nature and are registered stages from the start: SRAM read data into its read register, with the macro clock advanced and the register at the pins; the bank select mux; and directory forwarding. Header transport, block release, read requests to the bank ports and the MBIST broadcast each get a register at both ends of their long wire.
 
@@ -269,9 +273,9 @@ Test
 
 Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree.
 
-``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and finishes 51,302 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and finishes 51,302 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. The hold resets the datapath only, so configuration and counters keep their values. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
 
-The controller broadcasts one command (``mbist_cmd``: run, macro index, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when the index selects it, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test.
+The controller broadcasts one command (``mbist_cmd``: run, macro index, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when the index selects it, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test. The local bits are cleared by the run bit's rise, which a short ``mbist_en`` pulse may never reach, so the controller masks them in ``MBIST_STATUS`` from the test start until that rise. Done and fail are set together when the last macro's drain ends, fail as the OR of the per-macro bits.
 
 Floorplan
 ---------
