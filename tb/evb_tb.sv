@@ -36,24 +36,36 @@ module evb_tb;
   } ahb_op_t;
 
   // clocks
+  localparam real CORE_PERIOD = 8.333;
+  localparam real FAB_PERIOD = 10.0;
+
   real core_period;
   real fab_period;
   logic core_clk;
   logic fab_clk;
 
+  // The half periods are constants, and +period_ns is only checked against them. With a delay read
+  // at run time Verilator evaluated most registers of the design in its active region, as if a clock
+  // could change twice in one time step, and that took a third of the run time.
   initial begin
-    core_period = 8.333;
-    void'($value$plusargs("period_ns=%f", core_period));
+    real requested;
+    core_period = CORE_PERIOD;
+    if ($value$plusargs("period_ns=%f", requested)
+        && (requested < CORE_PERIOD - 0.0005 || requested > CORE_PERIOD + 0.0005)) begin
+      $display("ERROR +period_ns=%0.4f, but the bench runs core_clk at %0.3f ns", requested, core_period);
+      $display("BENCH FAIL");
+      $finish;
+    end
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   // fab_clk starts off phase so the two edges seldom meet
   initial begin
-    fab_period = 10.0;
+    fab_period = FAB_PERIOD;
     fab_clk = 1'b0;
     #(1.3);
-    forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
   end
 
   // design under test
@@ -226,8 +238,8 @@ module evb_tb;
     fab_cycles = 0;
     mbist_state = -1;
 
-    core_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     link_data = {LINKS{IDLE}};
     link_k = '1;
     link_err = '0;
@@ -241,11 +253,21 @@ module evb_tb;
     ahb_hprot = 4'b0011;
     ahb_hwdata = '0;
     ahb_hready = 1'b1;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     mbist_en = 1'b0;
     model.hold = 1;
+
+    // power-on reset
+    // Every reset reaches the registers through a synchronizer, whose output never falls if it starts
+    // low, so from a random start the registers behind a closed clock gate kept random contents. In
+    // test mode the pins drive all registers directly, and their fall here resets them before any edge.
+    #1ps;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #1ps;
+    test_mode = 1'b0;
   end
 
   function automatic void bench_fail(string text);
