@@ -128,7 +128,7 @@ check-floorplan-bad:
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/[0-9]_* $(PNR_DIR)/[0-9][0-9]_* $(PNR_DIR)/final.* $(PNR_DIR)/reports $(PNR_DIR)/logs \
-	  $(PNR_DIR)/evb_placed.png $(PNR_DIR)/evb_routed.png
+	  $(PNR_DIR)/evb_placed.png $(PNR_DIR)/evb_routed.png $(PNR_DIR)/evb_congestion_*.png
 
 # clock tree to GDS
 # Stages after the tree time hold at the fast corner as well, and the final one reads extracted wires.
@@ -189,6 +189,20 @@ $(PNR_DIR)/final.gds: $(STAMPS)/route_merge_gds.sha $(PNR_DIR)/final.def
 	  -rd gds="$(route_gds)" -rd output=$@ -rd top=evb > $(PNR_DIR)/logs/merge_gds.log 2>&1 || \
 	  { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
 
+# congestion of the first global routes, one picture a layer
+CONGESTION_LAYERS ?= TopMetal1 Metal2
+
+$(STAMPS)/route_congestion_picture.sha: FORCE
+	@scripts/stamp $@ flow/congestion_picture.tcl
+
+$(PNR_DIR)/evb_congestion_%.png: $(STAMPS)/route_congestion_picture.sha $(PNR_DIR)/12_global_route.odb
+	$(view_tools)
+	@echo "pnr: congestion picture $*"
+	@$(pnr_env) QT_QPA_PLATFORM=offscreen PICTURE=$@ LAYER=$* DEF_FILE=$(PNR_DIR)/12_global_route.def \
+	  GCELL_FILE=$(PNR_DIR)/12_global_route.gcells $(OPENROAD) flow/congestion_picture.tcl \
+	  > $(PNR_DIR)/logs/congestion_picture_$*.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/congestion_picture_$*.log; exit 1; }
+
 $(STAMPS)/route_final_picture.sha: FORCE
 	@scripts/stamp $@ flow/final_picture.tcl
 
@@ -200,7 +214,7 @@ $(PNR_DIR)/evb_routed.png: $(STAMPS)/route_final_picture.sha $(PNR_DIR)/final.de
 	  { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 
 .PHONY: pnr-clock-tree pnr-tree-repair pnr-global-route pnr-antennas pnr-detail-route pnr-fill
-.PHONY: pnr-final pnr-gds pnr-routed-picture pnr-route pnr-eco
+.PHONY: pnr-final pnr-gds pnr-routed-picture pnr-congestion-picture pnr-route pnr-eco
 
 pnr-clock-tree: $(PNR_DIR)/10_clock_tree.odb
 pnr-tree-repair: $(PNR_DIR)/11_tree_repair.odb
@@ -211,6 +225,7 @@ pnr-fill: $(PNR_DIR)/15_fill.odb
 pnr-final: $(PNR_DIR)/final.def
 pnr-gds: $(PNR_DIR)/final.gds
 pnr-routed-picture: $(PNR_DIR)/evb_routed.png
+pnr-congestion-picture: $(foreach layer,$(CONGESTION_LAYERS),$(PNR_DIR)/evb_congestion_$(layer).png)
 
 # through routing to the final views that the sign-off reads
 pnr-route: pnr-gds pnr-routed-picture

@@ -7,6 +7,22 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
+# gcell capacity and usage of the first routes, for the congestion picture
+set tech [ord::get_db_tech]
+set grid [[ord::get_db_block] getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set file [open $results_dir/12_global_route.gcells w]
+foreach name [dict keys $layer_adjustments] {
+  set layer [$tech findLayer $name]
+  for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+      puts $file [format "%s %d %d %g %g" $name $x $y [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]]
+    }
+  }
+}
+close $file
+
 estimate_parasitics -global_routing
 report_corners 12_global_route_first
 

@@ -39,7 +39,7 @@ set edge_offset [expr {$top_strap_edge_inset - ($top_strap_width + $top_strap_sp
 set edge_pitch [expr {round(($core_x1 - $core_x0 - 2 * $top_strap_edge_inset) / $grid) * $grid}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -spacing $top_strap_spacing \
   -pitch $edge_pitch -offset $edge_offset -number_of_straps 2
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # macro grids

@@ -75,6 +75,10 @@ set top_strap_width 10.0
 set top_strap_spacing 4.0
 set top_strap_sets 20
 set top_strap_edge_inset 30.0
+# A stack from a rail to a TopMetal1 strap takes four cuts across, not the strap's full width. A full
+# stack closed every upright Metal2 and Metal4 track under the straps, and global routing overflowed there.
+# One rail carries under 0.1 mA, well within four cuts a level.
+set rail_via_columns 4
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_grid_halo 5.0
@@ -130,14 +134,19 @@ set slew_margin 20
 set setup_margin 0.3
 
 # global route
-# Metal2 carries most pin access, so it keeps the most spare capacity. Detailed routing takes well
-# under a minute here, so the reserves are only what it needs to close, not what makes it fast.
+# Metal2 carries most pin access, so it keeps the most spare capacity. Detailed routing takes about a
+# minute here, so the reserves are only what it needs to close, not what makes it fast. With 50% on Metal2
+# and 40% on Metal3, single edges at the pointer macros' corners and in the channel between them were
+# one track short.
+# TopMetal1 keeps no reserve. Its 1.64 um width and spacing fit two wires in a 7.2 um gcell, which is
+# what the router counts, and any reserve rounds that down to one. Over the macros it is the only upright
+# layer, and with one wire a gcell the buses that cross the pointer macros overflowed there.
 set layer_adjustments {
-  Metal2    0.5
-  Metal3    0.4
+  Metal2    0.4
+  Metal3    0.3
   Metal4    0.1
   Metal5    0.1
-  TopMetal1 0.1
+  TopMetal1 0.0
 }
 
 # antennas
