@@ -107,6 +107,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - 1.277 cells, 5.160 core
      - `r09_timing_correlation.rst`_
+   * - r10
+     - 7ef5eaa
+     - GDS with the overflow fixes (r10d)
+     - +0.188 flow
+     - 0
+     - +0.062 flow
+     - 0 edges
+     - 0 router markers
+     - 1.283 cells, 5.160 core
+     - `r10_routing_overflow.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -117,6 +127,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r07_mutants.rst: r07_mutants.rst
 .. _r08_clean_signoff.rst: r08_clean_signoff.rst
 .. _r09_timing_correlation.rst: r09_timing_correlation.rst
+.. _r10_routing_overflow.rst: r10_routing_overflow.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
 
