@@ -58,6 +58,7 @@ $(SYNTH_DIR)/evb_pkg.sv: $(SYNTH_STAMP)
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # function: lock, design description and the testbench on the RTL
@@ -90,7 +91,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
-ci-layout: pnr-ci check-floorplan-bad equiv-stitched early
+ci-layout: pnr-ci check-floorplan-bad views-check-bad equiv-stitched early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/pnr $(BUILD)/signoff $(STAMPS)

@@ -38,3 +38,48 @@ Test
 ----
 
 Full scan has 16 chains, chain 15 holding the ``fab_clk`` registers. The memory self-test runs from ``mbist_en`` alone and needs no AHB access. Its result is on ``mbist_done`` and ``mbist_fail`` and, per macro, in ``MBIST_STATUS``, which keeps it after ``mbist_en`` falls.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``build/pnr/views/``, and ``make views-check`` reads them back against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``evb.gds``
+     - the merged layout with fill, top cell ``evb``, as the sign-off reads it
+   * - ``evb.lef``
+     - abstract of the die, with every signal pin on its layer and edge as placed, VDD and VSS as the ten TopMetal1 pins under the taps, and obstructions on Metal1 to TopMetal1
+   * - ``evb_slow.lib``, ``evb_typ.lib``, ``evb_fast.lib``
+     - timing models in functional mode at 1.08 V and 125 °C, 1.20 V and 25 °C, and 1.32 V and −40 °C (SRAMs at −55 °C)
+   * - ``evb.v``, ``evb_pg.v``
+     - the routed netlist without fill cells, without and with supply connections
+   * - ``evb_slow.spef``, ``evb_typ.spef``, ``evb_fast.spef``
+     - extracted wires with 1.12, 1.0 and 0.88 times the nominal capacitance, the sign-off's corners
+   * - ``evb_func.sdc``, ``evb_shift.sdc``, ``evb_mbist.sdc``
+     - constraints of each mode in one file, with the reason for each exception
+
+The abstract's obstructions are the block's wiring, grown until neighbouring shapes merge. Around each pin they are cut back by the spacing of the pin's layer, so that the pin can be reached on its own layer and the supply pins from TopMetal2.
+
+Each timing model is written in a session of its own, with one corner's cell and SRAM views and that corner's SPEF, from the functional constraints without the ports' driving cell, which would otherwise be counted into every arc. Setup and hold at the inputs keep the block's 5% on-chip variation, because the top can't derate a check. Clock-to-output delays and the clock tree paths are given without it, so that the top's own derates apply to them. Clock uncertainty is left to the top. ``test_mode``, ``scan_en`` and ``mbist_en`` are held by case analysis and have no arcs, nor have the AHB inputs that the block ignores. The models carry none of the bounds that the constraints set with ``set_max_delay``. No port arc crosses clocks, so the bounds between the two clocks change no arc. The reset pins are another matter. ``core_rst_n`` and ``fab_rst_n`` get ordinary setup arcs, which at the slow corner let ``core_rst_n`` arrive 5.9 ns later than the block's own bound of half a ``core_clk`` period, so the top must keep that bound on both pins itself, as ``evb_func.sdc`` gives it.
+
+The SDC files give the port budgets against the clock ports. The block's own constraints count them from the mean clock arrival at its registers, which in the routed block at the slow corner is 1.866 ns after ``core_clk`` and 0.713 ns after ``fab_clk``. The boundary lines (an ``sg13g2_buf_4`` driver and 10 fF) stand for the neighbours in the channel and can be replaced by the top's own cells.
+
+.. list-table:: Read-back
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - checked against
+   * - abstract
+     - the design's ports and placed pin shapes, the pin table of the specification, the supply taps, and the pins' clearance from obstructions
+   * - timing models
+     - the flat block in the timer at the slow corner, within 0.01 ns at link, ``out_ready`` and AHB inputs and at beat and AHB outputs, and clock-to-output falling from slow to fast
+   * - GDS
+     - one top cell ``evb`` and one label per port, on a pin shape of the port's layer
+   * - SDC
+     - read against ``evb.v`` with every warning an error, the mode's clocks and case analysis

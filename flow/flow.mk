@@ -19,7 +19,7 @@ pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_
   ADDITIONAL_LEFS="$(pnr_macro_lefs)" LIB_FILES="$(pnr_slow_libs)" \
   RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 
-pnr_common = flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+pnr_common = flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc)
 
 # a stage's scripts by content
 $(STAMPS)/pnr_%.sha: FORCE

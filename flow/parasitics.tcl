@@ -1,5 +1,6 @@
-# The sign-off's slow corner extracts 12% more capacitance than nominal, its fast corner 12% less.
-set extraction_scale {slow 1.12 fast 0.88}
+# The sign-off's slow corner extracts 12% more capacitance than nominal, its fast corner 12% less, and its
+# typical corner nominal.
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Wire values for estimates come from the platform's table. The sign-off extracts its slow corner with
 # capacitance raised by the factor in extraction_scale and its fast corner with it lowered, so estimates

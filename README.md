@@ -32,7 +32,7 @@ The RTL is frozen and the outline fixed (r05). A whole sign-off run from a clean
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
+The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing case of the abstract's read-back, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
 
 | target | what it does |
 |---|---|
@@ -41,6 +41,8 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
+| `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode |
+| `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
 | `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, clock, MBIST power, current density |
 | `make signoff` | everything to GDS, the whole sign-off run and the own checks |
 | `make early` | early sign-off of the scan-stitched placement |
@@ -54,6 +56,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 - `doc/specification.rst`: the plan, with units, memories, pipeline, clocks, modes, floorplan and power grid.
 - `doc/interface.rst`: ports, framing, outcomes, registers and reset behaviour.
+- `doc/integration.rst`: placement in the chip, supply, clocks, test and the hand-off views.
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `runs/README.rst`: the table of runs and their records.
 
@@ -62,4 +65,5 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - Register skew after routing (299 ps) and the SRAM clock advance of four banks (up to 1.026 ns) miss the plan's targets. Three attempts on the tree missed the skew.
 - Global routing overflows on 32 gcell edges that still have free tracks. Detailed routing is clean.
 - The kit's extra DRC rules and its density rules were not run.
-- The flow writes GDS, DEF and the netlist; the abstract LEF, the Liberty timing views, SPEF and the SDC set for hand-off have no make target yet.
+- The timing models are written in functional mode only. Scan and MBIST timing at the top needs the block's netlist and SPEF with the SDC of that mode.
+- The timing models do not carry the reset pins' bound of half a `core_clk` period. At the slow corner they let `core_rst_n` arrive 5.9 ns later than the block's constraints allow, so the top has to keep the bound itself.
