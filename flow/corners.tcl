@@ -60,3 +60,90 @@ proc reset_nets {} {
   }
   dict keys $found
 }
+
+# extracted wires of a routed database at both corners, as the sign-off reads them
+proc read_routed_parasitics {name} {
+  write_corner_parasitics $::results_dir/parasitics_$name
+  read_corner_parasitics $::results_dir/parasitics_$name $::corners
+}
+
+# ECO rounds on a routed database
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that an ECO left as they were are locked, so that legalizing moves only new and resized ones.
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of the nets whose pins changed or moved, taken out for the router
+proc destroy_changed_wires {signatures} {
+  set block [ord::get_db_block]
+  set touched 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return $touched
+}
+
+# Rerouted long nets can break antenna rules again, so repair and route repeat while faults stay.
+proc route_eco {name} {
+  set drc_report $::reports_dir/${name}_drc.rpt
+  for {set round 0} {$round < 3} {incr round} {
+    detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration \
+      -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer -verbose 1
+    set antennas [check_antennas -report_file $::reports_dir/${name}_antennas.rpt]
+    if {$antennas == 0} {
+      break
+    }
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  puts "$name route: $markers drc markers, $antennas antenna violations"
+  list $markers $antennas
+}

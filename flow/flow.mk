@@ -140,7 +140,7 @@ route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules)
 route_gds = $(pnr_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/gds/$(macro).gds)
 
-PNR_FINAL_STAGE ?= 15_fill
+PNR_FINAL_STAGE ?= 17_eco
 ECO_SPEF_DIR ?=
 KLAYOUT ?= klayout -zz
 
@@ -165,14 +165,18 @@ $(PNR_DIR)/14_detail_route.odb: $(STAMPS)/route_detail_route.sha $(PNR_DIR)/13_a
 $(PNR_DIR)/15_fill.odb: $(STAMPS)/route_fill.sha $(PNR_DIR)/14_detail_route.odb
 	$(call pnr_run,flow/fill.tcl,15_fill,$(route_env))
 
-# ECO on the filled database, with the sign-off's parasitics when ECO_SPEF_DIR names their folder
+# register skew and sram advance on the filled database, timed on extracted wires
+$(PNR_DIR)/16_clock_eco.odb: $(STAMPS)/route_clock_eco.sha $(PNR_DIR)/15_fill.odb
+	$(call pnr_run,flow/clock_eco.tcl,16_clock_eco,$(route_env))
+
+# timing ECO after the clock ECO, with the sign-off's parasitics when ECO_SPEF_DIR names their folder
 $(STAMPS)/route_eco_inputs.sha: FORCE
 	@scripts/stamp $@ ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 
-$(PNR_DIR)/16_eco.odb: $(STAMPS)/route_eco.sha $(STAMPS)/route_eco_inputs.sha $(PNR_DIR)/15_fill.odb
-	$(call pnr_run,flow/eco.tcl,16_eco,$(route_env) ECO_FROM=15_fill ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+$(PNR_DIR)/17_eco.odb: $(STAMPS)/route_eco.sha $(STAMPS)/route_eco_inputs.sha $(PNR_DIR)/16_clock_eco.odb
+	$(call pnr_run,flow/eco.tcl,17_eco,$(route_env) ECO_FROM=16_clock_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 
-# final database, DEF and netlist from the filled database, or from the ECO's with PNR_FINAL_STAGE=16_eco
+# final database, DEF and netlist from the timing ECO, or from an earlier stage given as PNR_FINAL_STAGE
 $(STAMPS)/route_final_stage.sha: FORCE
 	@scripts/stamp $@ PNR_FINAL_STAGE=$(PNR_FINAL_STAGE)
 
@@ -214,7 +218,7 @@ $(PNR_DIR)/evb_routed.png: $(STAMPS)/route_final_picture.sha $(PNR_DIR)/final.de
 	  { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 
 .PHONY: pnr-clock-tree pnr-tree-repair pnr-global-route pnr-antennas pnr-detail-route pnr-fill
-.PHONY: pnr-final pnr-gds pnr-routed-picture pnr-congestion-picture pnr-route pnr-eco
+.PHONY: pnr-final pnr-gds pnr-routed-picture pnr-congestion-picture pnr-route pnr-eco pnr-clock-eco
 
 pnr-clock-tree: $(PNR_DIR)/10_clock_tree.odb
 pnr-tree-repair: $(PNR_DIR)/11_tree_repair.odb
@@ -230,5 +234,5 @@ pnr-congestion-picture: $(foreach layer,$(CONGESTION_LAYERS),$(PNR_DIR)/evb_cong
 # through routing to the final views that the sign-off reads
 pnr-route: pnr-gds pnr-routed-picture
 
-# The final views come from the ECO's database with 'make pnr-route PNR_FINAL_STAGE=16_eco'.
-pnr-eco: $(PNR_DIR)/16_eco.odb
+pnr-clock-eco: $(PNR_DIR)/16_clock_eco.odb
+pnr-eco: $(PNR_DIR)/17_eco.odb

@@ -160,6 +160,21 @@ set route_end_iteration 64
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# clock eco
+# Register skew is judged below 0.2 ns at the slow corner, and routing moves the leaves again, so the ECO
+# aims well inside it.
+set skew_aim 0.17
+set eco_rounds 3
+set ceiling_rise 0.04
+set sram_aim_tolerance 0.03
+# Pins whose slack stays above these may lose slack down to them. Pins below them must not lose any.
+set setup_guard 0.30
+set hold_guard 0.05
+set clock_slew_limit 0.15
+set macro_slew_limit 0.20
+set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set drive_sizes {1 2 4 8 16}
+
 # eco
 # The ECO mends misses only, so its margins stay near zero and it adds few cells.
 set eco_setup_margin 0.0
