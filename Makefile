@@ -78,11 +78,12 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks
-signoff: pnr-route
+# the whole sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off command, then
+# the own checks and the views' read-back
+signoff: pnr-route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks views-check || status=1; \
 	exit $$status
 
 # the test command of the README
