@@ -171,7 +171,7 @@ Errors in a fragment
    * - a data byte, a control character other than EOF, or ``link_err`` where the EOF is due
      - payload error: every declared word is kept; bytes up to the next EOF or SOF are discarded
    * - a header completes while the link's previous header still waits for the directory
-     - header error: the new fragment is discarded. This needs fragments shorter than 6 bytes at full rate on several links.
+     - header error: the new fragment is discarded. At full rate this needs fragments shorter than 32 bytes on several links, and of 8 bytes or less while no event leaves.
 
 A truncated fragment is still streamed at its declared length, so a reported fragment always completes. A payload error sets ``out_err`` on the event's last beat, whenever it was found, also for a fragment of zero declared length. It never changes the header beat's data, though ``out_err`` can be set on the header beat when that beat is also the last. The payload of an overflow fragment is skipped unread, like bytes outside a fragment, so errors in it are neither counted nor reported.
 

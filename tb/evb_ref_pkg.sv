@@ -41,8 +41,7 @@ package evb_ref_pkg;
   localparam longint PREFIX_SLACK = 24;
   localparam longint LAG = 64;
 
-  // a header this close behind the link's previous one (a fragment under 6 bytes) may be discarded while
-  // that one waits
+  // other links' headers this far before a link's previous header may still be ahead of it in arbitration
   localparam longint CROWDED = 16;
 
   function automatic logic [11:0] counter_address(int n);
@@ -269,6 +268,8 @@ package evb_ref_pkg;
     ref_fragment current[LINKS];
     int serial[LINKS];
     longint last_header[LINKS];
+    logic [23:0] last_id[LINKS];
+    bit last_empty[LINKS];
     bit hold;
 
     // fragments holding bank blocks, per link
@@ -315,6 +316,8 @@ package evb_ref_pkg;
         current[i] = null;
         serial[i] = 0;
         last_header[i] = -1;
+        last_id[i] = '0;
+        last_empty[i] = 0;
         word[i] = '0;
       end
       hold = 0;
@@ -431,6 +434,21 @@ package evb_ref_pkg;
       endcase
     endfunction
 
+    // A header is discarded if it ends by the cycle in which the link's previous header is arbitrated. That one
+    // reaches the arbiter 3 cycles after its end (4 at zero length) and can follow one eviction and one
+    // operation, 2 cycles apart, for each other event ID that other links had waiting.
+    function longint latest_arbitration(int link);
+      longint previous = last_header[link];
+      logic [23:0] rivals[$];
+      for (int l = 0; l < LINKS; l++) begin
+        bit known = 0;
+        if (l == link || last_header[l] < previous - CROWDED || last_id[l] == last_id[link]) continue;
+        foreach (rivals[i]) if (rivals[i] == last_id[l]) known = 1;
+        if (!known) rivals.push_back(last_id[l]);
+      end
+      return previous + 4 + longint'(last_empty[link]) + 2 * rivals.size();
+    endfunction
+
     function void start_fragment(int link, longint cycle);
       current[link] = new(link, serial[link]);
       serial[link]++;
@@ -468,8 +486,10 @@ package evb_ref_pkg;
       word[link] = '0;
       position[link] = 0;
 
-      f.crowded = last_header[link] >= 0 && cycle - last_header[link] < CROWDED;
+      f.crowded = last_header[link] >= 0 && cycle <= latest_arbitration(link);
       last_header[link] = cycle;
+      last_id[link] = f.id;
+      last_empty[link] = f.length == 0;
       void'(counters[CNT_FRAGMENTS + link].add(cycle, cycle + REPORT_SLACK, f.crowded));
       if (f.crowded) void'(counters[CNT_HEADER_ERROR].add(cycle, cycle + REPORT_SLACK, 1));
       if (f.too_long) begin
