@@ -117,6 +117,26 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0 router markers
      - 1.283 cells, 5.160 core
      - `r10_routing_overflow.rst`_
+   * - r11
+     - c5aaafe
+     - testbench on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r11_bench_time_and_reset_start.rst`_
+   * - r12
+     - c5aaafe
+     - testbench and coverage on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r12_review_of_changes.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -128,6 +148,8 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r08_clean_signoff.rst: r08_clean_signoff.rst
 .. _r09_timing_correlation.rst: r09_timing_correlation.rst
 .. _r10_routing_overflow.rst: r10_routing_overflow.rst
+.. _r11_bench_time_and_reset_start.rst: r11_bench_time_and_reset_start.rst
+.. _r12_review_of_changes.rst: r12_review_of_changes.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
 
