@@ -137,6 +137,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - \-
      - `r12_review_of_changes.rst`_
+   * - r13
+     - 8402760
+     - GDS with the clock ECO, then the whole sign-off (only record failed)
+     - +0.366
+     - 0
+     - +0.055
+     - 0 edges
+     - 0
+     - 1.288 cells, 5.160 core
+     - `r13_clock_eco.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -150,6 +160,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r10_routing_overflow.rst: r10_routing_overflow.rst
 .. _r11_bench_time_and_reset_start.rst: r11_bench_time_and_reset_start.rst
 .. _r12_review_of_changes.rst: r12_review_of_changes.rst
+.. _r13_clock_eco.rst: r13_clock_eco.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
 
