@@ -12,10 +12,11 @@ STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/evb.toml
 # e.g. --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# DRC rules of the whole sign-off: main, or all for the kit's extra and density rules as well
-DRC_RULES ?= main
-ifneq ($(filter-out main all,$(DRC_RULES)),)
-$(error DRC_RULES must be main or all)
+# DRC rules of the whole sign-off: density for the main rules and density after fill, or all for the kit's
+# extra rules as well
+DRC_RULES ?= density
+ifneq ($(filter-out density all,$(DRC_RULES)),)
+$(error DRC_RULES must be density or all)
 endif
 
 # FRAG_BLOCKS=16, 32 or 64 builds a synthesis trial with that many blocks per link in a folder of its own

@@ -51,7 +51,7 @@ Views
    * - file
      - contents
    * - ``evb.gds``
-     - the merged layout with fill, top cell ``evb``, as the sign-off reads it
+     - the merged layout with filler cells and with Activ and Metal1 to TopMetal1 fill (datatype 22), top cell ``evb``, as the sign-off reads it
    * - ``evb.lef``
      - abstract of the die, with every signal pin on its layer and edge as placed, VDD and VSS as the ten TopMetal1 pins under the taps, and obstructions on Metal1 to TopMetal1
    * - ``evb_slow.lib``, ``evb_typ.lib``, ``evb_fast.lib``
@@ -62,6 +62,8 @@ Views
      - extracted wires with 1.12, 1.0 and 0.88 times the nominal capacitance, the sign-off's corners
    * - ``evb_func.sdc``, ``evb_shift.sdc``, ``evb_mbist.sdc``
      - constraints of each mode in one file, with the reason for each exception
+
+The fill is drawn in the GDS alone, so the SPEF and the timing models leave out its coupling. It keeps 0.42 µm from the block's own shapes on Metal1 to Metal5, 3 µm on TopMetal1 and 1.1 µm from cells on Activ, and the same from the die edge. TopMetal2 and its fill belong to the chip, which must bring that layer to its density.
 
 The abstract's obstructions are the block's wiring, grown until neighbouring shapes merge. Around each pin they are cut back by the spacing of the pin's layer, so that the pin can be reached on its own layer and the supply pins from TopMetal2.
 

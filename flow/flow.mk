@@ -186,12 +186,24 @@ $(PNR_DIR)/final.def: $(STAMPS)/route_final.sha $(STAMPS)/route_final_stage.sha 
 $(STAMPS)/route_merge_gds.sha: FORCE
 	@scripts/stamp $@ flow/merge_gds.py
 
-$(PNR_DIR)/final.gds: $(STAMPS)/route_merge_gds.sha $(PNR_DIR)/final.def
-	@echo "pnr: final.gds"
+$(PNR_DIR)/final.unfilled.gds: $(STAMPS)/route_merge_gds.sha $(PNR_DIR)/final.def
+	@echo "pnr: final.unfilled.gds"
 	@$(KLAYOUT) -r flow/merge_gds.py -rd technology=$(pnr_platform)/sg13g2.lyt -rd def_file=$(PNR_DIR)/final.def \
 	  -rd lefs="$(pnr_platform)/lef/sg13g2_tech.lef $(pnr_platform)/lef/sg13g2_stdcell.lef $(pnr_macro_lefs)" \
 	  -rd gds="$(route_gds)" -rd output=$@ -rd top=evb > $(PNR_DIR)/logs/merge_gds.log 2>&1 || \
 	  { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
+
+# metal and active fill in the top cell, for the kit's density rules
+pnr_layer_names = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(STAMPS)/route_fill_gds.sha: FORCE
+	@scripts/stamp $@ flow/fill.py $(pnr_layer_names) MACROS="$(pnr_macros)"
+
+$(PNR_DIR)/final.gds: $(STAMPS)/route_fill_gds.sha $(PNR_DIR)/final.unfilled.gds
+	@echo "pnr: final.gds"
+	@$(KLAYOUT) -r flow/fill.py -rd input=$(PNR_DIR)/final.unfilled.gds -rd output=$@ -rd top=evb \
+	  -rd layers=$(pnr_layer_names) -rd macros="$(pnr_macros)" > $(PNR_DIR)/logs/fill_gds.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/fill_gds.log; rm -f $@; exit 1; }
 
 # congestion of the first global routes, one picture a layer
 CONGESTION_LAYERS ?= TopMetal1 Metal2

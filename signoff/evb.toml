@@ -1,9 +1,14 @@
 include = ["signoff/evb.limits.toml", "signoff/evb-$rules.decks.toml"]
 design = "design.json"
 
-# DRC rule set, main or all (the kit's extra and density rules as well)
+# DRC rule set: density (the main rules and density after fill) or all (the kit's extra rules as well)
 [vars]
-rules = "main"
+rules = "density"
+
+# TopMetal2 belongs to the chip
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
 
 [files]
 synth = "build/synth/evb.synth.v"

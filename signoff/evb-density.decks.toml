@@ -1,0 +1,4 @@
+# the main rules and density after fill, about half an hour on this die
+[decks]
+extra_rules = false
+density = true
