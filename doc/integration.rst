@@ -6,7 +6,42 @@ Integration notes
 Placement in the chip
 ---------------------
 
-The outline is a 3:1 rectangle with its long side east to west, a die of 3948.96 x 1326.78 µm, fixed at RTL freeze. The links enter on the north edge in link order, link 0 at the west end, on TopMetal1 above their bank columns. ``core_clk`` enters at the north centre. The output beats leave at the south centre. AHB-Lite, ``fab_clk``, the resets and the test ports are on the west edge. The block routes on Metal1 to TopMetal1, and TopMetal2 over it is the chip's.
+The outline is a 3:1 rectangle with its long side east to west, a die of 3948.96 x 1326.78 µm, fixed at RTL freeze. The core is inset 7.68 µm at the ends and 7.56 µm along the long edges. The eight fragment banks stand in two rows along the long edges, and the directory, pointer and queue macros at the centre. The east edge has no pins.
+
+.. list-table:: Pins by edge (centres in µm from the die's lower left corner, routed layout of run r13)
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - edge
+     - ports
+     - layer
+     - position
+   * - north
+     - ``link_data``, ``link_k``, ``link_err`` (80)
+     - TopMetal1
+     - x = 234.0 to 3715.6, link 0 at the west end, each link's ten pins above its bank
+   * - north
+     - ``core_clk``
+     - Metal4
+     - x = 1974.7
+   * - south
+     - ``out_data``, ``out_valid``, ``out_last``, ``out_err``, ``out_link``, ``out_ready`` (71)
+     - Metal4
+     - x = 1907.5 to 2041.9
+   * - west
+     - ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, AHB-Lite (94)
+     - Metal3
+     - y = 541.8 to 940.8
+   * - west
+     - ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``scan_in``, ``scan_out`` (37)
+     - Metal3
+     - y = 386.4 to 537.6
+   * - top
+     - VDD, VSS (five pins each)
+     - TopMetal1
+     - y = 663.39, see Supply
+
+The block routes signals on Metal1 to TopMetal1. Metal1 to Metal4 are blocked over the macros. Its grid uses Metal1 rails, Metal5 straps lengthwise, TopMetal1 strap pairs across at a twentieth of the width, and Metal5 stripes over the macros. The links cross the north bank row on TopMetal1. TopMetal2 over the whole block is free for the chip, which needs it for the supply trunks and their taps. The GDS holds fill on Activ and Metal1 to TopMetal1, none on TopMetal2.
 
 Supply
 ------
@@ -32,12 +67,54 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - static in functional use (0); in scan test the reset pins drive the flip-flops directly
 
-The input budgets assume the chip's drivers launch from the same clock tree root, with delays counted from the mean clock arrival at the block's registers (*Event builder interface*, section Ports). Chain 15 of the scan chains is timed against ``fab_clk``, chains 0 to 14 against ``core_clk``.
+The resets need no order. At power-up both are asserted with the clocks running, and either may be released first. The fabric registers answer once ``fab_rst_n`` is released, and ``STATUS.core_ready`` reads 1 once the core side is out of reset. Core registers and the links are used only after that (*Event builder interface*, section Resets and modes).
+
+The input budgets assume the chip's drivers launch from the same clock tree root, with delays counted from the mean clock arrival at the block's registers.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - ports
+     - mode
+     - budget
+   * - ``link_data``, ``link_k``, ``link_err``
+     - all
+     - input delay 3.3 ns against ``core_clk``
+   * - ``out_ready``
+     - all
+     - input delay 4.2 ns against ``core_clk``
+   * - ``out_data``, ``out_valid``, ``out_last``, ``out_err``, ``out_link``
+     - all
+     - output delay 4.2 ns against ``core_clk``
+   * - ``ahb_*``
+     - all
+     - input and output delay 5.0 ns against ``fab_clk``
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - input and output delay up to 25% of the 40 ns shift period, against ``core_clk`` (chains 0 to 14) or ``fab_clk`` (chain 15)
+   * - ``mbist_done``, ``mbist_fail``
+     - mbist
+     - output delay up to half a ``core_clk`` period
+   * - ``core_rst_n``, ``fab_rst_n``, ``mbist_en``
+     - all
+     - asynchronous, bounded inside the block to half a period of their clock
+
+The block's clock tree has an insertion delay of about 1.86 ns from ``core_clk`` and 0.66 ns from ``fab_clk`` at the slow corner. Its SRAM macros are clocked on a branch of their own, 0.8 to 1.0 ns ahead of the registers at the slow corner (0.87 to 0.93 ns in run r13), so that their read data has time to reach the registers at the macro pins. The chip sees none of this at the ports except through the timing models.
 
 Test
 ----
 
-Full scan has 16 chains, chain 15 holding the ``fab_clk`` registers. The memory self-test runs from ``mbist_en`` alone and needs no AHB access. Its result is on ``mbist_done`` and ``mbist_fail`` and, per macro, in ``MBIST_STATUS``, which keeps it after ``mbist_en`` falls.
+Full scan has 16 chains of mux-D flip-flops, stitched by location. Chains 0 to 14 hold the 13,284 ``core_clk`` flip-flops, 885 or 886 each, and chain 15 the 72 ``fab_clk`` flip-flops. A scan test sets ``test_mode`` and ``scan_en`` high and clocks both clock ports at 25 MHz, so a shift of the longest chain takes 886 cycles (35.4 µs). ``scan_en`` is also the clock gates' test enable, and ``test_mode`` takes the resets from the reset pins.
+
+The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
+
+1. Raise ``mbist_en``. The datapath is held in reset, and the test runs March C- on the twelve macros one at a time, banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro.
+2. Wait for ``mbist_done``, 51,302 ``core_clk`` cycles after the test starts (428 µs at 120 MHz, at most 52,000 cycles).
+3. Read ``mbist_fail``, and over AHB-Lite ``MBIST_STATUS`` for the failing macro (*Event builder interface*, section Registers). The result stays there after ``mbist_en`` falls, until the next test starts or ``core_rst_n`` is asserted.
+4. Lower ``mbist_en``. The datapath leaves reset as after ``core_rst_n``, and configuration registers and counters keep their values.
+
+Because one macro runs at a time, the self-test draws less than the peak load (26.0 mW while a bank is tested, against 38.4 mW for the workload, run r08).
 
 Views
 -----
