@@ -147,6 +147,26 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0
      - 1.288 cells, 5.160 core
      - `r13_clock_eco.rst`_
+   * - r14
+     - 984b78e
+     - DRC with every rule, before and after fill
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (TM2.c)
+     - \-
+     - `r14_every_drc_rule.rst`_
+   * - r15
+     - 984b78e
+     - make signoff from a clean checkout: SIGNOFF OPEN on TM2.c only
+     - +0.366
+     - 0
+     - +0.055
+     - 0 edges
+     - 1 (TM2.c)
+     - 1.288 cells, 5.160 core
+     - `r15_closure_signoff.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -161,7 +181,9 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r11_bench_time_and_reset_start.rst: r11_bench_time_and_reset_start.rst
 .. _r12_review_of_changes.rst: r12_review_of_changes.rst
 .. _r13_clock_eco.rst: r13_clock_eco.rst
+.. _r14_every_drc_rule.rst: r14_every_drc_rule.rst
+.. _r15_closure_signoff.rst: r15_closure_signoff.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r05 and r06, drawn by ``make pnr-routed-picture``. The figures of r05 come from the flow's own reports, those of r06 from the sign-off with extracted parasitics.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r15, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of r08, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.
+``signoff.csv`` holds the main figures of r15, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.

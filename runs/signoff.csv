@@ -1,18 +1,18 @@
 name,figure,value
 evb,bench_cycles,28784
-evb,bench_latency_cycles,13
+evb,bench_latency_cycles,14
 evb,bench_workload_beats_per_kcycle,785
 evb,bench_workload_dropped,0
-evb,cell_area_um2,1.27964e+06
+evb,cell_area_um2,1.28798e+06
 evb,core_area_um2,5.15955e+06
 evb,die_area_um2,5.2394e+06
-evb,excepted_endpoints,27188
+evb,excepted_endpoints,27190
 evb,exceptions,10
-evb,hold_slack_ns,0.071742
+evb,hold_slack_ns,0.054594
 evb,max_delays_ns,72.4995
 evb,period_ns,8.333
-evb,power_mw,38.4436
-evb,setup_slack_ns,0.044519
-evb,synth_cells,38150
-evb,timed_endpoints,127761
-evb,wire_length_um,4.52791e+06
+evb,power_mw,39.3601
+evb,setup_slack_ns,0.36635
+evb,synth_cells,38023
+evb,timed_endpoints,127770
+evb,wire_length_um,4.63311e+06

@@ -4,31 +4,31 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of runs r05 to r08: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of run r15: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
 
 ## Targets and results
 
-The RTL is frozen and the outline fixed (r05). A whole sign-off run from a clean checkout (r08) gives **SIGNOFF PASS** from the sign-off command, with 29 checks passed. The design is still **not signed off**, because the project's own clock check fails: register skew after routing and the SRAM clock advance of four banks miss the plan's targets. `signoff/pending` lists every open item with its figure.
+The RTL is frozen and the outline fixed (r05). The whole sign-off from a clean checkout of commit 984b78e (run r15) gives **SIGNOFF OPEN**: 28 checks pass, and the DRC check is open on one rule, the kit's global TopMetal2 density, which the block cannot meet because TopMetal2 belongs to the chip. It stands in `signoff/pending` with a reason that starts with `tool:`, and the floorplan check's test that nothing lies above TopMetal1 stands in for it. Every own check passes. The design is therefore **not signed off** by the sign-off command's verdict, and this one rule is the only item open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r08 (testbench `workload`), 1c191ae |
-| fragments dropped at peak load | 0 | 0 | r08, 1c191ae |
-| latency without contention | 14 cycles or fewer | 13 | r08 (testbench `latency`), 1c191ae |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.045 ns (func, mbist), +16.04 ns (shift) | r08, 1c191ae |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r08, 1c191ae |
-| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.254 ns slow, +0.072 ns fast | r08, 1c191ae |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r08, 1c191ae |
-| register skew at slow | under 200 ps (plan) | 299 ps, open | r08, 1c191ae |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.938 to 1.026 ns, open | r08, 1c191ae |
-| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die, 51.7% after placement and repair | r05, 835583a |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,150 synthesized, 55,185 placed | r01, r08 |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r08, 1c191ae |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r08, 1c191ae |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.19% (2.29 mV) at 38.44 mW | r08, 1c191ae |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 37% of that share, worst via 4% | r08, 1c191ae |
-| MBIST power | below the workload's | 26.0 mW per bank against 38.44 mW | r08, 1c191ae |
-| DRC and LVS | clean, no waiver | 0 markers (main rules; extra rules not run), LVS clean | r08, 1c191ae |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r15 (testbench `workload`), 984b78e |
+| fragments dropped at peak load | 0 | 0 | r15, 984b78e |
+| latency without contention | 14 cycles or fewer | 14 | r15 (testbench `latency`), 984b78e |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.366 ns (func, mbist), +16.45 ns (shift) | r15, 984b78e |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r15, 984b78e |
+| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.253 ns slow, +0.055 ns fast | r15, 984b78e |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r15, 984b78e |
+| register skew at slow | under 200 ps (plan) | 169 ps | r15 (own clock check), 984b78e |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.874 to 0.925 ns | r15 (own clock check), 984b78e |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.8% after the ECOs | r05, r15 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,606 placed | r15, 984b78e |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route overflow | r10, r15 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r15, 984b78e |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.40 mV) at 39.36 mW | r15, 984b78e |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 30% of that share, worst via 10% | r15, 984b78e |
+| MBIST power | below the workload's | 26.3 mW per bank window against 39.36 mW | r15, 984b78e |
+| DRC and LVS | clean, no waiver | main and density rules: TM2.c only (open, see above); extra rules: see r14; LVS clean | r15, 984b78e |
 
 ## Building and testing
 
@@ -62,8 +62,8 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Register skew after routing (299 ps) and the SRAM clock advance of four banks (up to 1.026 ns) miss the plan's targets. Three attempts on the tree missed the skew.
-- Global routing overflows on 32 gcell edges that still have free tracks. Detailed routing is clean.
-- The kit's extra DRC rules and its density rules were not run.
+- The kit's global TopMetal2 density rule (TM2.c) fails at 0%, because the requirements leave TopMetal2 to the chip. Every other density rule passes after fill.
+- The metal fill is in the GDS only, so the extracted parasitics and the timing views leave out its coupling, estimated at 3% to 5% more wire capacitance (r14). The setup slack at slow is +0.366 ns.
 - The timing models are written in functional mode only. Scan and MBIST timing at the top needs the block's netlist and SPEF with the SDC of that mode.
 - The timing models do not carry the reset pins' bound of half a `core_clk` period. At the slow corner they let `core_rst_n` arrive 5.9 ns later than the block's constraints allow, so the top has to keep the bound itself.
+- The latency run now reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12).
