@@ -48,6 +48,143 @@ Supply
 
 The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and each must drop five taps, at x = (2k+1)/10 of the block's width for k = 0 to 4. The block's supply pins are 10 x 20 µm TopMetal1 shapes at those positions, VDD 7 µm west and VSS 7 µm east of each, so each net's tap must land on its own pin. The IR-drop limit of 2% per rail at 1.25 times the peak-load power is the block's own share; the chip's trunks add their drop on top.
 
+Power
+-----
+
+The block's static IR drop and the DC current density of its grid are computed on the routed layout at 1.25 times the peak-load power. The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) this gives 31.96 mW, so the grid is analysed at 39.95 mW, of which 6.42 mW is drawn by the SRAMs.
+
+.. list-table:: Taps and their currents at 39.95 mW
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - x (µm)
+     - y (µm)
+     - current (mA)
+   * - VDD
+     - TopMetal1
+     - 387.90
+     - 663.39
+     - 4.49
+   * - VDD
+     - TopMetal1
+     - 1177.70
+     - 663.39
+     - 7.36
+   * - VDD
+     - TopMetal1
+     - 1967.50
+     - 663.39
+     - 8.37
+   * - VDD
+     - TopMetal1
+     - 2757.30
+     - 663.39
+     - 8.08
+   * - VDD
+     - TopMetal1
+     - 3547.10
+     - 663.39
+     - 4.99
+   * - VSS
+     - TopMetal1
+     - 401.90
+     - 663.39
+     - 4.54
+   * - VSS
+     - TopMetal1
+     - 1191.70
+     - 663.39
+     - 7.40
+   * - VSS
+     - TopMetal1
+     - 1981.50
+     - 663.39
+     - 8.47
+   * - VSS
+     - TopMetal1
+     - 2771.30
+     - 663.39
+     - 8.05
+   * - VSS
+     - TopMetal1
+     - 3561.10
+     - 663.39
+     - 4.85
+
+Each rail carries 33.29 mA in all. The worst drop of each rail is at a cell's Metal1 supply pin, some 230 µm south of the taps' line and between two taps.
+
+.. list-table:: Static IR drop at 39.95 mW, limit 2% (24 mV)
+   :header-rows: 1
+
+   * - rail
+     - worst drop (mV)
+     - worst drop (%)
+     - mean drop (mV)
+     - place (x, y in µm, Metal1)
+   * - VDD
+     - 5.09
+     - 0.42
+     - 1.93
+     - 2470.99, 434.21
+   * - VSS
+     - 5.14
+     - 0.43
+     - 1.91
+     - 1658.85, 423.57
+
+The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
+
+.. list-table:: Worst DC current density at 39.95 mW
+   :header-rows: 1
+
+   * - layer
+     - place (x, y in µm)
+     - current (mA)
+     - width or cuts
+     - density
+     - LEF limit
+     - share of 70%
+   * - Metal1
+     - 2548.08, 434.70 (VDD)
+     - 0.089
+     - 0.44 µm
+     - 0.201 mA/µm
+     - 1.0 mA/µm
+     - 29%
+   * - Metal5
+     - 1973.67, 576.16 (VSS)
+     - 0.311
+     - 2.0 µm
+     - 0.155 mA/µm
+     - 2.0 mA/µm
+     - 11%
+   * - TopMetal1
+     - 1981.50, 657.72 (VSS)
+     - 5.08
+     - 10.0 µm
+     - 0.508 mA/µm
+     - 15 mA/µm
+     - 5%
+   * - Via1 to Via4
+     - 2559.85, 434.70 (VDD)
+     - 0.099
+     - 4 cuts
+     - 0.025 mA/cut
+     - 0.4 mA/cut
+     - 9%
+   * - TopVia1
+     - 2559.43, 434.70 (VDD)
+     - 0.074
+     - 4 cuts
+     - 0.019 mA/cut
+     - 1.4 mA/cut
+     - 2%
+
+Every figure in this section is an estimate, because the SRAMs' Liberty gives their power at the typical corner only. The sign-off's own power of the same workload is 39.36 mW, 23% above the 31.96 mW used here, because it computes about twice the scan flip-flops' internal power from the same activity. The drop and the currents are linear in the load, so at 1.25 times the sign-off's figure (49.2 mW) the worst drop would be about 6.3 mV (0.53%) and Metal1 would reach 35% of its share. ``make power-reports`` writes both reports into ``build/pnr/power/``.
+
 Clocks and resets
 -----------------
 

@@ -245,3 +245,34 @@ check-current-bad: tests/cases/current_grid.def tests/cases/current_bad/VDD.curr
 	  echo "check_current passed tests/cases/current_bad"; exit 1; fi
 	@$(call check_shows,$(current_dir)/bad.log,'^FAIL  Metal5')
 	@echo "check_current rejects tests/cases/current_bad as expected"
+
+# IR drop and current density of the routed grid at the scaled workload power, fed at the sign-off's taps
+grid_dir := $(PNR_DIR)/power
+GRID_DROP_LIMIT_PCT := 2.0
+SPICE ?= ngspice -b
+
+.PHONY: power-reports
+
+$(grid_dir)/power.txt: $(PNR_DIR)/final.def $(power_dir)/workload.saif $(SIGNOFF_CONFIG) scripts/grid_solve.tcl \
+  scripts/grid_common.tcl scripts/power_activity.tcl
+	$(pnr_tools)
+	@mkdir -p $(@D)
+	@$(pnr_env) THREADS=$(THREADS) GRID_DIR=$(grid_dir) GRID_DB=$(PNR_DIR)/final.odb GRID_SDC=constraints/evb_func.sdc \
+	  GRID_SPEF=$(PNR_DIR)/parasitics/typ.spef SAIF_FILE=$(power_dir)/workload.saif POWER_SCALE=$(CURRENT_SCALE) \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(PNR) scripts/grid_solve.tcl > $(grid_dir)/solve.log 2>&1 || \
+	  { tail -n 20 $(grid_dir)/solve.log; exit 1; }
+	@for net in VDD VSS; do \
+	  $(SPICE) $(grid_dir)/$$net.sp > $(grid_dir)/$$net.spice.log 2>&1 && test -s $(grid_dir)/$$net.solution || \
+	    { tail -n 20 $(grid_dir)/$$net.spice.log; exit 1; }; \
+	done
+
+$(grid_dir)/ir.rpt: $(grid_dir)/power.txt scripts/grid_report.tcl
+	$(pnr_tools)
+	@$(pnr_env) THREADS=$(THREADS) GRID_DIR=$(grid_dir) GRID_DEF=$(PNR_DIR)/final.def LIMIT_SHARE=$(CURRENT_SHARE) \
+	  DROP_LIMIT_PCT=$(GRID_DROP_LIMIT_PCT) $(PNR) scripts/grid_report.tcl > $(grid_dir)/report.log 2>&1 || \
+	  { tail -n 20 $(grid_dir)/report.log; exit 1; }
+
+power-reports: $(grid_dir)/ir.rpt
+	@cat $(grid_dir)/ir.rpt
+	@echo
+	@cat $(grid_dir)/current.rpt

@@ -44,13 +44,14 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode |
 | `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
 | `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, clock, MBIST power, current density |
+| `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
 | `make signoff` | everything to GDS, the whole sign-off run and the own checks |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
 
 A stage is redone when the content of its inputs changes. Results go to `build/`, which may be a link to a cache folder.
 
-The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow platform in `$FLOW_HOME`, OpenROAD, Verilator and the synthesis, layout, simulation and equivalence programs that [tools/README.rst](tools/README.rst) names with their versions.
+The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow platform in `$FLOW_HOME`, OpenROAD, Verilator, ngspice and the synthesis, layout, simulation and equivalence programs that [tools/README.rst](tools/README.rst) names with their versions.
 
 ## Documents
 
