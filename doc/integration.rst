@@ -51,7 +51,7 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed on the routed layout at 1.25 times the peak-load power. The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of run r15 at 1.25 times the peak-load power (run r16). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
 The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) this gives 31.96 mW, so the grid is analysed at 39.95 mW, of which 6.42 mW is drawn by the SRAMs.
 

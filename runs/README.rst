@@ -167,6 +167,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 1 (TM2.c)
      - 1.288 cells, 5.160 core
      - `r15_closure_signoff.rst`_
+   * - r16
+     - 0785dcc
+     - IR drop and current density at 1.25 times the workload (make power-reports)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r16_power_reports.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -183,6 +193,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r13_clock_eco.rst: r13_clock_eco.rst
 .. _r14_every_drc_rule.rst: r14_every_drc_rule.rst
 .. _r15_closure_signoff.rst: r15_closure_signoff.rst
+.. _r16_power_reports.rst: r16_power_reports.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r15, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
