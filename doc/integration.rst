@@ -299,3 +299,23 @@ The SDC files give the port budgets against the clock ports. The block's own con
      - one top cell ``evb`` and one label per port, on a pin shape of the port's layer
    * - SDC
      - read against ``evb.v`` with every warning an error, the mode's clocks and case analysis
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - TopMetal2 density
+     - The kit's global TopMetal2 density (TM2.c, 25%) fails at 0% on the block, which draws nothing on TopMetal2. The chip's trunks and fill must bring that layer to its density.
+   * - fill coupling
+     - The fill is in the GDS only. The SPEF and the timing models leave out its coupling, estimated at 3% to 5% more wire capacitance, against a setup slack of +0.366 ns at the slow corner.
+   * - reset bound in the models
+     - The timing models let ``core_rst_n`` arrive 5.9 ns later than the block's bound of half a ``core_clk`` period, which the top must keep itself (see Views).
+   * - test modes in the models
+     - The timing models cover the functional mode only. Scan and MBIST timing at the top needs the netlist, the SPEF and the SDC of that mode.
+   * - power engines
+     - The grid reports use the router's power of the workload, 23% below the sign-off's figure. At the sign-off's figure the drop and currents would be 23% higher, still far inside their limits (see Power).
