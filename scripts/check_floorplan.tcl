@@ -24,14 +24,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$tech getDbUnitsPerMicron]
 source [file join [file dirname [info script]] check_common.tcl]
-
-proc microns {value} {
-  expr {double($value) / $::scale}
-}
-
-proc box {object} {
-  list [microns [$object xMin]] [microns [$object yMin]] [microns [$object xMax]] [microns [$object yMax]]
-}
+source [file join [file dirname [info script]] check_layout.tcl]
 
 proc plain {object} {
   string map {\\ {}} [$object getName]
@@ -193,26 +186,6 @@ dict for {name inst} $macros {
 result [expr {[llength $intruders] == 0}] "no cell within $least_halo um of a macro [lrange $intruders 0 4]"
 
 # pin sides
-proc pin_box {bterm} {
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    foreach shape [$bpin getBoxes] {
-      lappend boxes [list {*}[box $shape] [[$shape getTechLayer] getName]]
-    }
-  }
-  return $boxes
-}
-
-proc edge_of {shape} {
-  lassign $shape x0 y0 x1 y1
-  set edges {}
-  if {abs($y1 - $::die_y1) < 0.01} { lappend edges north }
-  if {abs($y0 - $::die_y0) < 0.01} { lappend edges south }
-  if {abs($x0 - $::die_x0) < 0.01} { lappend edges west }
-  if {abs($x1 - $::die_x1) < 0.01} { lappend edges east }
-  return $edges
-}
-
 set wrong_edge {}
 set link_centres {}
 foreach bterm [$block getBTerms] {
@@ -220,7 +193,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set shapes [pin_box $bterm]
+  set shapes [pin_shapes $bterm]
   if {[llength $shapes] == 0} {
     lappend wrong_edge "$name (no pin)"
     continue
@@ -244,8 +217,8 @@ foreach bterm [$block getBTerms] {
     set expected west
     set placed 1
   }
-  if {$expected ni [edge_of $shape] || !$placed} {
-    lappend wrong_edge "$name ([edge_of $shape])"
+  if {$expected ni [pin_edges $shape] || !$placed} {
+    lappend wrong_edge "$name ([pin_edges $shape])"
   }
 }
 result [expr {[llength $wrong_edge] == 0}] "ports on their edge: links north over their banks, core_clk north centre,\
@@ -266,7 +239,7 @@ foreach net_name {VDD VSS} {
   set taps {}
   if {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      foreach shape [pin_box $bterm] {
+      foreach shape [pin_shapes $bterm] {
         lassign $shape x0 y0 x1 y1 layer
         if {$layer eq $target_top_layer && $y0 < ($die_y0 + $die_y1) / 2 && $y1 > ($die_y0 + $die_y1) / 2} {
           lappend taps [expr {($x0 + $x1) / 2}]
@@ -291,7 +264,7 @@ foreach net_name {VDD VSS} {
 set top_level [level $target_top_layer]
 set above {}
 foreach bterm [$block getBTerms] {
-  foreach shape [pin_box $bterm] {
+  foreach shape [pin_shapes $bterm] {
     if {[level [lindex $shape 4]] > $top_level} {
       lappend above "pin [plain $bterm] on [lindex $shape 4]"
     }

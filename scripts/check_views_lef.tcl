@@ -1,5 +1,6 @@
 source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] check_layout.tcl]
 
 set lef_file $::env(LEF_FILE)
 set supply_layer TopMetal1
@@ -13,14 +14,6 @@ read_lef $lef_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$tech getDbUnitsPerMicron]
-
-proc microns {value} {
-  expr {double($value) / $::scale}
-}
-
-proc box {object} {
-  list [microns [$object xMin]] [microns [$object yMin]] [microns [$object xMax]] [microns [$object yMax]]
-}
 
 proc listed {names} {
   expr {[llength $names] ? ": [join [lrange $names 0 9] {, }]" : ""}
@@ -82,26 +75,6 @@ proc mterm_shapes {mterm} {
   return $shapes
 }
 
-proc bterm_shapes {bterm} {
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach shape [$bpin getBoxes] {
-      lappend shapes [list {*}[box $shape] [[$shape getTechLayer] getName]]
-    }
-  }
-  return $shapes
-}
-
-proc edges {shape} {
-  lassign $shape x0 y0 x1 y1
-  set found {}
-  if {abs($y1 - $::die_y1) < 0.01} { lappend found north }
-  if {abs($y0 - $::die_y0) < 0.01} { lappend found south }
-  if {abs($x0 - $::die_x0) < 0.01} { lappend found west }
-  if {abs($x1 - $::die_x1) < 0.01} { lappend found east }
-  return $found
-}
-
 # edges and layers of the specification's pin table
 proc expected_side {name} {
   if {[regexp {^link_} $name]} {
@@ -123,12 +96,12 @@ dict for {name mterm} $pins {
   }
   set bterm [dict get $ports $name]
   set shapes [mterm_shapes $mterm]
-  if {[lsort $shapes] ne [lsort [bterm_shapes $bterm]]} {
+  if {[lsort $shapes] ne [lsort [pin_shapes $bterm]]} {
     lappend moved $name
   }
   lassign [expected_side $name] edge layer
-  if {[llength $shapes] != 1 || $edge ni [edges [lindex $shapes 0]] || [lindex $shapes 0 4] ne $layer} {
-    lappend wrong_side "$name ([join [lsort -unique [concat {*}[lmap shape $shapes { edges $shape }]]] /])"
+  if {[llength $shapes] != 1 || $edge ni [pin_edges [lindex $shapes 0]] || [lindex $shapes 0 4] ne $layer} {
+    lappend wrong_side "$name ([join [lsort -unique [concat {*}[lmap shape $shapes { pin_edges $shape }]]] /])"
   }
   if {[$mterm getIoType] ne [$bterm getIoType]} {
     lappend wrong_direction $name
