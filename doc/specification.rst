@@ -230,6 +230,8 @@ Clocks, resets and modes
 
 Each reset pin has its own ``evb_reset_sync``. ``core_rst_n`` resets control and the MBIST fail bits through one, and the datapath through a second one whose input is also held low by the MBIST controller. In ``test_mode`` every reset comes straight from its pin.
 
+The clock tree is built for the macros as well as the registers. The twelve SRAM clock pins hang on a branch of their own, from its own root buffer beside the ``core_clk`` pin, which arrives 0.8 to 1.0 ns before the mean register arrival at the slow corner. The macros' read data, up to 6.42 ns after their clock at the slow corner, then has a cycle plus the advance to reach its read register. At the inputs the 1.05 ns hold time of ``A_DIN`` and ``A_BM`` ends 0.05 to 0.25 ns after the launching register's clock edge, which its clock-to-output of about 0.4 ns covers. The advance shrinks to about 0.4 ns at the fast corner, so hold into the macros is checked and repaired at both corners. Register skew is held under 200 ps at the slow corner, a fortieth of the period, so that it costs setup and hold no more than the uncertainty already allows for. The tree builder balances on placement estimates, and routing spreads the leaves again, so a clock ECO on the routed database measures every leaf's registers and the SRAM branch with extracted wires, delays early leaves, speeds up late ones and aims the SRAM branch at 0.9 ns, and routes the changed nets again.
+
 The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request level, address, write flag and data held stable, synchronized request, core access, acknowledge level with read data held stable, synchronized acknowledge. A fabric reset drops the request at once. The core side completes the access it has taken and lowers its acknowledge once the request is low, so the crossing drains on its own. After its own reset the core side takes a request only after it has seen the request low, so a request left over from before the reset is never taken. The fabric side synchronizes ``core_rst_n`` into ``core_ready``, and answers a core register access with ERROR while ``core_ready`` is low or falls before the acknowledge.
 
 .. list-table:: Crossing details
@@ -333,7 +335,7 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height and each
      - straps
    * - Metal1
      - east-west
-     - cell rails, 0.44 µm
+     - cell rails, 0.44 µm, each joined to every TopMetal1 strap it crosses by a stack four cuts wide
    * - Metal5
      - east-west
      - 2.5 µm straps, VDD and VSS 26.46 µm apart, pitch 60.48 µm, midway between cell rails so that the rails' via stacks are not blocked
@@ -344,4 +346,6 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height and each
      - east-west
      - 2 µm stripes every 20 µm crossing each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, with a 5 µm halo
 
-The widths follow from the peak load. The plan's estimate is 50 mW at 1.2 V, so 1.25 times that is 52 mA a rail, 10.4 mA a tap. Metal5 spreads a tap's current east and west and TopMetal1 north and south. The densest current is about 0.5 mA/µm in a TopMetal1 strap next to a tap, against the technology's 10.5 mA/µm, so current density sets no width, and each layer gives about 10% of its tracks to the grid, leaving TopMetal1 tracks between the pairs for the link inputs that cross the north row. The static drop allowed is 2% of 1.2 V, 24 mV a rail, at 1.25 times the peak-load power, or 1.6% at the workload's own power. The sign-off's drop and the project's current-density check at the workload's power replace this estimate once the layout is routed.
+The widths follow from the peak load. The plan's estimate is 50 mW at 1.2 V, so 1.25 times that is 52 mA a rail, 10.4 mA a tap. Metal5 spreads a tap's current east and west and TopMetal1 north and south. The densest current is about 0.5 mA/µm in a TopMetal1 strap next to a tap, against the technology's 10.5 mA/µm, so current density sets no width, and each layer gives about 10% of its tracks to the grid, leaving TopMetal1 tracks between the pairs for the link inputs that cross the north row. The static drop allowed is 2% of 1.2 V, 24 mV a rail, at 1.25 times the peak-load power, or 1.6% at the workload's own power. The sign-off's drop and the project's current-density check at the workload's power replace this estimate once the layout is routed. A rail carries under 0.1 mA, and four cuts a level take 1.6 mA, so the stacks stay narrow and leave the upright Metal2 and Metal4 tracks under the straps to signals.
+
+The GDS gets fill on Activ and Metal1 to TopMetal1 after the merge, in the free area of each layer at the kit's fill widths and spacings, so that every layer the block draws on meets the kit's density rules. TopMetal2 is left to the chip.
