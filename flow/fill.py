@@ -84,7 +84,7 @@ def macro_outlines(names):
     return region
 
 
-def fill(region, layer, patterns):
+def fill(region, layer, patterns, tile_space):
     tiles = pya.Region()
     for width, height, space in patterns:
         holder = layout.create_cell("fill_holder")
@@ -102,6 +102,16 @@ def fill(region, layer, patterns):
         if layout.is_valid_cell_index(tile_index):
             layout.delete_cell(tile_index)
         region = remaining
+
+    # Tiles of a later pattern, or of two neighbouring polygons of the free area, can come closer than
+    # the kit's fill spacing, so both tiles of every such pair are dropped.
+    close = tiles.space_check(um(tile_space)).polygons()
+    if not close.is_empty():
+        before = tiles.count()
+        tiles = tiles.not_interacting(close)
+        log(f"{before - tiles.count()} tiles dropped for spacing under {tile_space} um")
+    if not tiles.space_check(um(tile_space)).is_empty():
+        sys.exit(f"fill: tiles closer than {tile_space} um remain")
     off_grid = tiles.grid_check(um(0.005), um(0.005))
     if not off_grid.is_empty():
         sys.exit(f"fill: {off_grid.count()} tile corners off the 5 nm grid")
@@ -118,14 +128,14 @@ metal_patterns = [(3.0, 3.0, 0.6), (1.5, 1.5, 0.6)]
 metal1_patterns = [(2.5, 2.5, 0.8), (1.2, 1.2, 0.6)]
 topmetal1_patterns = [(5.0, 5.0, 4.0)]
 
-# spaces to drawn shapes (MFil.c, TM1Fil.c) and to TRANS (MFil.d, TM1Fil.d)
+# spaces to drawn shapes (MFil.c, TM1Fil.c), to TRANS (MFil.d, TM1Fil.d) and between tiles (MFil.b, TM1Fil.b)
 metal_layers = [
-    ("Metal1", 0.42, 1.0, metal1_patterns),
-    ("Metal2", 0.42, 1.0, metal_patterns),
-    ("Metal3", 0.42, 1.0, metal_patterns),
-    ("Metal4", 0.42, 1.0, metal_patterns),
-    ("Metal5", 0.42, 1.0, metal_patterns),
-    ("TopMetal1", 3.0, 4.9, topmetal1_patterns),
+    ("Metal1", 0.42, 1.0, 0.42, metal1_patterns),
+    ("Metal2", 0.42, 1.0, 0.42, metal_patterns),
+    ("Metal3", 0.42, 1.0, 0.42, metal_patterns),
+    ("Metal4", 0.42, 1.0, 0.42, metal_patterns),
+    ("Metal5", 0.42, 1.0, 0.42, metal_patterns),
+    ("TopMetal1", 3.0, 4.9, 3.0, topmetal1_patterns),
 ]
 
 die_region = pya.Region(die)
@@ -139,18 +149,18 @@ no_metal_fill = drawn(["NoMetFiller.drawing"])
 activ_space = 1.1
 free = (die_region.sized(-um(activ_space)) - cell_outlines.sized(um(activ_space))
         - drawn(["Activ.nofill"]).sized(um(activ_space)) - trans.sized(um(activ_space)))
-tiles = fill(free, layer_index("Activ.filler"), activ_patterns)
+tiles = fill(free, layer_index("Activ.filler"), activ_patterns, 0.42)
 top.shapes(layer_index("Activ.filler")).insert(tiles)
 log(f"Activ: {tiles.count()} tiles over {100 * tiles.area() / die_area:.2f}% of the die")
 
 # metals
 # A macro that draws on a layer keeps that layer's fill off its whole outline.
-for name, space, trans_space, patterns in metal_layers:
+for name, space, trans_space, tile_space, patterns in metal_layers:
     keep_layers = [f"{name}.drawing", f"{name}.pin", f"{name}.nofill"]
     shapes = drawn(keep_layers)
     free = (die_region.sized(-um(space)) - shapes.sized(um(space)) - macro_outlines(keep_layers).sized(um(space))
             - trans.sized(um(trans_space)) - no_metal_fill)
-    tiles = fill(free, layer_index(f"{name}.filler"), patterns)
+    tiles = fill(free, layer_index(f"{name}.filler"), patterns, tile_space)
     top.shapes(layer_index(f"{name}.filler")).insert(tiles)
     log(f"{name}: {tiles.count()} tiles over {100 * tiles.area() / die_area:.2f}% of the die, "
         f"{100 * shapes.area() / die_area:.2f}% drawn outside the macros")
