@@ -148,13 +148,13 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 1.288 cells, 5.160 core
      - `r13_clock_eco.rst`_
    * - r14
-     - 984b78e
+     - 984b78e, 313ebda
      - DRC with every rule, before and after fill
      - \-
      - \-
      - \-
      - \-
-     - 1 (TM2.c)
+     - 96 (95 fill spacing, fixed; TM2.c)
      - \-
      - `r14_every_drc_rule.rst`_
    * - r15

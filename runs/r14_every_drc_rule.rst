@@ -76,3 +76,20 @@ Global densities from the kit's density deck on the layout of r10, before and af
 With fill, the main rules and density (``-D rules=density``) leave one marker, TM2.c, and LVS stays clean (13 of 13 items, 0 opens, 0 shorts). The requirements give TopMetal2 to the chip, and the block draws nothing on it, so TM2.c cannot be met by the block. It stands in ``signoff/pending`` with a ``tool:`` reason, since the sign-off judges it although ``routing.top_layer`` is TopMetal1, and the floorplan check's test that nothing lies above TopMetal1 stands in. Activ has the least margin (36.7%), because filler cells cover the rows and only the macro halos and the core margin are free.
 
 Not checked: the fill's coupling to signal wires. Between 4% and 8% of the wire edge length on each layer has fill within 0.5 µm, which is estimated at 3% to 5% more wire capacitance on average, up to about 0.05 to 0.1 ns on a long path. The sign-off's setup slack on r13 is +0.366 ns.
+
+Every rule on the closure layout
+--------------------------------
+
+``signoff run --only drc -D rules=all`` then ran on the GDS of the closure run r15 (commit 984b78e), beside its whole sign-off. The extra rules found the fill's own tile spacing broken in 95 places, which the main and density rules do not check::
+
+    M2Fil.b   Min. Metal2:filler space = 0.42      60
+    M3Fil.b   Min. Metal3:filler space = 0.42      27
+    M4Fil.b   Min. Metal4:filler space = 0.42       6
+    TM1Fil.b  Min. TopMetal1:filler space = 3.00    2
+
+The pairs were 0.36 µm apart, between tiles of different patterns or of neighbouring polygons of the free area. The fill script now drops both tiles of every pair closer than the kit's spacing and stops if one remains (commit 313ebda). On the closure layout it dropped 113, 46, 10 and 2 tiles on those four layers and none on the others, which changes no density by more than 0.01 points. The main and density rules were run again on the fixed GDS (``signoff run --only drc -D rules=density``, 2,067 s) and left TM2.c alone::
+
+    OPEN  drc          3 of 4 items passed, 2067 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1974.48, 663.39) in evb [open: tool: ...]
+
+The extra rules were not rerun, because they take two hours, so the release run is the first to check them on the fixed fill. LVS was not rerun either; the change only removes fill tiles. Apart from the fill spacing, the extra rules found nothing on the closure layout, as on r08's.

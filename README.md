@@ -28,7 +28,7 @@ The RTL is frozen and the outline fixed (r05). The whole sign-off from a clean c
 | static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.40 mV) at 39.36 mW | r15, 984b78e |
 | DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 30% of that share, worst via 10% | r15, 984b78e |
 | MBIST power | below the workload's | 26.3 mW per bank window against 39.36 mW | r15, 984b78e |
-| DRC and LVS | clean, no waiver | main and density rules: TM2.c only (open, see above); extra rules: see r14; LVS clean | r15, 984b78e |
+| DRC and LVS | clean, no waiver | main and density rules: TM2.c only (open, see above); LVS clean. Extra rules on the same GDS: 95 fill-spacing markers, fixed in the fill script (313ebda) but not yet rerun with the extra rules | r14, r15, 984b78e |
 
 ## Building and testing
 
@@ -64,6 +64,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 ## Open
 
 - The kit's global TopMetal2 density rule (TM2.c) fails at 0%, because the requirements leave TopMetal2 to the chip. Every other density rule passes after fill.
+- The kit's extra rules found fill tiles 0.36 µm apart on r15's GDS (MnFil.b, TM1Fil.b). The fill script now drops such pairs, and the main and density rules were rerun on the fixed GDS, but the extra rules (two hours) were not (r14).
 - The metal fill is in the GDS only, so the extracted parasitics and the timing views leave out its coupling, estimated at 3% to 5% more wire capacitance (r14). The setup slack at slow is +0.366 ns.
 - The timing models are written in functional mode only. Scan and MBIST timing at the top needs the block's netlist and SPEF with the SDC of that mode.
 - The timing models do not carry the reset pins' bound of half a `core_clk` period. At the slow corner they let `core_rst_n` arrive 5.9 ns later than the block's constraints allow, so the top has to keep the bound itself.
