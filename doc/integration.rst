@@ -281,6 +281,8 @@ The fill is drawn in the GDS alone, so the SPEF and the timing models leave out 
 
 The abstract's obstructions are the block's wiring, grown until neighbouring shapes merge. Around each pin they are cut back by the spacing of the pin's layer, so that the pin can be reached on its own layer and the supply pins from TopMetal2.
 
+Each signal pin carries the antenna data of its net inside the block, so that the chip's router can judge and repair the wire it brings to the pin. An input gives the gate area it reaches, an output its driver's diffusion area, and both give their metal area inside the block and the largest cumulative ratio reached there. The 71 inputs on which the block's antenna repair placed a diode also give that diode's diffusion area. The 29 inputs that the block ignores reach no gate and give no gate area.
+
 Each timing model is written in a session of its own, with one corner's cell and SRAM views and that corner's SPEF, from the functional constraints without the ports' driving cell, which would otherwise be counted into every arc. Setup and hold at the inputs keep the block's 5% on-chip variation, because the top can't derate a check. Clock-to-output delays and the clock tree paths are given without it, so that the top's own derates apply to them. Clock uncertainty is left to the top. ``test_mode``, ``scan_en`` and ``mbist_en`` are held by case analysis and have no arcs, nor have the AHB inputs that the block ignores. The models carry none of the bounds that the constraints set with ``set_max_delay``. No port arc crosses clocks, so the bounds between the two clocks change no arc. The reset pins are another matter. ``core_rst_n`` and ``fab_rst_n`` get ordinary setup arcs, which at the slow corner let ``core_rst_n`` arrive 5.9 ns later than the block's own bound of half a ``core_clk`` period, so the top must keep that bound on both pins itself, as ``evb_func.sdc`` gives it.
 
 The SDC files give the port budgets against the clock ports. The block's own constraints count them from the mean clock arrival at its registers, which in the routed block at the slow corner is 1.866 ns after ``core_clk`` and 0.713 ns after ``fab_clk``. The boundary lines (an ``sg13g2_buf_4`` driver and 10 fF) stand for the neighbours in the channel and can be replaced by the top's own cells.
@@ -292,7 +294,7 @@ The SDC files give the port budgets against the clock ports. The block's own con
    * - view
      - checked against
    * - abstract
-     - the design's ports and placed pin shapes, the pin table of the specification, the supply taps, and the pins' clearance from obstructions
+     - the design's ports and placed pin shapes, the pin table of the specification, the supply taps, the pins' clearance from obstructions, and a gate area at every input that reaches a gate and a diffusion area at every output
    * - timing models
      - the flat block in the timer at the slow corner, within 0.01 ns at link, ``out_ready`` and AHB inputs and at beat and AHB outputs, and clock-to-output falling from slow to fast
    * - GDS

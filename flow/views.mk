@@ -85,8 +85,9 @@ views-check-gds:
 	@$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/evb.gds $(VIEWS_DIR)/evb.v > $(check_views_dir)/gds.rpt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_)' $(check_views_dir)/gds.rpt; exit $$status
 
-# The bad case drops link_data[5], moves out_valid to the west edge, gives VSS four pins and lays an
-# obstruction over fab_clk. The check must fail, and for those reasons. Pins and supply pins are fixed
+# The bad case drops link_data[5], moves out_valid to the west edge, gives VSS four pins, lays an
+# obstruction over fab_clk, and leaves out the gate area of ahb_haddr[10] and the diffusion area of
+# out_data[5]. The check must fail, and for those reasons. Pins and supply pins are fixed
 # before placement, so the stitched database serves as the design and CI can run the case.
 views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
 	@mkdir -p $(check_views_dir)
@@ -95,7 +96,8 @@ views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
 	    > $(check_views_dir)/lef_bad.rpt 2>&1; then \
 	  echo "check_views_lef passed tests/cases/views_bad.lef"; exit 1; \
 	fi
-	@for fault in 'missing: link_data\[5\]' 'out_valid (west)' 'VSS has 4 of 5' 'fab_clk on Metal3'; do \
+	@for fault in 'missing: link_data\[5\]' 'out_valid (west)' 'VSS has 4 of 5' 'fab_clk on Metal3' \
+	    'gate area: ahb_haddr\[10\]' 'diffusion area: out_data\[5\]'; do \
 	  grep -q "^FAIL.*$$fault" $(check_views_dir)/lef_bad.rpt || \
 	    { grep -E '^(ok|FAIL)' $(check_views_dir)/lef_bad.rpt; echo "no failure for $$fault"; exit 1; }; \
 	done

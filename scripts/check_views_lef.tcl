@@ -112,6 +112,34 @@ result [expr {[llength $wrong_side] == 0}] "pins on their edge and layer: links 
   beats south on Metal4, the rest west on Metal3[listed $wrong_side]"
 result [expr {[llength $wrong_direction] == 0}] "pin directions as the ports[listed $wrong_direction]"
 
+# antenna data for the chip's router
+set no_gate {}
+set no_diffusion {}
+dict for {name mterm} $pins {
+  if {![dict exists $ports $name]} {
+    continue
+  }
+  set net [[dict get $ports $name] getNet]
+  set gates 0
+  if {$net ne "NULL" && [$mterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set model [[$iterm getMTerm] getDefaultAntennaModel]
+      if {$model ne "NULL" && [llength [$model getGateArea]]} {
+        incr gates
+      }
+    }
+  }
+  set model [$mterm getDefaultAntennaModel]
+  if {$gates && ($model eq "NULL" || [llength [$model getGateArea]] == 0)} {
+    lappend no_gate $name
+  }
+  if {[$mterm getIoType] eq "OUTPUT" && [llength [$mterm getDiffArea]] == 0} {
+    lappend no_diffusion $name
+  }
+}
+result [expr {[llength $no_gate] == 0}] "every input that reaches a gate gives its gate area[listed $no_gate]"
+result [expr {[llength $no_diffusion] == 0}] "every output gives its diffusion area[listed $no_diffusion]"
+
 # supply pins
 set die_width [expr {$die_x1 - $die_x0}]
 set middle [expr {($die_y0 + $die_y1) / 2}]
