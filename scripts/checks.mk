@@ -18,13 +18,15 @@ check_sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 check_cell_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 check_macro_models := $(check_sram_dir)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,512x64 256x48 256x64 256x16,$(check_sram_dir)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
-check_netlist_models := +define+FUNCTIONAL $(check_cell_dir)/sg13g2_udp.v $(check_cell_dir)/sg13g2_stdcell.v \
+check_netlist_models := +define+FUNCTIONAL +incdir+tb $(check_cell_dir)/sg13g2_udp.v $(check_cell_dir)/sg13g2_stdcell.v \
   $(check_macro_models)
-check_rtl_models := +define+FUNCTIONAL $(RTL_PACKAGE) $(RTL_UNITS) $(check_macro_models) tb/models/sg13g2_slgcp_1.v
+check_rtl_models := +define+FUNCTIONAL +incdir+tb $(RTL_PACKAGE) $(RTL_UNITS) $(check_macro_models) tb/models/sg13g2_slgcp_1.v
 check_stuck_models := $(subst $(check_sram_dir)/RM_IHPSG13_1P_512x64_c2_bm_bist.v,\
   tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v,$(check_netlist_models))
 check_rtl_stuck_models := $(subst $(check_sram_dir)/RM_IHPSG13_1P_512x64_c2_bm_bist.v,\
   tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist_stuck.v,$(check_rtl_models))
+
+check_bench_includes := tb/evb_harness.svh tb/evb_clocks.svh tb/evb_ahb_access.svh
 
 check_sim_tools = $(if $(SIM),,$(error SIM is not set: tools/tools.mk names the simulator))
 
@@ -111,7 +113,7 @@ check-reset-bad: $(RTL_PACKAGE) $(RTL_UNITS) tests/cases/reset_bad.patch
 check_tag = $(basename $(notdir $(CHECK_NETLIST)))
 mbist_dir = $(CHECKS_DIR)/mbist/$(check_tag)
 
-$(mbist_dir)/pass.log: $(CHECK_NETLIST) tb/evb_mbist_tb.sv
+$(mbist_dir)/pass.log: $(CHECK_NETLIST) tb/evb_mbist_tb.sv $(check_bench_includes)
 	$(check_sim_tools)
 	@echo "check: gate-level MBIST on $(CHECK_NETLIST)"
 	@$(call check_list,$(mbist_dir)/pass.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_mbist_tb.sv)

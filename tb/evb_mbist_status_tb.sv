@@ -11,99 +11,28 @@ module evb_mbist_status_tb;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h160;
   localparam logic [7:0] IDLE = 8'hBC;
 
-  logic        core_clk;
-  logic        fab_clk;
-  logic        core_rst_n;
-  logic        fab_rst_n;
-  logic        mbist_en;
-  logic        ahb_hsel;
-  logic [11:0] ahb_haddr;
-  logic [1:0]  ahb_htrans;
-  logic        ahb_hwrite;
-  logic [31:0] ahb_hwdata;
-  wire  [15:0] scan_out;
-  wire  [63:0] out_data;
-  wire         out_valid;
-  wire         out_last;
-  wire         out_err;
-  wire  [2:0]  out_link;
-  wire         ahb_hreadyout;
-  wire  [31:0] ahb_hrdata;
-  wire         ahb_hresp;
-  wire         mbist_done;
-  wire         mbist_fail;
+  `include "evb_harness.svh"
 
-  evb dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .link_data    ({8{IDLE}}),
-    .link_k       (8'hFF),
-    .link_err     (8'd0),
-    .out_data     (out_data),
-    .out_valid    (out_valid),
-    .out_last     (out_last),
-    .out_err      (out_err),
-    .out_link     (out_link),
-    .out_ready    (1'b1),
-    .fab_clk      (fab_clk),
-    .fab_rst_n    (fab_rst_n),
-    .ahb_hsel     (ahb_hsel),
-    .ahb_haddr    (ahb_haddr),
-    .ahb_htrans   (ahb_htrans),
-    .ahb_hwrite   (ahb_hwrite),
-    .ahb_hsize    (3'd2),
-    .ahb_hburst   (3'd0),
-    .ahb_hprot    (4'b0011),
-    .ahb_hwdata   (ahb_hwdata),
-    .ahb_hready   (1'b1),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hrdata   (ahb_hrdata),
-    .ahb_hresp    (ahb_hresp),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (16'd0),
-    .scan_out     (scan_out),
-    .mbist_en     (mbist_en),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
-  );
+  assign link_data = {8{IDLE}};
+  assign link_k = 8'hFF;
+  assign link_err = 8'd0;
+  assign out_ready = 1'b1;
+  assign ahb_hsize = 3'd2;
+  assign ahb_hburst = 3'd0;
+  assign ahb_hprot = 4'b0011;
+  assign ahb_hready = 1'b1;
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = 16'd0;
 
-  initial begin
-    core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
-  end
+  `include "evb_clocks.svh"
 
-  initial begin
-    fab_clk = 1'b0;
-    #1.3;
-    forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
-  end
+  `include "evb_ahb_access.svh"
 
   longint cycle;
   int errors;
 
   always @(negedge core_clk) cycle++;
-
-  task automatic access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    int waits = 0;
-    @(negedge fab_clk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    @(negedge fab_clk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hwdata = wdata;
-    while (ahb_hreadyout !== 1'b1) begin
-      waits++;
-      if (waits > 400) $fatal(1, "no AHB response from %03h", address);
-      @(negedge fab_clk);
-    end
-    if (ahb_hresp !== 1'b0) $error("access to %03h answered ERROR", address);
-    rdata = ahb_hrdata;
-  endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, string when);
     logic [31:0] data;

@@ -10,71 +10,23 @@ module evb_mbist_tb;
   localparam logic [31:0] STATUS_PASSED = 32'h0001_0000;
   localparam logic [7:0] IDLE = 8'hBC;
 
-  logic        core_clk;
-  logic        fab_clk;
-  logic        core_rst_n;
-  logic        fab_rst_n;
-  logic        mbist_en;
-  logic        ahb_hsel;
-  logic [11:0] ahb_haddr;
-  logic [1:0]  ahb_htrans;
-  wire  [15:0] scan_out;
-  wire  [63:0] out_data;
-  wire         out_valid;
-  wire         out_last;
-  wire         out_err;
-  wire  [2:0]  out_link;
-  wire         ahb_hreadyout;
-  wire  [31:0] ahb_hrdata;
-  wire         ahb_hresp;
-  wire         mbist_done;
-  wire         mbist_fail;
+  `include "evb_harness.svh"
 
-  evb dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .link_data    ({8{IDLE}}),
-    .link_k       (8'hFF),
-    .link_err     (8'd0),
-    .out_data     (out_data),
-    .out_valid    (out_valid),
-    .out_last     (out_last),
-    .out_err      (out_err),
-    .out_link     (out_link),
-    .out_ready    (1'b1),
-    .fab_clk      (fab_clk),
-    .fab_rst_n    (fab_rst_n),
-    .ahb_hsel     (ahb_hsel),
-    .ahb_haddr    (ahb_haddr),
-    .ahb_htrans   (ahb_htrans),
-    .ahb_hwrite   (1'b0),
-    .ahb_hsize    (3'd2),
-    .ahb_hburst   (3'd0),
-    .ahb_hprot    (4'b0011),
-    .ahb_hwdata   (32'd0),
-    .ahb_hready   (1'b1),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hrdata   (ahb_hrdata),
-    .ahb_hresp    (ahb_hresp),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (16'd0),
-    .scan_out     (scan_out),
-    .mbist_en     (mbist_en),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
-  );
+  assign link_data = {8{IDLE}};
+  assign link_k = 8'hFF;
+  assign link_err = 8'd0;
+  assign out_ready = 1'b1;
+  assign ahb_hsize = 3'd2;
+  assign ahb_hburst = 3'd0;
+  assign ahb_hprot = 4'b0011;
+  assign ahb_hready = 1'b1;
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = 16'd0;
 
-  initial begin
-    core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
-  end
+  `include "evb_clocks.svh"
 
-  initial begin
-    fab_clk = 1'b0;
-    #1.3;
-    forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
-  end
+  `include "evb_ahb_access.svh"
 
   string macro_names[12] = '{"u_bank[0]", "u_bank[1]", "u_bank[2]", "u_bank[3]", "u_bank[4]", "u_bank[5]",
                              "u_bank[6]", "u_bank[7]", "u_dir_tag", "u_dir_ptr[0]", "u_dir_ptr[1]", "u_cq"};
@@ -110,24 +62,6 @@ module evb_mbist_tb;
   // The power of a window holds only if no other macro runs in it.
   always @(negedge core_clk) if ($countones(macro_enable) > 1) $error("macros enabled together: %b", macro_enable);
 
-  task automatic read_register(logic [11:0] address, output logic [31:0] data);
-    int waits = 0;
-    @(negedge fab_clk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    @(negedge fab_clk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    while (ahb_hreadyout !== 1'b1) begin
-      waits++;
-      if (waits > 400) $fatal(1, "no AHB response from %03h", address);
-      @(negedge fab_clk);
-    end
-    if (ahb_hresp !== 1'b0) $error("read of %03h answered ERROR", address);
-    data = ahb_hrdata;
-  endtask
-
   initial begin
     int cycles;
     logic [31:0] status;
@@ -140,6 +74,8 @@ module evb_mbist_tb;
     ahb_hsel = 1'b0;
     ahb_haddr = '0;
     ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
@@ -154,7 +90,7 @@ module evb_mbist_tb;
     if (mbist_done !== 1'b1) $fatal(1, "mbist_done not raised within %0d cycles", DONE_LIMIT);
     $display("mbist_done %0d cycles after mbist_en, mbist_fail %b", cycles, mbist_fail);
 
-    read_register(REG_MBIST_STATUS, status);
+    access(0, REG_MBIST_STATUS, 32'd0, status);
     failing = "";
     foreach (macro_names[i]) if (status[i]) failing = {failing, " ", macro_names[i]};
     $display("MBIST_STATUS %08h, failing macros:%s", status, failing == "" ? " none" : failing);

@@ -8,57 +8,24 @@ module evb_scan_tb;
   localparam real PERIOD = 40.0;
   localparam int TAIL_BITS = 64;
 
-  logic        core_clk;
-  logic        fab_clk;
-  logic        core_rst_n;
-  logic        fab_rst_n;
-  logic [15:0] scan_in;
-  wire  [15:0] scan_out;
-  wire  [63:0] out_data;
-  wire         out_valid;
-  wire         out_last;
-  wire         out_err;
-  wire  [2:0]  out_link;
-  wire         ahb_hreadyout;
-  wire  [31:0] ahb_hrdata;
-  wire         ahb_hresp;
-  wire         mbist_done;
-  wire         mbist_fail;
+  `include "evb_harness.svh"
 
-  evb dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .link_data    (64'd0),
-    .link_k       (8'd0),
-    .link_err     (8'd0),
-    .out_data     (out_data),
-    .out_valid    (out_valid),
-    .out_last     (out_last),
-    .out_err      (out_err),
-    .out_link     (out_link),
-    .out_ready    (1'b0),
-    .fab_clk      (fab_clk),
-    .fab_rst_n    (fab_rst_n),
-    .ahb_hsel     (1'b0),
-    .ahb_haddr    (12'd0),
-    .ahb_htrans   (2'd0),
-    .ahb_hwrite   (1'b0),
-    .ahb_hsize    (3'd2),
-    .ahb_hburst   (3'd0),
-    .ahb_hprot    (4'd0),
-    .ahb_hwdata   (32'd0),
-    .ahb_hready   (1'b1),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hrdata   (ahb_hrdata),
-    .ahb_hresp    (ahb_hresp),
-    .test_mode    (1'b1),
-    .scan_en      (1'b1),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .mbist_en     (1'b0),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
-  );
+  assign link_data = 64'd0;
+  assign link_k = 8'd0;
+  assign link_err = 8'd0;
+  assign out_ready = 1'b0;
+  assign ahb_hsel = 1'b0;
+  assign ahb_haddr = 12'd0;
+  assign ahb_htrans = 2'd0;
+  assign ahb_hwrite = 1'b0;
+  assign ahb_hsize = 3'd2;
+  assign ahb_hburst = 3'd0;
+  assign ahb_hprot = 4'd0;
+  assign ahb_hwdata = 32'd0;
+  assign ahb_hready = 1'b1;
+  assign test_mode = 1'b1;
+  assign scan_en = 1'b1;
+  assign mbist_en = 1'b0;
 
   int length[CHAINS];
   int errors;

@@ -1,0 +1,35 @@
+  // block ports
+  logic        core_clk;
+  logic        core_rst_n;
+  logic [63:0] link_data;
+  logic [7:0]  link_k;
+  logic [7:0]  link_err;
+  wire  [63:0] out_data;
+  wire         out_valid;
+  wire         out_last;
+  wire         out_err;
+  wire  [2:0]  out_link;
+  logic        out_ready;
+  logic        fab_clk;
+  logic        fab_rst_n;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  wire         ahb_hreadyout;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hresp;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+  logic        mbist_en;
+  wire         mbist_done;
+  wire         mbist_fail;
+
+  evb dut (.*);
