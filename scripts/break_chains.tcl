@@ -29,7 +29,7 @@ proc instance_name {index} {
   return $name
 }
 
-# next scan flop behind a net, through buffers and delay cells
+# next scan flop behind a net, through buffers, delay cells and the inverter pairs of timing repair
 proc next_flop {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     if {![dict exists $::loads $net]} {
@@ -41,14 +41,15 @@ proc next_flop {net} {
       if {$pin eq "SCD"} {
         return $index
       }
-      if {$pin eq "A" && [regexp {^\s*sg13g2_(buf|dlygate)} [lindex $::statements $index]]} {
+      if {$pin eq "A" && [regexp {^\s*sg13g2_(buf|dlygate|inv)} [lindex $::statements $index] -> kind]} {
         set buffer $index
+        set output [expr {$kind eq "inv" ? "Y" : "X"}]
       }
     }
     if {$buffer eq ""} {
       break
     }
-    set net [pin_net $buffer X]
+    set net [pin_net $buffer $output]
   }
   error "no scan flop behind $net"
 }
