@@ -278,3 +278,20 @@ power-reports: $(grid_dir)/ir.rpt
 	@cat $(grid_dir)/ir.rpt
 	@echo
 	@cat $(grid_dir)/current.rpt
+
+# Timing of the routed layout with every wire capacitance raised, as a bound on what the GDS fill
+# adds. The fill is not in the extracted wires.
+margin_dir := $(PNR_DIR)/reports/wire_margin
+WIRE_MARGINS := 1.00 1.10
+
+.PHONY: wire-margin
+
+wire-margin: $(PNR_DIR)/final.odb
+	$(pnr_tools)
+	@mkdir -p $(margin_dir)
+	@for mode in $(PNR_MODES); do for margin in $(WIRE_MARGINS); do \
+	  $(pnr_env) $(route_env) MODE=$$mode WIRE_MARGIN=$$margin MARGIN_DIR=$(margin_dir) MARGIN_DB=$< \
+	    MARGIN_SPEF=$(PNR_DIR)/parasitics/nominal.spef $(PNR) scripts/wire_margin.tcl \
+	    > $(margin_dir)/$$mode-$$margin.log 2>&1 || { tail -n 20 $(margin_dir)/$$mode-$$margin.log; exit 1; }; \
+	  grep '^margin' $(margin_dir)/$$mode-$$margin.log || { echo "no result in $$mode-$$margin.log"; exit 1; }; \
+	done; done | tee $(margin_dir)/summary.rpt

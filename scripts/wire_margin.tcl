@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+set margin $::env(WIRE_MARGIN)
+set mode $::env(MODE)
+set work_dir $::env(MARGIN_DIR)/$mode-$margin
+file mkdir $work_dir
+
+# libraries and the mode's constraints at both corners
+define_corners {*}$corners
+foreach lib $lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $::env(MARGIN_DB)
+set clock_tree_built 1
+read_constraints constraints/evb_$mode.sdc
+
+# extracted wires, each corner's capacitance raised by the margin
+set file [open $::env(MARGIN_SPEF)]
+set text [read $file]
+close $file
+foreach corner $corners {
+  set scale [expr {[dict get $extraction_scale $corner] * $margin}]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no capacitance unit of 1 PF in $::env(MARGIN_SPEF)"
+  }
+  set spef $work_dir/$corner.spef
+  set file [open $spef w]
+  puts -nonewline $file $scaled
+  close $file
+  read_spef -corner $corner $spef
+  file delete $spef
+}
+
+puts [format "margin %s %-5s setup slow %7.3f  hold slow %7.3f  hold fast %7.3f" $margin $mode \
+  [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -format full_clock_expanded > $work_dir/setup_slow.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded > $work_dir/hold_fast.rpt
