@@ -176,6 +176,7 @@ set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set drive_sizes {1 2 4 8 16}
 
 # eco
-# The ECO mends misses only, so its margins stay near zero and it adds few cells.
-set eco_setup_margin 0.0
+# The GDS fill adds wire capacitance that extraction leaves out, and the worst setup paths lose about
+# 50 ps for each 1% of it, so the ECO keeps 0.5 ns of setup slack in the flow's timer.
+set eco_setup_margin 0.5
 set eco_hold_margin 0.03
