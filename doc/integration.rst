@@ -51,7 +51,7 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of run r15 at 1.25 times the peak-load power (run r16). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.0 at 1.25 times the peak-load power (run r18, the same method as r16). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
 The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) this gives 31.96 mW, so the grid is analysed at 39.95 mW, of which 6.42 mW is drawn by the SRAMs.
 
@@ -102,7 +102,7 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
      - TopMetal1
      - 1981.50
      - 663.39
-     - 8.47
+     - 8.46
    * - VSS
      - TopMetal1
      - 2771.30
@@ -148,7 +148,7 @@ The current density of every strap and via layer is judged against 70% of the te
      - LEF limit
      - share of 70%
    * - Metal1
-     - 2548.08, 434.70 (VDD)
+     - 2555.76, 434.70 (VDD)
      - 0.089
      - 0.44 µm
      - 0.201 mA/µm
@@ -314,7 +314,7 @@ Open items
    * - TopMetal2 density
      - The kit's global TopMetal2 density (TM2.c, 25%) fails at 0% on the block, which draws nothing on TopMetal2. The chip's trunks and fill must bring that layer to its density.
    * - fill coupling
-     - The fill is in the GDS only. The SPEF and the timing models leave out its coupling, estimated at 3% to 5% more wire capacitance, against a setup slack of +0.366 ns at the slow corner.
+     - The fill is in the GDS only. The SPEF and the timing models leave out its capacitance. With every wire capacitance 10% higher the flow's timer still reads +0.027 ns of setup slack at the slow corner (runs r17 and r18), where the sign-off reads +0.617 ns without that margin.
    * - reset bound in the models
      - The timing models let ``core_rst_n`` arrive 5.9 ns later than the block's bound of half a ``core_clk`` period, which the top must keep itself (see Views).
    * - test modes in the models

@@ -230,7 +230,7 @@ Clocks, resets and modes
 
 Each reset pin has its own ``evb_reset_sync``. ``core_rst_n`` resets control and the MBIST fail bits through one, and the datapath through a second one whose input is also held low by the MBIST controller. In ``test_mode`` every reset comes straight from its pin.
 
-The clock tree is built for the macros as well as the registers. The twelve SRAM clock pins hang on a branch of their own, from its own root buffer beside the ``core_clk`` pin, which arrives 0.8 to 1.0 ns before the mean register arrival at the slow corner. The macros' read data, up to 6.42 ns after their clock at the slow corner, then has a cycle plus the advance to reach its read register. At the inputs the 1.05 ns hold time of ``A_DIN`` and ``A_BM`` ends 0.05 to 0.25 ns after the launching register's clock edge, which its clock-to-output of about 0.4 ns covers. The advance shrinks to about 0.4 ns at the fast corner, so hold into the macros is checked and repaired at both corners. Register skew is held under 200 ps at the slow corner, a fortieth of the period, so that it costs setup and hold no more than the uncertainty already allows for. The tree builder balances on placement estimates, and routing spreads the leaves again, so a clock ECO on the routed database measures every leaf's registers and the SRAM branch with extracted wires, delays early leaves, speeds up late ones and aims the SRAM branch at 0.9 ns, and routes the changed nets again.
+The clock tree is built for the macros as well as the registers. The twelve SRAM clock pins hang on a branch of their own, from its own root buffer beside the ``core_clk`` pin, which arrives 0.8 to 1.0 ns before the mean register arrival at the slow corner. The macros' read data, up to 6.42 ns after their clock at the slow corner, then has a cycle plus the advance to reach its read register. At the inputs the 1.05 ns hold time of ``A_DIN`` and ``A_BM`` ends 0.05 to 0.25 ns after the launching register's clock edge, which its clock-to-output of about 0.4 ns covers. The advance shrinks to about 0.4 ns at the fast corner, so hold into the macros is checked and repaired at both corners. Register skew is held under 200 ps at the slow corner, a fortieth of the period, so that it costs setup and hold no more than the uncertainty already allows for. The tree builder balances on placement estimates, and routing spreads the leaves again, so a clock ECO on the routed database measures every leaf's registers and the SRAM branch with extracted wires, delays early leaves, speeds up late ones and aims the SRAM branch at 0.9 ns, and routes the changed nets again. A timing ECO follows on the same database. It repairs setup to 0.5 ns of slack at the slow corner, because the GDS fill adds wire capacitance that extraction does not see and the longest routed nets lose about 50 ps of slack for each 1% of it (run r17), and hold to 30 ps at both corners.
 
 The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request level, address, write flag and data held stable, synchronized request, core access, acknowledge level with read data held stable, synchronized acknowledge. A fabric reset drops the request at once. The core side completes the access it has taken and lowers its acknowledge once the request is low, so the crossing drains on its own. After its own reset the core side takes a request only after it has seen the request low, so a request left over from before the reset is never taken. The fabric side synchronizes ``core_rst_n`` into ``core_ready``, and answers a core register access with ERROR while ``core_ready`` is low or falls before the acknowledge.
 

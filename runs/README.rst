@@ -177,6 +177,26 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - \-
      - `r16_power_reports.rst`_
+   * - r17
+     - 8b50ded
+     - release candidate: make signoff with every DRC rule, release bars, wire-capacitance margin
+     - +0.366
+     - 0
+     - +0.055
+     - 0 edges
+     - 1 (TM2.c)
+     - 1.288 cells, 5.160 core
+     - `r17_release_candidate.rst`_
+   * - r18
+     - 3947da2
+     - release 1.0: make signoff from a clean checkout, every DRC rule, views, power reports
+     - +0.617
+     - 0
+     - +0.054
+     - 0 edges
+     - 1 (TM2.c)
+     - 1.288 cells, 5.160 core
+     - `r18_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -194,7 +214,9 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r14_every_drc_rule.rst: r14_every_drc_rule.rst
 .. _r15_closure_signoff.rst: r15_closure_signoff.rst
 .. _r16_power_reports.rst: r16_power_reports.rst
+.. _r17_release_candidate.rst: r17_release_candidate.rst
+.. _r18_release.rst: r18_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r15, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r18, release 1.0, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of r15, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.
+``signoff.csv`` holds the main figures of r18, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.

@@ -8,11 +8,11 @@ evb,core_area_um2,5.15955e+06
 evb,die_area_um2,5.2394e+06
 evb,excepted_endpoints,27190
 evb,exceptions,10
-evb,hold_slack_ns,0.054594
+evb,hold_slack_ns,0.05415
 evb,max_delays_ns,72.4995
 evb,period_ns,8.333
-evb,power_mw,39.3601
-evb,setup_slack_ns,0.36635
+evb,power_mw,39.3586
+evb,setup_slack_ns,0.616764
 evb,synth_cells,38023
 evb,timed_endpoints,127770
-evb,wire_length_um,4.63311e+06
+evb,wire_length_um,4.63348e+06

@@ -4,31 +4,35 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r15: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of run r18, release 1.0: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
 
 ## Targets and results
 
-The RTL is frozen and the outline fixed (r05). The whole sign-off from a clean checkout of commit 984b78e (run r15) gives **SIGNOFF OPEN**: 28 checks pass, and the DRC check is open on one rule, the kit's global TopMetal2 density, which the block cannot meet because TopMetal2 belongs to the chip. It stands in `signoff/pending` with a reason that starts with `tool:`, and the floorplan check's test that nothing lies above TopMetal1 stands in for it. Every own check passes. The design is therefore **not signed off** by the sign-off command's verdict, and this one rule is the only item open.
+This commit is release 1.0. Its layout and every figure below come from run r18, which ran `make signoff` on a clean checkout of commit 3947da2. The design, constraints, flow, checks and sign-off configuration of this commit are those of 3947da2. Later commits changed only documents, run records and the tools notes. The release is built by `make signoff` from this checkout alone.
+
+The whole sign-off of r18 gives **SIGNOFF OPEN**: 28 checks pass, and the DRC check is open on one rule, the kit's global TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. It stands in `signoff/pending` with a reason that starts with `tool:`, and the floorplan check's test that nothing lies above TopMetal1 stands in for it. The kit's extra DRC rules ran on the same GDS in a run of their own and found nothing more. The sign-off command's release bars (`signoff run --release`) accept no open item and give SIGNOFF FAIL on the same rule alone. Every own check passes. The design is therefore **not signed off** by the sign-off command's verdict, and TM2.c is the only item open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r15 (testbench `workload`), 984b78e |
-| fragments dropped at peak load | 0 | 0 | r15, 984b78e |
-| latency without contention | 14 cycles or fewer | 14 | r15 (testbench `latency`), 984b78e |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.366 ns (func, mbist), +16.45 ns (shift) | r15, 984b78e |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r15, 984b78e |
-| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.253 ns slow, +0.055 ns fast | r15, 984b78e |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r15, 984b78e |
-| register skew at slow | under 200 ps (plan) | 169 ps | r15 (own clock check), 984b78e |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.874 to 0.925 ns | r15 (own clock check), 984b78e |
-| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.8% after the ECOs | r05, r15 |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,606 placed | r15, 984b78e |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route overflow | r10, r15 |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r15, 984b78e |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.40 mV) at 39.36 mW | r15, 984b78e |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 30% of that share, worst via 10% | r15, 984b78e |
-| MBIST power | below the workload's | 26.3 mW per bank window against 39.36 mW | r15, 984b78e |
-| DRC and LVS | clean, no waiver | main and density rules: TM2.c only (open, see above); LVS clean. Extra rules on the same GDS: 95 fill-spacing markers, fixed in the fill script (313ebda) but not yet rerun with the extra rules | r14, r15, 984b78e |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r18 (testbench `workload`), 3947da2 |
+| fragments dropped at peak load | 0 | 0 | r18, 3947da2 |
+| latency without contention | 14 cycles or fewer | 14 | r18 (testbench `latency`), 3947da2 |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.617 ns (func, mbist), +16.44 ns (shift) | r18, 3947da2 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r18, 3947da2 |
+| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.252 ns slow, +0.054 ns fast | r18, 3947da2 |
+| setup with 10% more wire capacitance (fill not extracted) | slack 0 or more (own margin) | +0.027 ns in the flow's timer, which reads 0.2 ns below the sign-off | r17, r18, 3947da2 |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r18, 3947da2 |
+| register skew at slow | under 200 ps (plan) | 170 ps | r18 (own clock check), 3947da2 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.873 to 0.924 ns | r18 (own clock check), 3947da2 |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.8% after the ECOs | r05, r18 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,606 placed | r18, 3947da2 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route overflow | r10, r18 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r18, 3947da2 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.40 mV) at 39.36 mW; 0.43% (5.14 mV) in the own grid report at 39.95 mW, 1.25 times the router's power of the workload | r18, 3947da2 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 30% of that share, worst via 10% | r18, 3947da2 |
+| MBIST power | below the workload's | 26.4 mW at most per macro window against 39.36 mW | r18, 3947da2 |
+| DRC and LVS | clean, no waiver | main, density and extra rules: TM2.c only (open, see above); LVS clean | r18, 3947da2 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; the read-back passes 64 of 64 checks | r18, 3947da2 |
 
 ## Building and testing
 
@@ -43,9 +47,10 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode |
 | `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
-| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, clock, MBIST power, current density |
+| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, and `make check-cases` for their failing cases |
+| `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, as a bound on the fill's effect |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | everything to GDS, the whole sign-off run and the own checks |
+| `make signoff` | everything to GDS, the views, the whole sign-off run with the main and density DRC rules, the own checks and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
 
@@ -64,8 +69,9 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 ## Open
 
 - The kit's global TopMetal2 density rule (TM2.c) fails at 0%, because the requirements leave TopMetal2 to the chip. Every other density rule passes after fill.
-- The kit's extra rules found fill tiles 0.36 µm apart on r15's GDS (MnFil.b, TM1Fil.b). The fill script now drops such pairs, and the main and density rules were rerun on the fixed GDS, but the extra rules (two hours) were not (r14).
-- The metal fill is in the GDS only, so the extracted parasitics and the timing views leave out its coupling, estimated at 3% to 5% more wire capacitance (r14). The setup slack at slow is +0.366 ns.
+- The metal fill is in the GDS only, so the extracted parasitics and the timing views leave out its capacitance. It is bounded, not measured: with every wire capacitance 10% higher the flow's timer still reads +0.027 ns of setup slack at slow (r17, r18), where the sign-off reads +0.617 ns without the margin. The worst path loses about 50 ps for each 1% of wire capacitance.
 - The timing models are written in functional mode only. Scan and MBIST timing at the top needs the block's netlist and SPEF with the SDC of that mode.
 - The timing models do not carry the reset pins' bound of half a `core_clk` period. At the slow corner they let `core_rst_n` arrive 5.9 ns later than the block's constraints allow, so the top has to keep the bound itself.
-- The latency run now reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12).
+- The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
+- Six mutants survive the bench (r07): three registers without reset that are loaded before any use, a clock pin inverted on one pointer macro, which a zero-delay simulation cannot see, and two ingress conditions that the ports cannot reach. The mutant check passes with 26 of 30 and 18 of 20.
+- The router's power engine reads the workload at 31.96 mW and the sign-off's at 39.36 mW. The grid reports use the router's figure and state the other (integration notes, Power).
