@@ -290,7 +290,7 @@ wire-margin: $(PNR_DIR)/final.odb
 	$(pnr_tools)
 	@mkdir -p $(margin_dir)
 	@for mode in $(PNR_MODES); do for margin in $(WIRE_MARGINS); do \
-	  $(pnr_env) $(route_env) MODE=$$mode WIRE_MARGIN=$$margin MARGIN_DIR=$(margin_dir) MARGIN_DB=$< \
+	  $(pnr_env) $(route_env) SDC_FILE=constraints/evb_$$mode.sdc MODE=$$mode WIRE_MARGIN=$$margin MARGIN_DIR=$(margin_dir) \
 	    MARGIN_SPEF=$(PNR_DIR)/parasitics/nominal.spef $(PNR) scripts/wire_margin.tcl \
 	    > $(margin_dir)/$$mode-$$margin.log 2>&1 || { tail -n 20 $(margin_dir)/$$mode-$$margin.log; exit 1; }; \
 	  grep '^margin' $(margin_dir)/$$mode-$$margin.log || { echo "no result in $$mode-$$margin.log"; exit 1; }; \

@@ -5,17 +5,8 @@ set mode $::env(MODE)
 set work_dir $::env(MARGIN_DIR)/$mode-$margin
 file mkdir $work_dir
 
-# libraries and the mode's constraints at both corners
-define_corners {*}$corners
-foreach lib $lib_files {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner fast $lib
-}
-read_db $::env(MARGIN_DB)
-set clock_tree_built 1
-read_constraints constraints/evb_$mode.sdc
+# the final database with the mode's constraints, as SDC_FILE gives them
+open_corners final
 
 # extracted wires, each corner's capacitance raised by the margin
 set file [open $::env(MARGIN_SPEF)]

@@ -8,7 +8,7 @@ The routed design of run r18, release 1.0: the eight fragment banks in two rows 
 
 ## Targets and results
 
-This commit is release 1.0. Its layout and the figures below come from run r18, unless a row names another run. r18 ran `make signoff` on a clean checkout of commit 3947da2. The design, constraints, flow, checks and sign-off configuration of this commit are those of 3947da2. Later commits changed only documents, run records and the tools notes. The release is built by `make signoff` from this checkout alone.
+This commit is release 1.0. Its layout and the figures below come from run r18, unless a row names another run. r18 ran `make signoff` on a clean checkout of commit 3947da2. The design, constraints, flow, checks and sign-off configuration of this commit are those of 3947da2. Later commits changed only documents, run records, the tools notes and the wire-margin script, whose rerun on the r18 build gave the same figures. The release is built by `make signoff` from this checkout alone.
 
 The whole sign-off of r18 gives **SIGNOFF OPEN**: 28 checks pass, and the DRC check is open on one rule, the kit's global TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. It stands in `signoff/pending` with a reason that starts with `tool:`, and the floorplan check's test that nothing lies above TopMetal1 stands in for it. The kit's extra DRC rules ran on the same GDS in a run of their own and found nothing more. The sign-off command's release bars (`signoff run --release`) accept no open item and give SIGNOFF FAIL on the same rule alone. Every own check passes. The design is therefore **not signed off** by the sign-off command's verdict, and TM2.c is the only item open.
 
