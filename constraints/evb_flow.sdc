@@ -26,6 +26,10 @@ set static_inputs [get_ports {scan_en test_mode}]
 set_input_delay 0.0 -clock core_clk $static_inputs
 
 # static test inputs, bounded instead of timed
-set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from $static_inputs
+# scan_en switches between shift and capture at the 40 ns shift clock, so its tree gets half of that.
+# test_mode also selects the resets, which keep half a core period.
+set shift_period 40.0
+set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_ports test_mode]
+set_max_delay -ignore_clock_latency [expr {0.5 * $shift_period}] -from [get_ports scan_en]
 # static test inputs, no hold relation
 set_false_path -hold -from $static_inputs

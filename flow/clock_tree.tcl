@@ -19,7 +19,8 @@ dict for {name inst} $macros {
 }
 
 # register tree
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_slew_aim \
+  -sink_clustering_buffer $clock_leaf_cells
 
 # sram branch
 set port_net [[$block findBTerm core_clk] getNet]

@@ -121,6 +121,12 @@ set max_wire_length 1392
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
 set clock_cluster_size 8
 set clock_max_skew 0.15
+# The sign-off bounds the registers' clock slew at 150 ps at the typical corner, and the tree is built at
+# slow, where the library's edges are 1.54 times as slow. The tree aims at 0.15 ns at slow (97 ps at typical,
+# a third inside the bound), which leaves room for routing and the clock ECO. Leaves drive their eight
+# sinks with the two small buffers, so a larger cell stands only above them, where a load needs it.
+set clock_slew_aim 0.15
+set clock_leaf_cells {sg13g2_buf_2 sg13g2_buf_4}
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_net sram_clk
 set macro_clock_root sg13g2_buf_8
@@ -133,7 +139,11 @@ set macro_advance_cell sg13g2_buf_2
 
 # tree repair
 set reset_fanout 8
-set reset_buffer_cell sg13g2_buf_8
+# Tree cells by level from the loads up. The reset trees meet half a core period at slow and the scan
+# enable half a shift period, so each node starts from the smallest cell that keeps its slew inside the
+# limit, and repair sizes up what is late.
+set reset_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # Hold into the macros' A_DIN and A_BM pins needs margin beyond the uncertainty at both corners.
 set hold_margin 0.1
 set slew_margin 20
@@ -176,7 +186,9 @@ set sram_aim_tolerance 0.03
 # Pins whose slack stays above these may lose slack down to them. Pins below them must not lose any.
 set setup_guard 0.30
 set hold_guard 0.05
-set clock_slew_limit 0.15
+# The ECO's slew guard is the sign-off's 150 ps at typical, scaled to slow by 1.54, less 20% for the
+# difference between the two extractions and the fill's capacitance.
+set clock_slew_limit 0.185
 set macro_slew_limit 0.20
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set drive_sizes {1 2 4 8 16}

@@ -21,11 +21,12 @@ proc spatial_groups {items size} {
   concat [spatial_groups [lrange $sorted 0 $half-1] $size] [spatial_groups [lrange $sorted $half end] $size]
 }
 
-proc build_reset_tree {net_name} {
+# Cells by level, from the loads up, the last for every level above.
+proc build_tree {net_name fanout cells name} {
   set level 0
   while {1} {
     set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    if {[llength $loads] <= $::reset_fanout} {
+    if {[llength $loads] <= $fanout} {
       return $level
     }
     set items {}
@@ -33,11 +34,12 @@ proc build_reset_tree {net_name} {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       lappend items [list [microns $x] [microns $y] $pin]
     }
-    foreach group [spatial_groups $items $::reset_fanout] {
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    foreach group [spatial_groups $items $fanout] {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-      insert_buffer -buffer_cell $::reset_buffer_cell -load_pins [lmap item $group { lindex $item 2 }] \
-        -location [list $x $y] -buffer_name reset_tree -net_name reset_tree
+      insert_buffer -buffer_cell $cell -load_pins [lmap item $group { lindex $item 2 }] \
+        -location [list $x $y] -buffer_name $name -net_name $name
     }
     incr level
   }
@@ -70,10 +72,58 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == RESET_
 dict for {net_name _} $tree_nets {
   set loads [llength [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]]
   if {$loads > $reset_fanout} {
-    puts "reset net $net_name: $loads loads, [build_reset_tree $net_name] levels"
+    puts "reset net $net_name: $loads loads, [build_tree $net_name $reset_fanout $reset_buffer_cells reset_tree] levels"
   }
 }
 puts "reset nets: [llength $buffers] chain buffers taken out"
+
+# scan-enable tree
+# Repair leaves scan_en as a deep net of buffers and inverter pairs sized for the core clock. The test
+# enables only have to settle within the shift clock, so the net is built again from small cells.
+set block [ord::get_db_block]
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+set tree_cells {}
+set sinks {}
+set pending [list [list $scan_net 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending end] net inverted
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set flip [get_property $lib_cell is_inverter]
+      lappend tree_cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    } elseif {$inverted} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $scan_net
+}
+foreach inst $tree_cells {
+  set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""} }]
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {$net ne "" && $net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set levels [build_tree [$scan_net getName] $scan_enable_fanout $scan_enable_cells scan_enable_tree]
+puts "scan_en: [llength $tree_cells] buffers and inverters taken out, [llength $sinks] loads in $levels levels"
 detailed_placement
 estimate_parasitics -placement
 
