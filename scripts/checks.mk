@@ -328,3 +328,52 @@ fill-capacitance:
 	@test -n "$(FILL_CAP_BUILD)" || { echo "FILL_CAP_BUILD must name a build with pnr/ and signoff/evb/"; exit 1; }
 	PNR="$(PNR)" OPENROAD="$(OPENROAD)" OLD_EXTRACTION=$(PNR_OLD_EXTRACTION) RCX_RULES=$(pnr_rcx_rules) \
 	  scripts/fill_cap/run.sh $(FILL_CAP_BUILD) $(FILL_CAP_DIR) $(FILL_CAP_NETS)
+
+# Cell area, clock tree, clock slews, utilization and workload power by cell class of a routed build, which need its
+# sign-off run and the workload's activity. The build defaults to this checkout's own.
+NETWORK_BUILD ?= $(BUILD)
+# the run that made the build, for the report's heading (e.g. r27)
+NETWORK_RUN ?=
+network_own = $(filter $(BUILD),$(NETWORK_BUILD))
+NETWORK_SAIF ?= $(if $(network_own),$(power_dir)/workload.saif,$(NETWORK_BUILD)/checks/power/final/workload.saif)
+network_dir := $(CHECKS_DIR)/network
+network_signoff = $(NETWORK_BUILD)/signoff/evb
+network_corners := slow_1p08V_125C typ_1p20V_25C
+# the kit's views of one corner
+network_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_$(1).lib)
+# power with the cell views that the sign-off's power step reads
+network_power_libs = $(pnr_platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+network_env = THREADS=$(THREADS) NETWORK_DIR=$(network_dir) NETWORK_SDC=constraints/evb_func.sdc
+
+.PHONY: network-report
+
+network-report: $(if $(network_own),$(NETWORK_SAIF))
+	$(pnr_tools)
+	@test -f $(NETWORK_SAIF) || { echo "no workload activity at $(NETWORK_SAIF): name its SAIF with NETWORK_SAIF=file"; \
+	  exit 1; }
+	@test -f $(network_signoff)/report.json || { echo "no sign-off report at $(network_signoff)/report.json: the" \
+	  "power by class needs a whole sign-off run of the layout"; exit 1; }
+	@rm -rf $(network_dir)
+	@mkdir -p $(network_dir)
+	@tclsh scripts/signoff_power.tcl $(network_signoff)/report.json $(NETWORK_BUILD)/pnr/final.def \
+	  $(network_dir)/signoff_power.txt
+	@$(network_env) NETWORK_DB=$(NETWORK_BUILD)/pnr/final.odb NETWORK_LIBS="$(network_power_libs)" \
+	  NETWORK_SPEF=$(network_signoff)/parasitics/typ_1p20V_25C.spef SAIF_FILE=$(NETWORK_SAIF) \
+	  SIGNOFF_TABLE=$(network_signoff)/power/instances.tsv $(PNR) scripts/network_classes.tcl \
+	  > $(network_dir)/classes.log 2>&1 || { tail -n 20 $(network_dir)/classes.log; exit 1; }
+	@for corner in $(network_corners); do \
+	  $(network_env) NETWORK_DB=$(NETWORK_BUILD)/pnr/final.odb NETWORK_CORNER=$$corner \
+	    NETWORK_LIBS="$(call network_libs,$$corner)" NETWORK_SPEF=$(network_signoff)/parasitics/$$corner.spef \
+	    NETWORK_OUTPUT=$(network_dir)/slew_$$corner.txt $(PNR) scripts/network_slew.tcl \
+	    > $(network_dir)/slew_$$corner.log 2>&1 || { tail -n 20 $(network_dir)/slew_$$corner.log; exit 1; }; \
+	done
+	@for stage in 11_tree_repair final; do \
+	  NETWORK_DB=$(NETWORK_BUILD)/pnr/$$stage.odb NETWORK_OUTPUT=$(network_dir)/utilization_$$stage.txt \
+	    $(PNR) scripts/network_utilization.tcl > $(network_dir)/utilization_$$stage.log 2>&1 || \
+	    { tail -n 20 $(network_dir)/utilization_$$stage.log; exit 1; }; \
+	done
+	@tclsh scripts/network_report.tcl $(network_dir) $(NETWORK_BUILD) "$(NETWORK_RUN)" $(network_dir)/report.txt \
+	  $(network_corners)
+	@cat $(network_dir)/report.txt
