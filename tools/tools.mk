@@ -5,8 +5,10 @@ SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 # layout stages and pictures
 PNR := laypnr -exit
 OPENROAD := openroad -exit
-# the engine that extracts like the sign-off, for the fill-capacitance comparison
+# The older extraction engine reads like the sign-off, so the flow's extraction sources it as its hook. The
+# fill-capacitance comparison runs both engines.
 PNR_OLD_EXTRACTION := tools/old_extraction.tcl
+PNR_EXTRACTION_HOOK := $(PNR_OLD_EXTRACTION)
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_STAMP) $(if $(VARIANT),$(SYNTH_PACKAGE))
