@@ -17,16 +17,16 @@ pnr_slow_libs = $(pnr_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_THREADS) \
   TECH_LEF=$(pnr_platform)/lef/sg13g2_tech.lef SC_LEF=$(pnr_platform)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(pnr_macro_lefs)" LIB_FILES="$(pnr_slow_libs)" \
-  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+  SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 
-pnr_common = flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc)
+pnr_common = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/wire_values.tcl $(wildcard constraints/*.sdc)
 
 # a stage's scripts by content
 $(STAMPS)/pnr_%.sha: FORCE
 	@scripts/stamp $@ flow/$*.tcl $(pnr_common) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
 
 pnr_tools = $(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))$(if \
-  $(FLOW_HOME),,$(error FLOW_HOME is not set: the wire RC values come from its ihp-sg13g2 platform))
+  $(FLOW_HOME),,$(error FLOW_HOME is not set: the technology and cell views come from its ihp-sg13g2 platform))
 view_tools = $(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the layout viewer))
 
 # stage script, log name, extra environment
@@ -134,9 +134,9 @@ pnr-clean:
 # Stages after the tree time hold at the fast corner as well, and the final one reads extracted wires.
 pnr_fast_libs = $(pnr_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-# extraction rules of the sign-off
+# extraction rules of the sign-off, and the router's settings that read like it
 pnr_rcx_rules = $(pnr_platform)/IHP_rcx_patterns.rules
-route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules)
+route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules) EXTRACTION_HOOK=$(PNR_EXTRACTION_HOOK)
 route_gds = $(pnr_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/gds/$(macro).gds)
 
@@ -145,7 +145,8 @@ ECO_SPEF_DIR ?=
 KLAYOUT ?= klayout -zz
 
 $(STAMPS)/route_%.sha: FORCE
-	@scripts/stamp $@ flow/$*.tcl flow/corners.tcl $(pnr_common) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
+	@scripts/stamp $@ flow/$*.tcl flow/corners.tcl $(pnr_common) $(PNR_EXTRACTION_HOOK) PNR_SDC=$(PNR_SDC) \
+	  PNR_THREADS=$(PNR_THREADS)
 
 $(PNR_DIR)/10_clock_tree.odb: $(STAMPS)/pnr_clock_tree.sha $(PNR_DIR)/9_detail_place.odb
 	$(call pnr_run,flow/clock_tree.tcl,10_clock_tree)

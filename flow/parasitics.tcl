@@ -2,11 +2,13 @@
 # typical corner nominal.
 set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 
-# Wire values for estimates come from the platform's table. The sign-off extracts its slow corner with
+# Wire values for estimates come from the project's table. The sign-off extracts its slow corner with
 # capacitance raised by the factor in extraction_scale and its fast corner with it lowered, so estimates
 # take the same factors.
+set wire_values_file [file join [file dirname [info script]] wire_values.tcl]
+
 proc read_wire_values {{corners {}}} {
-  set file [open $::env(RC_FILE)]
+  set file [open $::wire_values_file]
   set lines [split [read $file] \n]
   close $file
   foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
@@ -14,11 +16,6 @@ proc read_wire_values {{corners {}}} {
     foreach line $lines {
       set words [regexp -inline -all {\S+} $line]
       if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
-        continue
-      }
-      # The table's via resistances are a tenth of the technology LEF's, which the sign-off extracts with,
-      # so the LEF's values stand.
-      if {[lsearch -exact $words -via] >= 0} {
         continue
       }
       set at [lsearch -exact $words -capacitance]
@@ -34,9 +31,13 @@ proc read_wire_values {{corners {}}} {
 }
 
 # Extracted wires, written once and read by each corner with its capacitance factor, as the sign-off
-# reads them.
+# reads them. The router's current engine reads TopMetal1 and every via higher than the sign-off, so make
+# can name a hook file that sets the extraction up first.
 proc write_corner_parasitics {directory} {
   file mkdir $directory
+  if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
+    source $::env(EXTRACTION_HOOK)
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $directory/nominal.spef
   set file [open $directory/nominal.spef]

@@ -205,7 +205,7 @@ check-clock: $(CHECK_LAYOUT_DB)
 	@mkdir -p $(clock_dir)
 	@THREADS=$(THREADS) CLOCK_DB=$(CHECK_LAYOUT_DB) CLOCK_SDC=constraints/evb_func.sdc \
 	  CLOCK_REPORT=$(clock_dir)/clock.rpt RCX_RULES=$(pnr_rcx_rules) \
-	  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
+	  EXTRACTION_HOOK=$(PNR_EXTRACTION_HOOK) $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
 	  { tail -n 20 $(clock_dir)/clock.log; exit 1; }
 	@tclsh scripts/check_clock.tcl $(clock_dir)/clock.rpt
 

@@ -1,6 +1,6 @@
 # The flow's extraction of a routed database DB into the folder OUT, with the GDS fill as dbFill when FILLS
 # names a DEF FILLS section. CUTS=signoff puts the cut layers at the LEF's resistance, as the sign-off's
-# parasitics session does, and EXTRACTION_HOOK is sourced just ahead of the extraction.
+# parasitics session does, and write_corner_parasitics sources EXTRACTION_HOOK just ahead of the extraction.
 source [file join [file dirname [info script]] .. .. flow parasitics.tcl]
 
 read_db $::env(DB)
@@ -27,8 +27,5 @@ if {[info exists ::env(CUTS)] && $::env(CUTS) eq "signoff"} {
   dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
-}
-if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
-  source $::env(EXTRACTION_HOOK)
 }
 write_corner_parasitics $::env(OUT)

@@ -35,8 +35,8 @@ for name in none dbfill; do
 done
 grep -h '^fill:' $out/signoff_*.log | sed 's/^/  /'
 
-echo "the flow's extraction as it runs, with the fill as dbFill, with the sign-off's via resistance,"
-echo "with the older engine, and with both"
+echo "the flow's extraction with the router's current engine, with the fill as dbFill, with the sign-off's"
+echo "via resistance, with the older engine, and with both"
 flow_extract() {
   local name=$1
   shift
