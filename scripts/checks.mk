@@ -312,6 +312,19 @@ wire-margin: $(PNR_DIR)/final.odb
 	  grep '^margin' $(margin_dir)/$$mode-$$margin.log || { echo "no result in $$mode-$$margin.log"; exit 1; }; \
 	done; done | tee $(margin_dir)/summary.rpt
 
+# The flow's wire values against the sign-off's extraction of a signed-off build: a per-layer fit, and the
+# slack of the sign-off's worst endpoints in the flow's timer on the flow's extraction, the sign-off's, and the
+# estimates by the platform's, the fitted and the project's table.
+WIRE_FIT_BUILD ?=
+WIRE_FIT_DIR ?= $(BUILD)/wire_fit
+
+.PHONY: wire-fit
+
+wire-fit:
+	$(pnr_tools)
+	@test -n "$(WIRE_FIT_BUILD)" || { echo "WIRE_FIT_BUILD must name a build with pnr/ and signoff/evb/"; exit 1; }
+	@$(pnr_env) $(route_env) PNR="$(PNR)" scripts/wire_fit/run.sh $(WIRE_FIT_BUILD) $(WIRE_FIT_DIR)
+
 # The fill's capacitance on a routed and signed-off build, measured three ways: the sign-off's extraction with
 # the GDS fill grounded, Magic windows for the share that floating fill keeps, and the flow's extraction with the
 # fill in its database. Each SPEF is then timed by wire-margin.

@@ -10,20 +10,23 @@ def plain(name):
 
 
 def summary(path):
-    scale, names, nets = 1.0, {}, {}
+    scale, ohms, names, nets = 1.0, 1.0, {}, {}
     section, net = None, None
     with open(path) as file:
         for line in file:
             if line.startswith("*C_UNIT"):
                 words = line.split()
                 scale = float(words[1]) * {"PF": 1000.0, "FF": 1.0}[words[2].upper()]
+            elif line.startswith("*R_UNIT"):
+                words = line.split()
+                ohms = float(words[1]) * {"OHM": 1.0, "KOHM": 1000.0}[words[2].upper()]
             elif line.startswith("*NAME_MAP"):
                 section = "map"
             elif line.startswith(("*PORTS", "*POWER_NETS", "*GROUND_NETS")):
                 section = None
             elif line.startswith("*D_NET"):
                 words = line.split()
-                net = {"total": float(words[2]) * scale, "ground": 0.0, "coupling": 0.0}
+                net = {"total": float(words[2]) * scale, "ground": 0.0, "coupling": 0.0, "resistance": 0.0}
                 nets[plain(names.get(words[1], words[1]))] = net
                 section = "net"
             elif section == "map" and line.startswith("*") and len(line.split()) == 2:
@@ -31,7 +34,9 @@ def summary(path):
                 names[key] = name
             elif line.startswith("*CAP"):
                 section = "cap"
-            elif line.startswith(("*RES", "*END", "*CONN")):
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith(("*END", "*CONN")):
                 section = "net"
             elif section == "cap" and line.strip():
                 words = line.split()
@@ -39,6 +44,8 @@ def summary(path):
                     net["ground"] += float(words[2]) * scale
                 elif len(words) == 4:
                     net["coupling"] += float(words[3]) * scale
+            elif section == "res" and line.strip():
+                net["resistance"] += float(line.split()[3]) * ohms
     return nets
 
 
