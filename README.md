@@ -63,6 +63,7 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
 | `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, and `make check-cases` for their failing cases |
 | `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, the fill's measured effect |
+| `make wire-fit` | the layers' wire values fitted to the sign-off's extraction of a built layout (`WIRE_FIT_BUILD=` a build with `pnr/` and `signoff/evb/`), with the slack of the sign-off's worst endpoints on each extraction and estimate |
 | `make fill-capacitance` | the fill's capacitance on a built layout (`FILL_CAP_BUILD=` a build with `pnr/` and `signoff/evb/`), with the setup and slew slack it leaves |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
 | `make signoff` | everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
@@ -87,7 +88,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The routed layout's utilization is 54.1%, over the clock check's bound of 52% within 2 points by 3,800 µm² (run r27). The register clock tree holds 3,452 buffers of 63,950 µm², and 1,001 of its 2,366 leaves are an `sg13g2_buf_8` or `_16` for at most eight sinks; hold repair keeps 1,941 buffers of 17,752 µm² under a margin of 0.1 ns at every endpoint, a margin set for the macros' data inputs. A tree built for slower clock edges cost about 0.75 ns of setup (run r26). The leaves' sizes and a hold margin by endpoint are the next area recovery.
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The fill is drawn in the GDS only, so the sign-off's extraction and the timing models leave out its capacitance. It is measured instead (`make fill-capacitance`, r27): it costs the release layout 0.12 to 0.15 ns of setup at slow, on the port path from `out_ready`, more than the timing ECO's setup margin of 0.1 ns, which was set from the 0.07 to 0.09 ns of r24's layout. The margin did not bind here, as the ECO found no setup path under it, but it should follow the new measurement.
-- The flow's extraction still gives TopMetal1 about 23% more capacitance than the sign-off's, so the flow's timer reads wire-heavy paths up to about 0.2 ns below the sign-off (runs r21, r23; the directory's forwarding path +0.787 ns against +0.954 ns in r27).
+- The flow's extraction now takes the router's older engine, and estimates take the project's wire table, with the sign-off's resistances and TopMetal1's capacitance (run r28). On the release layout the flow's timer then reads the sign-off's 20 worst setup endpoints within 0.056 ns of the sign-off's extraction, against 0.168 ns before, and hold at global route 0.069 ns above it on average, against 0.132 ns. No layout has been built with either yet, and the repair margins before routing were set on the platform's table.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
 - The clock ECO's result varies with the layout: in run r26 one layout ended with 230 ps of register skew, behind a clock gate whose single size drove a buffer that the ECO itself had grown. The release layout ends at 175 ps.
 - The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
