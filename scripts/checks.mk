@@ -205,7 +205,7 @@ check-clock: $(CHECK_LAYOUT_DB)
 	@mkdir -p $(clock_dir)
 	@THREADS=$(THREADS) CLOCK_DB=$(CHECK_LAYOUT_DB) CLOCK_SDC=constraints/evb_func.sdc \
 	  CLOCK_REPORT=$(clock_dir)/clock.rpt RCX_RULES=$(pnr_rcx_rules) \
-	  RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
+	  EXTRACTION_HOOK=$(PNR_EXTRACTION_HOOK) $(PNR) scripts/clock_report.tcl > $(clock_dir)/clock.log 2>&1 || \
 	  { tail -n 20 $(clock_dir)/clock.log; exit 1; }
 	@tclsh scripts/check_clock.tcl $(clock_dir)/clock.rpt
 
@@ -311,6 +311,19 @@ wire-margin: $(PNR_DIR)/final.odb
 	    > $(margin_dir)/$$mode-$$margin.log 2>&1 || { tail -n 20 $(margin_dir)/$$mode-$$margin.log; exit 1; }; \
 	  grep '^margin' $(margin_dir)/$$mode-$$margin.log || { echo "no result in $$mode-$$margin.log"; exit 1; }; \
 	done; done | tee $(margin_dir)/summary.rpt
+
+# The flow's wire values against the sign-off's extraction of a signed-off build: a per-layer fit, and the
+# slack of the sign-off's worst endpoints in the flow's timer on the flow's extraction, the sign-off's, and the
+# estimates by the platform's, the fitted and the project's table.
+WIRE_FIT_BUILD ?=
+WIRE_FIT_DIR ?= $(BUILD)/wire_fit
+
+.PHONY: wire-fit
+
+wire-fit:
+	$(pnr_tools)
+	@test -n "$(WIRE_FIT_BUILD)" || { echo "WIRE_FIT_BUILD must name a build with pnr/ and signoff/evb/"; exit 1; }
+	@$(pnr_env) $(route_env) PNR="$(PNR)" scripts/wire_fit/run.sh $(WIRE_FIT_BUILD) $(WIRE_FIT_DIR)
 
 # The fill's capacitance on a routed and signed-off build, measured three ways: the sign-off's extraction with
 # the GDS fill grounded, Magic windows for the share that floating fill keeps, and the flow's extraction with the
