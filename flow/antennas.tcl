@@ -7,7 +7,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 # The diodes load the nets that they protect, which takes hold slack from the macro inputs.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_antennas.rpt
 check_placement -verbose

@@ -40,6 +40,36 @@ proc report_corners {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::reports_dir/timing_$stage.rpt
 }
 
+# hold endpoints other than macro pins, as the timer finds them at either corner
+proc hold_ends_off_macros {} {
+  set ends {}
+  foreach corner $::corners {
+    foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+      }
+      dict set ends [get_full_name $pin] $pin
+    }
+  }
+  dict values $ends
+}
+
+# The macro inputs are repaired to their own margin first, with the other endpoints out of the hold check,
+# and then every endpoint to hold_margin. The router has no reset_path, so the exception is taken back with
+# unset_path_exceptions, and the endpoints are counted again to make sure that it lifted.
+proc repair_hold {} {
+  set ends [hold_ends_off_macros]
+  set_false_path -hold -to $ends
+  repair_timing -hold -hold_margin $::macro_hold_margin
+  unset_path_exceptions -hold -to $ends
+  set timed [llength [hold_ends_off_macros]]
+  if {$timed != [llength $ends]} {
+    error "hold exception not lifted: $timed of [llength $ends] endpoints off the macros timed again"
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
 # nets from the registers' reset pins back through buffers to the reset sources
 proc reset_nets {} {
   set found {}

@@ -37,7 +37,7 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 unset_dont_touch $held_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt

@@ -134,8 +134,12 @@ set macro_advance_cell sg13g2_buf_2
 # tree repair
 set reset_fanout 8
 set reset_buffer_cell sg13g2_buf_8
-# Hold into the macros' A_DIN and A_BM pins needs margin beyond the uncertainty at both corners.
-set hold_margin 0.1
+# Every macro input keeps the 0.1 ns set for the A_DIN and A_BM pins. Their BIST data and address pins lose
+# as much hold slack between tree repair and the sign-off, up to 0.23 ns at the fast corner (run r28).
+set macro_hold_margin 0.1
+# Elsewhere 99% of the endpoints within 0.3 ns of failing lose at most 0.055 ns of hold slack at the fast
+# corner from placement estimates to the sign-off, and 0.065 ns from global routes (run r28).
+set hold_margin 0.07
 set slew_margin 20
 set setup_margin 0.3
 
@@ -186,6 +190,8 @@ set drive_sizes {1 2 4 8 16}
 # it floats and 0.09 ns when grounded (run r24, measured with the fill drawn), so the ECO keeps 0.1 ns of
 # setup slack. The flow's timer reads setup about 0.1 ns below the sign-off, which adds to that.
 set eco_setup_margin 0.1
+# The flow's extraction reads hold at most 0.027 ns above the sign-off's, at the fast corner on the macros'
+# data pins (run r28), so the ECO repairs every endpoint to the same 0.03 ns.
 set eco_hold_margin 0.03
 # Routed slews come out up to 0.3 ns above the global-route estimates, so the ECO repairs slew on the
 # extracted wires, with a margin for the sign-off's own extraction.

@@ -86,7 +86,7 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 detailed_placement
 check_placement -verbose
