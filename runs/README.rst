@@ -287,6 +287,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0 (TM2.c in the density variant)
      - 1.304 cells, 5.160 core
      - `r27_release.rst`_
+   * - r28
+     - 69c1355
+     - hold margin by endpoint: correlation on r27, layout to the timing ECO, sign-off slack group
+     - +0.618
+     - 0
+     - +0.070
+     - 0 edges
+     - not run
+     - 1.301 cells, 5.160 core
+     - `r28_hold_margin_by_endpoint.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -315,6 +325,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r25_release_rebuilt.rst: r25_release_rebuilt.rst
 .. _r26_wire_length_and_sram_advance.rst: r26_wire_length_and_sram_advance.rst
 .. _r27_release.rst: r27_release.rst
+.. _r28_hold_margin_by_endpoint.rst: r28_hold_margin_by_endpoint.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r27, release 1.1, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 

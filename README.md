@@ -84,7 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- The routed layout's utilization is 54.1%, over the clock check's bound of 52% within 2 points by 3,800 µm² (run r27). The register clock tree holds 3,452 buffers of 63,950 µm², and 1,001 of its 2,366 leaves are an `sg13g2_buf_8` or `_16` for at most eight sinks; hold repair keeps 1,941 buffers of 17,752 µm² under a margin of 0.1 ns at every endpoint, a margin set for the macros' data inputs. A tree built for slower clock edges cost about 0.75 ns of setup (run r26). The leaves' sizes and a hold margin by endpoint are the next area recovery.
+- The routed layout's utilization is 54.1%, over the clock check's bound of 52% within 2 points by 3,800 µm² (run r27). The register clock tree holds 3,452 buffers of 63,950 µm², and 1,001 of its 2,366 leaves are an `sg13g2_buf_8` or `_16` for at most eight sinks; hold repair keeps 1,941 buffers of 17,752 µm² under a margin of 0.1 ns at every endpoint, a margin set for the macros' data inputs. A tree built for slower clock edges cost about 0.75 ns of setup (run r26). A hold margin by endpoint, 0.07 ns off the macros, kept 1,623 hold buffers of 15,430 µm² and 54.0% in run r28, whose layout missed the skew bound at 212 ps. The leaves' sizes are the next area recovery.
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The fill is drawn in the GDS only, so the sign-off's extraction and the timing models leave out its capacitance. It is measured instead (`make fill-capacitance`, r27): it costs the release layout 0.12 to 0.15 ns of setup at slow, on the port path from `out_ready`, more than the timing ECO's setup margin of 0.1 ns, which was set from the 0.07 to 0.09 ns of r24's layout. The margin did not bind here, as the ECO found no setup path under it, but it should follow the new measurement.
 - The flow's extraction still gives TopMetal1 about 23% more capacitance than the sign-off's, so the flow's timer reads wire-heavy paths up to about 0.2 ns below the sign-off (runs r21, r23; the directory's forwarding path +0.787 ns against +0.954 ns in r27).
