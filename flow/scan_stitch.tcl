@@ -168,61 +168,6 @@ if {$spread > $scan_balance} {
   error "core_clk chains differ by more than [expr {100 * $scan_balance}]%"
 }
 
-# scan enable tree
-# Repair buffers scan_en only while the flow's constraints leave it free. Under case analysis it keeps
-# all its loads, so a net still wider than the fanout limit gets its tree here: each buffer drives one
-# cluster of loads, cut in halves across the longer side.
-proc clusters {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 0 : 1}]
-  set items [lsort -real -index $index $items]
-  set groups [expr {int(ceil(double([llength $items]) / $size))}]
-  set cut [expr {$size * (($groups + 1) / 2)}]
-  concat [clusters [lrange $items 0 $cut-1] $size] [clusters [lrange $items $cut end] $size]
-}
-
-set scan_enable [port_net $scan_enable_port]
-set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [list {*}[centre [$iterm getInst]] $iterm]
-  }
-}
-set level 0
-set buffers 0
-while {[llength $loads] > $scan_enable_fanout} {
-  incr level
-  set next {}
-  set index 0
-  foreach cluster [clusters $loads $scan_enable_fanout] {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-    [$buffer findITerm X] connect $net
-    foreach item $cluster {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $scan_enable
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    lappend next [list $x $y [$buffer findITerm A]]
-    incr index
-    incr buffers
-  }
-  set loads $next
-}
-puts "scan_en tree: $buffers buffers in $level levels"
-
 global_connect
 detailed_placement
 check_placement -verbose

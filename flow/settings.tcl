@@ -99,7 +99,6 @@ set scan_balance 0.05
 set scan_band_height 40.0
 set sync_first_stage {*sync.meta*}
 set scan_enable_port scan_en
-set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 
 # placement and repair
