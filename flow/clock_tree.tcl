@@ -42,7 +42,8 @@ $root setPlacementStatus PLACED
 global_connect
 detailed_placement
 
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $macro_clock_net
+# The clock ECO times the sram branch through buffers alone.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $macro_clock_net -no_inverters
 
 # Port budgets are taken against the mean register arrival once the tree is built.
 set ::clock_tree_built 1
