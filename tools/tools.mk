@@ -9,6 +9,8 @@ OPENROAD := openroad -exit
 # fill-capacitance comparison runs both engines.
 PNR_OLD_EXTRACTION := tools/old_extraction.tcl
 PNR_EXTRACTION_HOOK := $(PNR_OLD_EXTRACTION)
+# hold repair of the timing ECO on the routed database
+PNR_ECO_HOLD_HOOK := tools/eco_hold.tcl
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_STAMP) $(if $(VARIANT),$(SYNTH_PACKAGE))
