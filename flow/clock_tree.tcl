@@ -19,7 +19,9 @@ dict for {name inst} $macros {
 }
 
 # register tree
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_slew_aim \
+# The builder aims at the clock-path transition limit of the session, which holds in this stage alone.
+set_max_transition -clock_path $clock_slew_aim [all_clocks]
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -sink_clustering_buffer $clock_leaf_cells
 
 # sram branch
@@ -43,7 +45,7 @@ global_connect
 detailed_placement
 
 # The clock ECO times the sram branch through buffers alone.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $macro_clock_net -no_inverters
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $macro_clock_net -buf_list $macro_branch_cells
 
 # Port budgets are taken against the mean register arrival once the tree is built.
 set ::clock_tree_built 1

@@ -19,6 +19,12 @@ if {$spef_dir ne ""} {
 }
 report_corners eco_before
 
+# options of the router's hold repair, from a hook that make names
+set eco_hold_options {}
+if {[info exists ::env(ECO_HOLD_HOOK)] && $::env(ECO_HOLD_HOOK) ne ""} {
+  source $::env(ECO_HOLD_HOOK)
+}
+
 # repair and route
 # Rerouted nets can come out longer than their estimates, so each later round repairs slew and hold again
 # on the extracted result of the round before, until no electrical limit is broken.
@@ -30,11 +36,11 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
   if {$round == 1} {
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
     # timing repair's buffers and hold delay cells can break the slew limit again, at the macro pins above all
     repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   legalize_changed $masters
   set touched [destroy_changed_wires $signatures]
   puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] instances more, $touched nets to route again"

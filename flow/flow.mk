@@ -136,7 +136,8 @@ pnr_fast_libs = $(pnr_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 # extraction rules of the sign-off, and the router's settings that read like it
 pnr_rcx_rules = $(pnr_platform)/IHP_rcx_patterns.rules
-route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules) EXTRACTION_HOOK=$(PNR_EXTRACTION_HOOK)
+route_env = FAST_LIB_FILES="$(pnr_fast_libs)" RCX_RULES=$(pnr_rcx_rules) EXTRACTION_HOOK=$(PNR_EXTRACTION_HOOK) \
+  ECO_HOLD_HOOK=$(PNR_ECO_HOLD_HOOK)
 route_gds = $(pnr_kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/gds/$(macro).gds)
 
@@ -145,8 +146,8 @@ ECO_SPEF_DIR ?=
 KLAYOUT ?= klayout -zz
 
 $(STAMPS)/route_%.sha: FORCE
-	@scripts/stamp $@ flow/$*.tcl flow/corners.tcl $(pnr_common) $(PNR_EXTRACTION_HOOK) PNR_SDC=$(PNR_SDC) \
-	  PNR_THREADS=$(PNR_THREADS)
+	@scripts/stamp $@ flow/$*.tcl flow/corners.tcl $(pnr_common) $(PNR_EXTRACTION_HOOK) $(PNR_ECO_HOLD_HOOK) \
+	  PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
 
 $(PNR_DIR)/10_clock_tree.odb: $(STAMPS)/pnr_clock_tree.sha $(PNR_DIR)/9_detail_place.odb
 	$(call pnr_run,flow/clock_tree.tcl,10_clock_tree)

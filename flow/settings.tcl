@@ -129,6 +129,7 @@ set clock_leaf_cells {sg13g2_buf_2 sg13g2_buf_4}
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_net sram_clk
 set macro_clock_root sg13g2_buf_8
+set macro_branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The SRAM branch must reach the macros 0.8 to 1.0 ns before the mean register leaf at the slow corner.
 # The aim sits in the middle, since routing moves both trees.
 set macro_advance_window {0.8 1.0}
