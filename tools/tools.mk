@@ -9,6 +9,8 @@ OPENROAD := openroad -exit
 # fill-capacitance comparison runs both engines.
 PNR_OLD_EXTRACTION := tools/old_extraction.tcl
 PNR_EXTRACTION_HOOK := $(PNR_OLD_EXTRACTION)
+# options of the register tree's builder
+PNR_CLOCK_TREE_HOOK := tools/clock_tree.tcl
 # hold repair of the timing ECO on the routed database
 PNR_ECO_HOLD_HOOK := tools/eco_hold.tcl
 
