@@ -19,10 +19,13 @@ dict for {name inst} $macros {
 }
 
 # register tree
-# The builder aims at the clock-path transition limit of the session, which holds in this stage alone.
-set_max_transition -clock_path $clock_slew_aim [all_clocks]
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -sink_clustering_buffer $clock_leaf_cells
+# The builder's bounds on skew and slew are options of the router's own, from a hook that make names.
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_buffer $clock_leaf_cells \
+  {*}$clock_tree_options
 
 # sram branch
 set port_net [[$block findBTerm core_clk] getNet]

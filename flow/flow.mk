@@ -17,13 +17,13 @@ pnr_slow_libs = $(pnr_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 pnr_env = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports NUM_CORES=$(PNR_THREADS) \
   TECH_LEF=$(pnr_platform)/lef/sg13g2_tech.lef SC_LEF=$(pnr_platform)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(pnr_macro_lefs)" LIB_FILES="$(pnr_slow_libs)" \
-  SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+  SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) CLOCK_TREE_HOOK=$(PNR_CLOCK_TREE_HOOK)
 
 pnr_common = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/wire_values.tcl $(wildcard constraints/*.sdc)
 
 # a stage's scripts by content
 $(STAMPS)/pnr_%.sha: FORCE
-	@scripts/stamp $@ flow/$*.tcl $(pnr_common) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
+	@scripts/stamp $@ flow/$*.tcl $(pnr_common) $(PNR_CLOCK_TREE_HOOK) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
 
 pnr_tools = $(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))$(if \
   $(FLOW_HOME),,$(error FLOW_HOME is not set: the technology and cell views come from its ihp-sg13g2 platform))
