@@ -307,6 +307,26 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - not run
      - 1.301 cells, 5.160 core
      - `r29_hold_margin_by_endpoint.rst`_
+   * - r30
+     - 12560f0, 8a0f057
+     - GDS of layouts sizing the clock, reset and scan-enable trees; flow's timer and clock check
+     - +0.983 (flow's timer)
+     - 0
+     - +0.032 (flow's timer)
+     - 0 edges
+     - \-
+     - 1.262 cells, 5.160 core
+     - `r30_clock_network_sizing.rst`_
+   * - r31
+     - 8a0f057
+     - release 1.2: make signoff from a clean checkout, extra rules, density variant, release bars, views, power reports, network report, wire margin, fill capacitance
+     - +0.960
+     - 0
+     - +0.034
+     - 0 edges
+     - 0 (TM2.c in the density variant)
+     - 1.262 cells, 5.160 core
+     - `r31_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -337,7 +357,9 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r27_release.rst: r27_release.rst
 .. _r28_wire_values.rst: r28_wire_values.rst
 .. _r29_hold_margin_by_endpoint.rst: r29_hold_margin_by_endpoint.rst
+.. _r30_clock_network_sizing.rst: r30_clock_network_sizing.rst
+.. _r31_release.rst: r31_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r27, release 1.1, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r31, release 1.2, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
 ``signoff.csv`` holds the main figures of r27, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.
