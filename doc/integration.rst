@@ -51,11 +51,11 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.1 at 1.25 times the peak-load power (run r27). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.2 at 1.25 times the peak-load power (run r31). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
-The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 31.53 mW and the sign-off's gives 38.92 mW. The grid carries 1.25 times the larger figure, 48.66 mW, with every cell's power in the router scaled by 1.54, so 7.93 mW of it is drawn by the SRAMs. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 30.30 mW and the sign-off's gives 37.83 mW. The grid carries 1.25 times the larger figure, 47.29 mW, with every cell's power in the router scaled by 1.56, so 8.01 mW of it is drawn by the SRAMs. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
 
-.. list-table:: Taps and their currents at 48.66 mW
+.. list-table:: Taps and their currents at 47.29 mW
    :header-rows: 1
 
    * - rail
@@ -67,56 +67,56 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
      - TopMetal1
      - 387.90
      - 663.39
-     - 5.27
+     - 5.08
    * - VDD
      - TopMetal1
      - 1177.70
      - 663.39
-     - 8.92
+     - 8.55
    * - VDD
      - TopMetal1
      - 1967.50
      - 663.39
-     - 10.29
+     - 9.95
    * - VDD
      - TopMetal1
      - 2757.30
      - 663.39
-     - 9.96
+     - 9.80
    * - VDD
      - TopMetal1
      - 3547.10
      - 663.39
-     - 6.11
+     - 6.02
    * - VSS
      - TopMetal1
      - 401.90
      - 663.39
-     - 5.33
+     - 5.13
    * - VSS
      - TopMetal1
      - 1191.70
      - 663.39
-     - 8.96
+     - 8.59
    * - VSS
      - TopMetal1
      - 1981.50
      - 663.39
-     - 10.40
+     - 10.07
    * - VSS
      - TopMetal1
      - 2771.30
      - 663.39
-     - 9.93
+     - 9.77
    * - VSS
      - TopMetal1
      - 3561.10
      - 663.39
-     - 5.93
+     - 5.85
 
-Each rail carries 40.55 mA in all. The worst drop of VDD is at a clock buffer's Metal1 supply pin 52 µm north of the taps' line, and that of VSS at a clock gate's supply pin 47 µm north of it, both between the second and third taps.
+Each rail carries 39.41 mA in all. The worst drop of VDD is at an input buffer's Metal1 supply pin on the north edge, 650 µm north of the third tap, and that of VSS at a clock buffer's supply pin 256 µm south of the fourth tap.
 
-.. list-table:: Static IR drop at 48.66 mW, limit 2% (24 mV)
+.. list-table:: Static IR drop at 47.29 mW, limit 2% (24 mV)
    :header-rows: 1
 
    * - rail
@@ -125,19 +125,19 @@ Each rail carries 40.55 mA in all. The worst drop of VDD is at a clock buffer's 
      - mean drop (mV)
      - place (x, y in µm, Metal1)
    * - VDD
-     - 6.09
-     - 0.51
-     - 2.33
-     - 1513.20, 714.93
+     - 5.70
+     - 0.48
+     - 2.28
+     - 1896.46, 1311.17
    * - VSS
-     - 5.94
-     - 0.50
-     - 2.30
-     - 1538.38, 710.30
+     - 5.45
+     - 0.45
+     - 2.26
+     - 2703.12, 407.85
 
 The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
 
-.. list-table:: Worst DC current density at 48.66 mW
+.. list-table:: Worst DC current density at 47.29 mW
    :header-rows: 1
 
    * - layer
@@ -148,38 +148,38 @@ The current density of every strap and via layer is judged against 70% of the te
      - LEF limit
      - share of 70%
    * - Metal1
-     - 1583.28, 710.64 (VSS)
-     - 0.114
+     - 2753.76, 404.46 (VDD)
+     - 0.111
      - 0.44 µm
-     - 0.259 mA/µm
+     - 0.253 mA/µm
      - 1.0 mA/µm
-     - 37%
+     - 36%
    * - Metal5
      - 1973.67, 576.16 (VSS)
-     - 0.382
+     - 0.375
      - 2.0 µm
-     - 0.191 mA/µm
+     - 0.187 mA/µm
      - 2.0 mA/µm
-     - 14%
+     - 13%
    * - TopMetal1
      - 1981.50, 657.72 (VSS)
-     - 6.31
+     - 6.16
      - 10.0 µm
-     - 0.631 mA/µm
+     - 0.616 mA/µm
      - 15 mA/µm
      - 6%
    * - Via1 to Via4
-     - 2771.30, 665.28 (VSS)
-     - 0.111
+     - 1967.50, 1311.66 (VDD)
+     - 0.117
      - 4 cuts
-     - 0.028 mA/cut
+     - 0.029 mA/cut
      - 0.4 mA/cut
      - 10%
    * - TopVia1
-     - 2770.88, 665.28 (VSS)
-     - 0.083
+     - 1967.08, 1311.66 (VDD)
+     - 0.087
      - 4 cuts
-     - 0.021 mA/cut
+     - 0.022 mA/cut
      - 1.4 mA/cut
      - 2%
 
@@ -391,4 +391,4 @@ Open items
    * - removal at the reset pins
      - The removal arcs of the reset pins are the early side of the block's bound, not a check that the block times. The block takes no hold relation from the reset pins, in scan shift too, where ``test_mode`` takes them to every register.
    * - power engines
-     - The sign-off's engine reads the workload at 38.92 mW and the router's at 31.53 mW (run r27), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
+     - The sign-off's engine reads the workload at 37.83 mW and the router's at 30.30 mW (run r31), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).

@@ -4,39 +4,72 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r27, release 1.1: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of run r31, release 1.2: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
 
 ## Targets and results
 
-This commit is release 1.1. Its layout and the figures below come from run r27, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit ac6b790, unless a row names another run. Later commits change documents, run records and the pending list, which `make signoff` does not build, and fold the clock ECO's two copies of its resizing trials into one procedure (6e78237); rebuilt from the clock ECO on, that gives the release's database, DEF and netlist byte for byte, and its GDS but for the dates in the GDS headers (run r27). The release is built by `make signoff` from this checkout alone.
+This commit is release 1.2, the block's power and area recovery. Its layout and the figures below come from run r31, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 8a0f057, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, and set the timing ECO's setup margin to the fill's cost measured in r31 (c609515); rebuilt at that commit, the layout's DEF, netlist and GDS come out the same as the release's (run r31). The release is built by `make signoff` from this checkout alone, and release 1.1 from its own commit, ac6b790.
 
-The whole sign-off of r27 gives **SIGNOFF PASS**: 28 checks pass, with the kit's main DRC rules on the filled GDS; the lock check is not applicable in a clean checkout. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass on the same build, with 29 items and the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes but one: the clock check's bound on the routed layout's utilization, 52% within 2 points, is missed at 54.1%, by 3,800 µm² of cells, and stands in `signoff/pending`. Placement and repair, the specification's measure of utilization, give 52.4%. Because the block counts as signed off only when the command passes and every own check passes, release 1.1 is **not fully signed off** until that bound is met or area is recovered (see Open).
+The whole sign-off of r31 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass on the same build, with 30 items and the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power and current density, and the views' read-back with 665 checks. Release 1.2 is therefore **signed off** at the specification's targets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r27 (testbench `workload`) |
-| fragments dropped at peak load | 0 | 0 | r27 |
-| latency without contention | 14 cycles or fewer | 14 | r27 (testbench `latency`) |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.628 ns (func, mbist), +16.49 ns (shift) | r27 |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r27 |
-| hold at slow and fast, 50 ps uncertainty | slack 0 or more | +0.203 ns slow, +0.080 ns fast | r27 |
-| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check), worst 0.890 ns | r27 |
-| setup with 10% more wire capacitance | a loss well under 0.2 ns (own aim) | 0.147 ns: +0.614 to +0.467 ns in the flow's timer on its own extraction (`make wire-margin`) | r27 |
-| setup with the fill's capacitance | slack 0 or more (own measure) | +0.551 ns with the fill floating, +0.525 ns with it grounded, against +0.671 ns without it, in the flow's timer on the sign-off's extraction | r27 (`make fill-capacitance`) |
-| register skew at slow | under 200 ps (plan) | 175 ps in the sign-off's clock_skew_ns and in the own clock check | r27 |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.878 to 0.917 ns | r27 (own clock check) |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r27 |
-| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 52.4% after placement and repair; 54.1% after the ECOs, over the clock check's 54% (see Open) | r05, r27 |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,400 placed | r27 |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route overflow | r27 |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r27 |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.29% (3.49 mV) at 38.92 mW in the sign-off; 0.51% (6.09 mV) in the own grid report at 48.66 mW, 1.25 times the sign-off's power of the workload | r27 |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 32% of that share and worst via 10% on the sign-off's currents (own check); 37% and 10% in the own grid report | r27 |
-| MBIST power | below the workload's | 25.8 mW at most per macro window against 38.92 mW | r27 |
-| DRC and LVS | clean, no waiver | main and extra rules clean, LVS clean; density rules clean but for TM2.c, the chip's | r27 |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`; the read-back passes 665 checks | r27 |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r31 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r31 |
+| latency without contention | 14 cycles or fewer | 14 | r31 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.960 ns (func, mbist), +16.84 ns (shift) | r31 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r31 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.062 ns slow, +0.049 ns typical, +0.034 ns fast, in every mode | r31 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r31 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 121 ps | r31 |
+| setup with the fill's capacitance | slack 0 or more (own measure) | +0.731 ns with the fill floating, +0.685 ns with it grounded, against +0.959 ns without it, in the flow's timer on the sign-off's extraction | r31 (`make fill-capacitance`) |
+| register skew at slow | under 200 ps (plan) | 180 ps in the sign-off's clock_skew_ns, 177 ps in the own clock check | r31 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.880 to 0.924 ns | r31 (own clock check) |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r31 |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 51.9% after placement and repair, 53.3% routed (clock check's bound 54%) | r05, r31 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 55,276 placed | r31 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route edge short of tracks | r31 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r31 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.36 mV) at 37.83 mW in the sign-off; 0.48% (5.70 mV) in the own grid report at 47.29 mW, 1.25 times the sign-off's power of the workload | r31 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 29% of that share and worst via 9% on the sign-off's currents (own check); 36% and 10% in the own grid report | r31 |
+| MBIST power | below the workload's | 25.0 mW at most per macro window against 37.83 mW | r31 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r31 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`; the read-back passes 665 checks | r31 |
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+Release 1.2 recovers area and power in the clock network and the repair cells, with the RTL, the outline, the testbench and the locked limits unchanged (runs r28 to r31).
+
+- The register clock tree aims at 0.15 ns of clock slew at slow, a third inside the sign-off's 150 ps at typical, and its leaves are `sg13g2_buf_2` and `_4`. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, 20% inside the same bound. 24 of 2,763 buffer leaves are an `sg13g2_buf_8` or `_16`, against 908 of 2,447 (run r30).
+- r26's setup loss with slower clock edges lay in the reset trees: the recovery checks from `core_rst_n` ended behind a chain of sixteen repeaters, and the repair that followed spent the register paths' slack for area. The reset trees are now built by level from `sg13g2_buf_2`, `_4` and `_8`, and the scan-enable tree from `sg13g2_buf_1`, `_2` and `_4` under half the shift period, which is all that `scan_en` needs (run r30).
+- Hold is repaired to 0.1 ns at the macros' inputs and to 0.07 ns elsewhere, from the hold correlation between the flow and the sign-off (run r29).
+- The flow's extraction uses the router's older engine and estimates use the project's wire table, both fitted to the sign-off's extraction: the flow's timer reads the sign-off's 20 worst setup endpoints within 0.056 ns, against 0.168 ns (run r28). The timing ECO's setup margin is 0.28 ns, the fill's measured cost on this release's layout (run r31), and the ECO repairs hold only where an endpoint misses its 30 ps.
+- The router's own options for the tree builder and for the timing ECO's hold repair stand in hooks under `tools/`, so that the layout scripts keep to OpenROAD's commands.
+- `make network-report` gives the clock network's and the repair cells' area and power by class, the tree's levels and leaves, and the clock slews.
+
+| figure (r27 → r31) | release 1.1 | release 1.2 | change |
+|---|---|---|---|
+| cell area, routed | 1,303,799 µm² (54.1%) | 1,262,313 µm² (53.3%) | −41,486 µm², −3.2% |
+| cell area after placement and repair | 1,217,744 µm² (52.4%) | 1,192,986 µm² (51.9%) | −24,758 µm² |
+| register clock tree | 3,760 cells, 65,714 µm² | 4,176 cells, 47,454 µm² | −27.8% of area (aim −33%) |
+| register tree levels, from the port | 10 to 13 | 10 to 14 | |
+| clock slew at the registers, slow / typical | 0.155 / 0.100 ns | 0.196 / 0.127 ns | within 150 ps at typical |
+| hold buffers | 1,941 cells, 17,752 µm² | 1,135 cells, 9,765 µm² | −45% of area |
+| reset trees | 3,142 cells, 43,820 µm², worst recovery slack +0.652 ns | 3,162 cells, 37,540 µm², +1.006 ns | −14% of area |
+| scan-enable tree | 2,907 cells, 24,583 µm², latest arrival 2.54 ns (bound 4.17 ns) | 2,786 cells, 20,372 µm², 5.05 ns (bound 20 ns) | −17% of area |
+| other repair buffers and inverters | 8,763 cells, 63,673 µm² | 8,144 cells, 58,979 µm² | −7% |
+| power, sign-off's engine | 38.92 mW | 37.83 mW | −2.8% (aim about −9%) |
+| power, router's engine | 31.53 mW | 30.31 mW | −3.9% (aim about −9%) |
+| register clock tree's power, sign-off / router | 8.97 / 8.97 mW | 8.14 / 8.14 mW | −9.3% (aim −33%) |
+| of it internal / switching (sign-off) | 4.32 / 4.64 mW | 3.65 / 4.48 mW | −15.5% / −3.5% |
+| clock gates, flip-flops, macros, logic (sign-off) | 1.28, 18.22, 5.14, 1.05 mW | 1.29, 18.19, 5.14, 1.10 mW | |
+| setup slack at slow, hold slack at fast | +0.628, +0.080 ns | +0.960, +0.034 ns | |
+| register skew, sign-off | 175 ps | 180 ps | |
+| setup with 10% more wire capacitance | +0.614 to +0.467 ns (−0.147) | +0.983 to +0.625 ns (−0.358) | see Open |
+
+Power figures are the workload's at the typical corner, from `make power-reports` and `make network-report` on each release's build. The register tree's figures are the network report's classes, traced by connectivity.
+
+## Changes in release 1.1
 
 - The block's sign-off runs the main DRC rules, and the density rules run in a variant of their own, `evb-density`. The `tool:` row for TM2.c is gone.
 - Every mode's constraints set a data slew limit of 1.04 ns. The tag macro's address net, which detoured 901 µm round the pointer macros behind a 2.25 ns slew, is buffered at global route (run r23).
@@ -65,6 +98,7 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, the fill's measured effect |
 | `make wire-fit` | the layers' wire values fitted to the sign-off's extraction of a built layout (`WIRE_FIT_BUILD=` a build with `pnr/` and `signoff/evb/`), with the slack of the sign-off's worst endpoints on each extraction and estimate |
 | `make fill-capacitance` | the fill's capacitance on a built layout (`FILL_CAP_BUILD=` a build with `pnr/` and `signoff/evb/`), with the setup and slew slack it leaves |
+| `make network-report` | area, cells and workload power by class of the clock network and the repair cells, the register tree's levels and leaves, clock slews and utilization, of a routed build with its sign-off run (`NETWORK_BUILD=`, `NETWORK_RUN=`) |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
 | `make signoff` | everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
 | `make signoff-density` | the kit's density rules on the same GDS, in the sign-off variant `evb-density` |
@@ -85,13 +119,14 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- The routed layout's utilization is 54.1%, over the clock check's bound of 52% within 2 points by 3,800 µm² (run r27). The register clock tree holds 3,452 buffers of 63,950 µm², and 1,001 of its 2,366 leaves are an `sg13g2_buf_8` or `_16` for at most eight sinks; hold repair keeps 1,941 buffers of 17,752 µm² under a margin of 0.1 ns at every endpoint, a margin set for the macros' data inputs. A tree built for slower clock edges cost about 0.75 ns of setup (run r26). A hold margin by endpoint, 0.07 ns off the macros, kept 1,623 hold buffers of 15,430 µm² and 54.0% in run r29, whose layout missed the skew bound at 212 ps. The leaves' sizes are the next area recovery.
+- Three aims of release 1.2 are missed after three attempts at the clock tree (run r30: a slew aim of 0.12 ns, of 0.15 ns, and of 0.15 ns with leaves of `sg13g2_buf_2` and `_4`). The register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power, 4.48 mW, is three quarters of the aimed 5.98 mW for the whole tree: it is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. The buffers' internal power fell by 15.5%. Above the leaves the tree still holds 150 cells of `sg13g2_buf_16` or `_inv_16` and 360 of `_8` (about 13,500 µm²) to cross the 3.9 mm band. Flip-flops take 48% of the block's power (18.19 mW), which the RTL sets.
+- Setup loses 0.358 ns at slow with every wire capacitance 10% higher (`make wire-margin`, r31), against the aim of well under 0.2 ns that release 1.1 met at 0.147 ns. The worst path then runs from the output stage's `beat_link` register to `out_data[42]`, the bank select, through one-drive repair buffers on long nets. Placement repair on the calibrated wire table buffers less, and this path's drivers are weaker. Setup still reads +0.625 ns there. The fill adds 8.6% (floating) to 10.3% (grounded) to the wire capacitance and costs the same path 0.23 to 0.27 ns, against 0.12 to 0.15 ns in release 1.1, so setup with the fill reads +0.685 ns at worst.
+- Hold at fast is +0.034 ns in the sign-off, against +0.080 ns in release 1.1, because hold is now repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
+- The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r31, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
-- The fill is drawn in the GDS only, so the sign-off's extraction and the timing models leave out its capacitance. It is measured instead (`make fill-capacitance`, r27): it costs the release layout 0.12 to 0.15 ns of setup at slow, on the port path from `out_ready`, more than the timing ECO's setup margin of 0.1 ns, which was set from the 0.07 to 0.09 ns of r24's layout. The margin did not bind here, as the ECO found no setup path under it, but it should follow the new measurement.
-- The flow's extraction now takes the router's older engine, and estimates take the project's wire table, with the sign-off's resistances and TopMetal1's capacitance (run r28). On the release layout the flow's timer then reads the sign-off's 20 worst setup endpoints within 0.056 ns of the sign-off's extraction, against 0.168 ns before, and hold at global route 0.069 ns above it on average, against 0.132 ns. No layout has been built with either yet, and the repair margins before routing were set on the platform's table.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
-- The clock ECO's result varies with the layout: in run r26 one layout ended with 230 ps of register skew, behind a clock gate whose single size drove a buffer that the ECO itself had grown. The release layout ends at 175 ps.
+- The clock ECO's result varies with the layout: in run r26 one layout ended with 230 ps of register skew, and in r29 one ended at 212 ps, each behind a late leaf that the ECO did not speed up. The release layout ends at 177 ps.
 - The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
 - Six mutants survive the bench (r07): three registers without reset that are loaded before any use, a clock pin inverted on one pointer macro, which a zero-delay simulation cannot see, and two ingress conditions that the ports cannot reach. The mutant check passes with 26 of 30 and 18 of 20.
-- The sign-off's power engine reads the workload 23% above the router's, because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones. The router's figure is the better reading (run r19), but the grid reports use the larger until that is settled.
+- The sign-off's power engine reads the workload 25% above the router's, because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
 - The timing models' removal arcs on the reset pins are the early side of the block's bound, not a check that the block times (run r22).
