@@ -141,6 +141,11 @@ CI
 
 ``.ci/run`` passed on a clean clone of commit c609515 with an empty home folder, in 10.3 minutes: the sign-off's lock, design, testbench, coverage and mutant checks on the RTL, the flow through scan stitching, the floorplan check and the views' failing cases, equivalence of the stitched netlist (``EQUIVALENT``) and the early sign-off in every mode. The lock check was not applicable in that clone.
 
+Release 1.1
+-----------
+
+A clean checkout of release 1.1's commit ac6b790, in a build of its own, ran ``make pnr-place`` through synthesis, placement and repair, and gave r27's 1,217,744 µm² of cells (52.4%) after placement and repair. It was not taken to GDS in this run.
+
 Not run
 -------
 
