@@ -105,6 +105,13 @@ Figures at tree repair, in the flow's timer on placement estimates, unless marke
      - 26,728
      - +0.900
      - 1,247,309; routed 1,262,313 (53.3%)
+   * - J
+     - I, the tree built from ``sg13g2_buf_1`` to ``_8`` alone, without ``_16`` and inverters; routed from c609515 after r31
+     - 3,514, 39,743
+     - 786, 10,674
+     - 26,334
+     - +0.826
+     - 1,249,392; routed 1,267,745 (53.4%)
 
 Layout B, with small leaves and the builder's slew aim, needed 3,447 leaves and up to 15 levels, because a ``sg13g2_buf_2`` meets 84 ps only for fewer sinks. The small leaves pay only with a slower aim (E). Between D and E the tree lost 3,300 µm² and gained 760 cells: most leaves are now a ``sg13g2_buf_2`` for up to eight registers, and 93 of E's 2,918 leaves are an ``sg13g2_buf_8`` or ``_16``, against 473 of 2,182 in D. On placement estimates with the default activity, the clock group's power fell from 14.3 to 12.0 mW between r27's flow and E, 7.5 to 5.6 mW of it internal. The tree's depth stays at 9 to 13 levels, since the band is 3.9 mm long.
 
@@ -113,6 +120,8 @@ The scan-enable net had left placement as 2,844 buffers and inverters in up to 2
 In G the builder put an inverter at a leaf of the SRAM branch, which the clock ECO's walk of that branch refuses, and the stage stopped. The SRAM branch is now built from a buffer list. In H the timing ECO's hold repair inserted 902 buffers for three endpoints under its 30 ps margin: the router's hold repair pads every endpoint that meets the margin narrowly, and the hold margin by endpoint leaves many endpoints between 30 and 70 ps. A hook in ``tools/`` now limits that repair to the endpoints that miss, and the ECO inserted 5. With the calibrated extraction the flow reads hold at fast within 3 ps of the sign-off (r28), which the ECO's 30 ps covers.
 
 An aim set through ``set_max_transition -clock_path`` instead of the builder's own option was capped at twice the library's pace (115 ps) and gave 4,720 tree cells of 53,534 µm²; the layout was stopped at detailed routing and the aim passed through a hook instead.
+
+Layout J tried to take the register tree below a third of release 1.1's area by leaving the largest cells out. At tree repair the tree was 8% smaller than I's, but its register arrivals spread over 0.509 ns after routing (I: 0.36 ns), and the tree grew by 760 cells, net, through the clock ECO (I: 283) to bring skew to 176 ps. The routed tree held 4,274 cells of 50,185 µm² by name, against I's 4,175 of 47,445, setup in the flow's timer fell to +0.657 ns and the hold buffers rose to 1,124 of 13,145 µm². J was rejected, and I stands as the release.
 
 Routed layout I
 ---------------

@@ -119,7 +119,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Three aims of release 1.2 are missed after three attempts at the clock tree (run r30: a slew aim of 0.12 ns, of 0.15 ns, and of 0.15 ns with leaves of `sg13g2_buf_2` and `_4`). The register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power, 4.48 mW, is three quarters of the aimed 5.98 mW for the whole tree: it is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. The buffers' internal power fell by 15.5%. Above the leaves the tree still holds 150 cells of `sg13g2_buf_16` or `_inv_16` and 360 of `_8` (about 13,500 µm²) to cross the 3.9 mm band. Flip-flops take 48% of the block's power (18.19 mW), which the RTL sets.
+- Three aims of release 1.2 are missed after four attempts at the clock tree (run r30: a slew aim of 0.12 ns, of 0.15 ns, of 0.15 ns with leaves of `sg13g2_buf_2` and `_4`, and that tree built without `sg13g2_buf_16`, which routing unbalanced so that the clock ECO grew the tree past the release's). The register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power, 4.48 mW, is three quarters of the aimed 5.98 mW for the whole tree: it is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. The buffers' internal power fell by 15.5%. Above the leaves the tree still holds 150 cells of `sg13g2_buf_16` or `_inv_16` and 360 of `_8` (about 13,500 µm²) to cross the 3.9 mm band. Flip-flops take 48% of the block's power (18.19 mW), which the RTL sets.
 - Setup loses 0.358 ns at slow with every wire capacitance 10% higher (`make wire-margin`, r31), against the aim of well under 0.2 ns that release 1.1 met at 0.147 ns. The worst path then runs from the output stage's `beat_link` register to `out_data[42]`, the bank select, through one-drive repair buffers on long nets. Placement repair on the calibrated wire table buffers less, and this path's drivers are weaker. Setup still reads +0.625 ns there. The fill adds 8.6% (floating) to 10.3% (grounded) to the wire capacitance and costs the same path 0.23 to 0.27 ns, against 0.12 to 0.15 ns in release 1.1, so setup with the fill reads +0.685 ns at worst.
 - Hold at fast is +0.034 ns in the sign-off, against +0.080 ns in release 1.1, because hold is now repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
 - The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r31, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
