@@ -308,7 +308,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 1.301 cells, 5.160 core
      - `r29_hold_margin_by_endpoint.rst`_
    * - r30
-     - 12560f0, 8a0f057
+     - 12560f0, 8a0f057, c609515
      - GDS of layouts sizing the clock, reset and scan-enable trees; flow's timer and clock check
      - +0.983 (flow's timer)
      - 0
