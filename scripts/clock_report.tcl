@@ -11,6 +11,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source [file join [file dirname [info script]] .. flow parasitics.tcl]
+source [file join [file dirname [info script]] report_common.tcl]
 read_wire_values
 
 set block [ord::get_db_block]
@@ -32,20 +33,7 @@ if {$routed} {
 set lines [list "database $database" "wires [expr {$routed ? {extracted} : {estimated from placement}}]"]
 
 # utilization
-# Cells count with scan flops, repair and tree buffers. Fill and decap cells do not.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller] && ![string match sg13g2_decap_* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+lassign [cell_areas $block] cell_area macro_area core_area
 lappend lines [format "utilization cells %.0f macros %.0f core %.0f um2" $cell_area $macro_area $core_area]
 
 # arrival of the rising edge at a clock pin, midway between early and late

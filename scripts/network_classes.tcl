@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] power_activity.tcl]
+source [file join [file dirname [info script]] report_common.tcl]
 
 set_thread_count $::env(THREADS)
 set network_dir $::env(NETWORK_DIR)
@@ -9,21 +10,8 @@ set scan_enable_port scan_en
 set ratio_limit 3.0
 set listed_registers 20
 
-set inputs [list $::env(NETWORK_DB) $::env(NETWORK_SDC) $spef_file $saif_file $signoff_table {*}$::env(NETWORK_LIBS)]
-foreach path $inputs {
-  if {![file readable $path]} {
-    error "no input at $path"
-  }
-}
-
 # typical corner with the Liberty that the sign-off's power step reads
-foreach lib $::env(NETWORK_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(NETWORK_DB)
-set ::clock_tree_built 1
-read_sdc $::env(NETWORK_SDC)
-read_spef $spef_file
+read_network_view $spef_file $::env(NETWORK_LIBS) [list $saif_file $signoff_table]
 lassign [read_net_activity $saif_file] span_ns matched drivers
 if {$matched < $drivers} {
   error "$saif_file sets [expr {$drivers - $matched}] of $drivers drivers no activity: it is not of this netlist"
@@ -370,6 +358,31 @@ proc histogram {values} {
   }
   join [lmap {value count} $counts {string cat $value : $count}] " "
 }
+
+# how many of the values are eight or fewer
+proc at_most_eight {values} {
+  llength [lmap value $values {expr {$value <= 8 ? $value : [continue]}}]
+}
+
+# one row for each master: cells, their loads, how many drive eight or fewer, and the histogram
+proc master_rows {by_master} {
+  set rows {}
+  foreach master [lsort [dict keys $by_master]] {
+    set values [dict get $by_master $master]
+    lappend rows [format "%-20s %6d %6d %6d  %s" $master [llength $values] [tcl::mathop::+ {*}$values] \
+      [at_most_eight $values] [histogram $values]]
+  }
+  return $rows
+}
+
+# the two largest buffers, each with how many of its cells drive eight or fewer
+proc oversized {by_master} {
+  lmap master {sg13g2_buf_8 sg13g2_buf_16} {
+    set values [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : {}}]
+    format "%d %s" [at_most_eight $values] $master
+  }
+}
+
 set lines {}
 lappend lines "2. Register clock tree" ""
 foreach clock [lsort -unique [lmap pin $register_pins {lindex $pin 1}]] {
@@ -397,12 +410,7 @@ foreach {leaf sinks} $leaves {
 }
 lappend lines "" "leaf drivers (cells that drive register clock pins), sinks per leaf as sinks:leaves"
 lappend lines [format "%-20s %6s %6s %6s  %s" master leaves sinks "<= 8" histogram]
-foreach master [lsort [dict keys $by_master]] {
-  set values [dict get $by_master $master]
-  set small [llength [lmap value $values {expr {$value <= 8 ? $value : [continue]}}]]
-  lappend lines [format "%-20s %6d %6d %6d  %s" $master [llength $values] [tcl::mathop::+ {*}$values] $small \
-    [histogram $values]]
-}
+lappend lines {*}[master_rows $by_master]
 set mixed 0
 foreach {leaf sinks} $leaves {
   if {$leaf ne "port" && [dict get $tree $leaf fanout] > $sinks} {
@@ -410,12 +418,7 @@ foreach {leaf sinks} $leaves {
   }
 }
 lappend lines "leaves that drive other tree cells besides registers: $mixed"
-set oversized {}
-foreach master {sg13g2_buf_8 sg13g2_buf_16} {
-  set values [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : {}}]
-  lappend oversized "[llength [lmap value $values {expr {$value <= 8 ? $value : [continue]}}]] $master"
-}
-lappend lines "leaves of sg13g2_buf_8 or sg13g2_buf_16 with 8 sinks or fewer: [join $oversized {, }]"
+lappend lines "leaves of sg13g2_buf_8 or sg13g2_buf_16 with 8 sinks or fewer: [join [oversized $by_master] {, }]"
 
 set above {}
 dict for {name cell} $tree {
@@ -425,19 +428,9 @@ dict for {name cell} $tree {
 }
 lappend lines "" "repeaters above the leaves, fanout per repeater as fanout:repeaters"
 lappend lines [format "%-20s %6s %6s %6s  %s" master cells loads "<= 8" histogram]
-foreach master [lsort [dict keys $above]] {
-  set values [dict get $above $master]
-  set small [llength [lmap value $values {expr {$value <= 8 ? $value : [continue]}}]]
-  lappend lines [format "%-20s %6d %6d %6d  %s" $master [llength $values] [tcl::mathop::+ {*}$values] $small \
-    [histogram $values]]
-}
-set oversized {}
-foreach master {sg13g2_buf_8 sg13g2_buf_16} {
-  set values [expr {[dict exists $above $master] ? [dict get $above $master] : {}}]
-  lappend oversized "[llength [lmap value $values {expr {$value <= 8 ? $value : [continue]}}]] $master"
-}
+lappend lines {*}[master_rows $above]
 lappend lines "repeaters above the leaves of sg13g2_buf_8 or sg13g2_buf_16 with fanout 8 or fewer:\
-  [join $oversized {, }]"
+  [join [oversized $above] {, }]"
 set gates [llength [lmap {name cell} $tree {expr {[dict get $cell kind] eq "gate" ? 1 : [continue]}}]]
 set all_gates [llength [lmap {name item} $instances {expr {[lindex $item 0] eq "gate" ? 1 : [continue]}}]]
 lappend lines "clock gates on the clock network: $gates of $all_gates"

@@ -1,20 +1,10 @@
+source [file join [file dirname [info script]] report_common.tcl]
+
 set_thread_count $::env(THREADS)
 set corner $::env(NETWORK_CORNER)
 set spef_file $::env(NETWORK_SPEF)
 
-foreach path [list $::env(NETWORK_DB) $::env(NETWORK_SDC) $spef_file {*}$::env(NETWORK_LIBS)] {
-  if {![file readable $path]} {
-    error "no input at $path"
-  }
-}
-
-foreach lib $::env(NETWORK_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(NETWORK_DB)
-set ::clock_tree_built 1
-read_sdc $::env(NETWORK_SDC)
-read_spef $spef_file
+read_network_view $spef_file $::env(NETWORK_LIBS) {}
 
 # worst of rise and fall at every register and macro clock pin
 set slews {register {} macro {}}

@@ -1,0 +1,34 @@
+# cell and macro area of a block, and its core area, in um2, as the specification measures utilization:
+# cells with scan flops, repair and tree buffers, without fill and decap cells
+proc cell_areas {block} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match sg13g2_decap_* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  list $cell_area $macro_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+}
+
+# one corner's views of a routed build for the network report: Liberty, database, constraints and SPEF,
+# after every input has been found
+proc read_network_view {spef_file libs more_inputs} {
+  foreach path [list $::env(NETWORK_DB) $::env(NETWORK_SDC) $spef_file {*}$libs {*}$more_inputs] {
+    if {![file readable $path]} {
+      error "no input at $path"
+    }
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_db $::env(NETWORK_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(NETWORK_SDC)
+  read_spef $spef_file
+}
