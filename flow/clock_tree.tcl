@@ -21,9 +21,7 @@ dict for {name inst} $macros {
 # register tree
 # The builder's bounds on skew and slew are options of the router's own, from a hook that make names.
 set clock_tree_options {}
-if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
-  source $::env(CLOCK_TREE_HOOK)
-}
+source_hook CLOCK_TREE_HOOK
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_buffer $clock_leaf_cells \
   {*}$clock_tree_options
 

@@ -21,9 +21,7 @@ report_corners eco_before
 
 # options of the router's hold repair, from a hook that make names
 set eco_hold_options {}
-if {[info exists ::env(ECO_HOLD_HOOK)] && $::env(ECO_HOLD_HOOK) ne ""} {
-  source $::env(ECO_HOLD_HOOK)
-}
+source_hook ECO_HOLD_HOOK
 
 # repair and route
 # Rerouted nets can come out longer than their estimates, so each later round repairs slew and hold again

@@ -30,14 +30,19 @@ proc read_wire_values {{corners {}}} {
   }
 }
 
+# a hook file that make names in an environment variable, sourced in the caller's scope
+proc source_hook {variable} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    uplevel 1 [list source $::env($variable)]
+  }
+}
+
 # Extracted wires, written once and read by each corner with its capacitance factor, as the sign-off
 # reads them. The router's current engine reads TopMetal1 and every via higher than the sign-off, so make
 # can name a hook file that sets the extraction up first.
 proc write_corner_parasitics {directory} {
   file mkdir $directory
-  if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
-    source $::env(EXTRACTION_HOOK)
-  }
+  source_hook EXTRACTION_HOOK
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $directory/nominal.spef
   set file [open $directory/nominal.spef]
