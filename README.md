@@ -8,7 +8,7 @@ The routed design of run r31, release 1.2: the eight fragment banks in two rows 
 
 ## Targets and results
 
-This commit is release 1.2, the block's power and area recovery. Its layout and the figures below come from run r31, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 8a0f057, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, and set the timing ECO's setup margin to the fill's cost measured in r31 (c609515); rebuilt at that commit, the layout's DEF, netlist and GDS come out the same as the release's (run r31). The release is built by `make signoff` from this checkout alone, and release 1.1 from its own commit, ac6b790.
+This commit is release 1.2, the block's power and area recovery. Its layout and the figures below come from run r31, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 8a0f057, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, set the timing ECO's setup margin to the fill's cost measured in r31 (c609515), and fold repeated code of the report scripts and of the flow's hook files into shared procedures (c485472, c9ed50d); rebuilt at c609515 and at c9ed50d, the layout's DEF, netlist and GDS come out the same as the release's (run r31). The release is built by `make signoff` from this checkout alone, and release 1.1 from its own commit, ac6b790.
 
 The whole sign-off of r31 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass on the same build, with 30 items and the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power and current density, and the views' read-back with 665 checks. Release 1.2 is therefore **signed off** at the specification's targets.
 
@@ -40,7 +40,7 @@ The whole sign-off of r31 gives **SIGNOFF PASS**: 29 checks pass, the lock check
 
 Release 1.2 recovers area and power in the clock network and the repair cells, with the RTL, the outline, the testbench and the locked limits unchanged (runs r28 to r31).
 
-- The register clock tree aims at 0.15 ns of clock slew at slow, a third inside the sign-off's 150 ps at typical, and its leaves are `sg13g2_buf_2` and `_4`. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, 20% inside the same bound. 24 of 2,763 buffer leaves are an `sg13g2_buf_8` or `_16`, against 908 of 2,447 (run r30).
+- The register clock tree aims at 0.15 ns of clock slew at slow, a third inside the sign-off's 150 ps at typical, and its leaves are `sg13g2_buf_2` and `_4`. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, 20% inside the same bound. 24 of 2,763 buffer leaves are an `sg13g2_buf_8` or `_16`, against 908 of 2,447 (runs r30, r31).
 - r26's setup loss with slower clock edges lay in the reset trees: the recovery checks from `core_rst_n` ended behind a chain of sixteen repeaters, and the repair that followed spent the register paths' slack for area. The reset trees are now built by level from `sg13g2_buf_2`, `_4` and `_8`, and the scan-enable tree from `sg13g2_buf_1`, `_2` and `_4` under half the shift period, which is all that `scan_en` needs (run r30).
 - Hold is repaired to 0.1 ns at the macros' inputs and to 0.07 ns elsewhere, from the hold correlation between the flow and the sign-off (run r29).
 - The flow's extraction uses the router's older engine and estimates use the project's wire table, both fitted to the sign-off's extraction: the flow's timer reads the sign-off's 20 worst setup endpoints within 0.056 ns, against 0.168 ns (run r28). The timing ECO's setup margin is 0.28 ns, the fill's measured cost on this release's layout (run r31), and the ECO repairs hold only where an endpoint misses its 30 ps.
