@@ -134,7 +134,7 @@ Fill
 
 The fill costs 0.23 to 0.27 ns, on the output stage's bank select into ``u_output.out_data[42]``, against 0.12 to 0.15 ns on release 1.1's port path. That path also makes the layout lose 0.358 ns with 10% more wire capacitance (``make wire-margin``: +0.983 to +0.625 ns), against 0.147 ns in r27: it runs through one-drive repair buffers on long nets, and placement repair on the calibrated wire table buffers less. Slew with the fill stays within the limit (+0.036 ns on the tightest pin). Hold gains from the fill.
 
-The timing ECO's setup margin follows the measurement in commit c609515: 0.28 ns, against the 0.15 ns with which this run was built. The ECO repaired no setup path in this run, as its worst path had +1.09 ns before it. Rebuilt with ``make pnr-route`` on a clean checkout of that commit (9 minutes), the layout came out the same: every stage's database up to the clock ECO, the final DEF and netlist, and the GDS but for the dates in its headers are byte for byte the release's. The final database differs in two bytes beside the router's version stamp. Commit c9ed50d, which sources the hook files through one procedure, was rebuilt the same way (11 minutes) and gave the same DEF, netlist and GDS, and the same databases up to the clock ECO.
+The timing ECO's setup margin follows the measurement in commit c609515: 0.28 ns, against the 0.15 ns with which this run was built. The ECO repaired no setup path in this run, as its worst path had +1.09 ns before it. Rebuilt with ``make pnr-route`` on a clean checkout of that commit (9 minutes), the layout came out the same: every stage's database up to the clock ECO, the final DEF and netlist, and the GDS but for the dates in its headers are byte for byte the release's. The final database differs in two bytes beside the router's version stamp. Commit c9ed50d, which sources the hook files through one procedure, was rebuilt the same way (7 minutes) and gave the same DEF, netlist and GDS, and the same databases up to the clock ECO.
 
 CI
 --
