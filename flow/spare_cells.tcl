@@ -1,8 +1,8 @@
 # Spare cells for changes on metal layers alone. Each group is placed legal and fixed after global
 # placement, with dont_touch, so that repair, resizing and buffer removal leave it alone. Every input is
-# tied low and every output stays open. The spare flip-flops' clock pins are tied as well, because 84
-# scattered sinks on the register tree made it 0.17 ns deeper and doubled its skew before the clock ECO
-# (run r34). Their tied reset holds them at zero.
+# tied low and every output stays open. The spare flip-flops' clock pins are tied as well, because on the
+# register tree their scattered sinks made it 0.13 ns deeper and drew clock power (run r34). Their tied
+# reset holds them at zero.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
