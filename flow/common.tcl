@@ -54,7 +54,15 @@ proc check_constrained {} {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   }
   puts $setup_log
-  if {[string trim $setup_log] ne ""} {
+
+  # The spare flip-flops' clock pins are tied low, so they may be the only unclocked register pins.
+  set spares [regexp -all -line {^\s+spare_[^/\s]+/CLK$} $setup_log]
+  set header [format "Warning: There are %d unclocked register/latch pins." $spares]
+  set rest [regsub -all -line {^\s+spare_[^/\s]+/CLK$} $setup_log {}]
+  if {$spares > 0} {
+    set rest [string map [list $header {}] $rest]
+  }
+  if {[string trim $rest] ne ""} {
     error "timing constraints are incomplete"
   }
 }

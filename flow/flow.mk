@@ -25,6 +25,11 @@ pnr_common = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/wire_val
 $(STAMPS)/pnr_%.sha: FORCE
 	@scripts/stamp $@ flow/$*.tcl $(pnr_common) $(PNR_CLOCK_TREE_HOOK) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
 
+# the repair stage places the spare cells first
+$(STAMPS)/pnr_repair.sha: FORCE
+	@scripts/stamp $@ flow/repair.tcl flow/spare_cells.tcl $(pnr_common) $(PNR_CLOCK_TREE_HOOK) PNR_SDC=$(PNR_SDC) \
+	  PNR_THREADS=$(PNR_THREADS)
+
 pnr_tools = $(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))$(if \
   $(FLOW_HOME),,$(error FLOW_HOME is not set: the technology and cell views come from its ihp-sg13g2 platform))
 view_tools = $(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the layout viewer))

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 7_scan_stitch
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -101,6 +101,36 @@ set sync_first_stage {*sync.meta*}
 set scan_enable_port scan_en
 set scan_enable_fanout 8
 
+# spare cells
+# A late change in the control registers, the counters or a unit's control logic needs a register or two,
+# an enable or decode term, an inversion, a select and a compare or count bit. Each group holds that with
+# flip-flops of the registers' own kind and buffers to drive a longer net. The tie cell's fanout limit
+# of 8 sets how many ties a group needs.
+set spare_group_cells {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_inv_1     2
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_mux2_1    1
+  sg13g2_xor2_1    1
+  sg13g2_buf_2     1
+  sg13g2_buf_4     1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 150.0
+set spare_grid_inset 40.0
+set spare_unit_patterns {
+  u_ahb.* u_control.* u_directory.* u_completion.* u_output.*
+  {g_link?0?.u_ingress.*} {g_link?1?.u_ingress.*} {g_link?2?.u_ingress.*} {g_link?3?.u_ingress.*}
+  {g_link?4?.u_ingress.*} {g_link?5?.u_ingress.*} {g_link?6?.u_ingress.*} {g_link?7?.u_ingress.*}
+}
+# The share is taken of the planned cell area at placement, and routing adds about 5% to the cells, so the
+# spare cells stay near 1.5% of the routed block's.
+set spare_area_share {0.01 0.016}
+
 # placement and repair
 set place_density 0.60
 set dont_use_cells {
