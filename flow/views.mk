@@ -25,7 +25,8 @@ model_mode = $(word 1,$(subst _, ,$(1)))
 model_corner = $(word 2,$(subst _, ,$(1)))
 
 views_files = evb.gds evb.lef evb.v evb_pg.v $(foreach name,$(views_model_names),evb_$(name).lib) \
-  $(foreach corner,$(VIEWS_CORNERS),evb_$(corner).spef) $(foreach mode,$(VIEWS_MODES),evb_$(mode).sdc)
+  $(foreach corner,$(VIEWS_CORNERS),evb_$(corner).spef) $(foreach mode,$(VIEWS_MODES),evb_$(mode).sdc) \
+  evb_spare_cells.csv
 views_env = VIEWS_DIR=$(VIEWS_DIR) MODEL_DIR=$(MODELS_DIR)
 
 $(STAMPS)/views_%.sha: FORCE
@@ -64,6 +65,12 @@ $(VIEWS_DIR)/evb_%.lib: $(STAMPS)/views_timing_model.sha $(PNR_DIR)/final.def | 
 $(VIEWS_DIR)/evb_%.spef: $(PNR_DIR)/final.def
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/parasitics/$*.spef $@
+
+# Spare cells as placed. Each spare flip-flop also names its nearest register-tree leaf that drives fewer than
+# the kit's 8 sinks, and its nearest leaf behind no clock gate, for a change on metal layers alone.
+$(VIEWS_DIR)/evb_spare_cells.csv: $(STAMPS)/views_spare_list.sha $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/spare_list.tcl,views_spare_list,$(views_env))
 
 $(VIEWS_DIR)/evb_%.sdc: flow/views_sdc.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
