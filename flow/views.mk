@@ -84,8 +84,12 @@ check_views_part = $(check_views_env) $(3) $(PNR) $(1) > $(2) 2>&1 || status=1; 
 check_views_run = $(check_views_env) $(3) $(PNR) $(1) > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|check_)' $(2); \
   exit $$status
 views_model_files = $(foreach name,$(views_model_names),$(VIEWS_DIR)/evb_$(name).lib)
+# list, layout, placement report, netlist and report of the spare cells' read-back
+check_spares = $(PYTHON_EXE) scripts/check_views_spares.py $(1) $(2) $(3) $(4) $(pnr_platform)/lef/sg13g2_stdcell.lef \
+  flow/settings.tcl > $(5) 2>&1
 
-.PHONY: views views-check views-check-lef views-check-timing views-check-sdc views-check-gds views-check-bad
+.PHONY: views views-check views-check-lef views-check-timing views-check-sdc views-check-gds views-check-spares
+.PHONY: views-check-bad
 
 views: $(addprefix $(VIEWS_DIR)/,$(views_files))
 	@cd $(VIEWS_DIR) && ls -l $(views_files)
@@ -93,9 +97,10 @@ views: $(addprefix $(VIEWS_DIR)/,$(views_files))
 views-check: views
 	@mkdir -p $(check_views_dir)
 	@status=0; \
-	for part in lef timing sdc gds; do $(MAKE) --no-print-directory views-check-$$part || status=1; done; \
+	for part in lef timing sdc gds spares; do $(MAKE) --no-print-directory views-check-$$part || status=1; done; \
 	cat $(check_views_dir)/lef.rpt $(check_views_dir)/models.rpt $(check_views_dir)/timing_*.rpt \
-	  $(check_views_dir)/top_*.rpt $(check_views_dir)/sdc_*.rpt $(check_views_dir)/gds.rpt | \
+	  $(check_views_dir)/top_*.rpt $(check_views_dir)/sdc_*.rpt $(check_views_dir)/gds.rpt \
+	  $(check_views_dir)/spares.rpt | \
 	  grep -E '^(ok|FAIL)' > $(check_views_dir)/summary.rpt; \
 	echo "views: $$(grep -c '^ok' $(check_views_dir)/summary.rpt) checks passed," \
 	  "$$(grep -c '^FAIL' $(check_views_dir)/summary.rpt) failed"; \
@@ -132,6 +137,13 @@ views-check-gds:
 	@mkdir -p $(check_views_dir)
 	@$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/evb.gds $(VIEWS_DIR)/evb.v > $(check_views_dir)/gds.rpt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_)' $(check_views_dir)/gds.rpt; exit $$status
+
+# The spare cells against the final layout, the repair stage's placement and the hand-off netlist
+views-check-spares:
+	@mkdir -p $(check_views_dir)
+	@$(call check_spares,$(VIEWS_DIR)/evb_spare_cells.csv,$(PNR_DIR)/final.def,$(PNR_DIR)/reports/spare_cells.rpt,\
+	  $(VIEWS_DIR)/evb.v,$(check_views_dir)/spares.rpt); status=$$?; \
+	  grep -E '^(ok|FAIL|check_)' $(check_views_dir)/spares.rpt || tail -n 5 $(check_views_dir)/spares.rpt; exit $$status
 
 # The bad case of the abstract drops link_data[5], moves out_valid to the west edge, gives VSS four pins, lays
 # an obstruction over fab_clk, and leaves out the gate area of ahb_haddr[10] and the diffusion area of
@@ -177,3 +189,37 @@ views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
 	done
 	@grep -E '^FAIL' $(check_views_dir)/models_bad.rpt
 	@echo "check_views_models rejects tests/cases/views_bad as expected"
+
+# The bad case of the spare cells is a small layout of two groups in tests/cases/spares_bad. Its list leaves out
+# spare_g01_buf_2_0, gives spare_g00_inv_1_0 as sg13g2_inv_2 and moves spare_g00_nand2_1_1 by 4.8 um. Since the
+# placement report, spare_g01_nor2_1_0 has gone from the layout, spare_g01_nand2_1_0 has moved and spare_g01_inv_1_0
+# has been resized. In the netlist spare_g01_nand2_1_1/B is off its tie net, spare_g00_buf_2_0 drives a net, and the
+# leaf listed for spare_g01_sdfrbpq_1_0 drives 8 registers.
+spares_bad := tests/cases/spares_bad
+
+views-check-bad: views-check-spares-bad
+
+.PHONY: views-check-spares-bad
+
+views-check-spares-bad:
+	@mkdir -p $(check_views_dir)
+	@if $(call check_spares,$(spares_bad)/evb_spare_cells.csv,$(spares_bad)/final.def,$(spares_bad)/spare_cells.rpt,\
+	    $(spares_bad)/evb.v,$(check_views_dir)/spares_bad.rpt); then \
+	  echo "check_views_spares passed $(spares_bad)"; exit 1; \
+	fi
+	@for fault in 'is listed, missing: spare_g01_buf_2_0$$' \
+	    'listed cells as in .*: spare_g00_inv_1_0 (sg13g2_inv_2, sg13g2_inv_1)$$' \
+	    'listed locations as in .*: spare_g00_nand2_1_1 (123.84 75.60, 119.04 75.60)$$' \
+	    'every placed spare cell is still in .*: spare_g01_nor2_1_0$$' \
+	    'spare cells keep their placed cell: spare_g01_inv_1_0 (sg13g2_inv_1, sg13g2_inv_2)$$' \
+	    'spare cells keep their placed location and orientation: spare_g01_nand2_1_0 ' \
+	    'every spare input on a tie net of its group: spare_g01_nand2_1_1/B (u_control.count_next)$$' \
+	    'every spare output open.*: spare_g00_buf_2_0/X (u_control.enable)$$' \
+	    'spare flip-flops.*: spare_g01_sdfrbpq_1_0 (leaf clkbuf_leaf_1: 7 sinks, 8 in the netlist'; do \
+	  grep -q "^FAIL.*$$fault" $(check_views_dir)/spares_bad.rpt || \
+	    { grep -E '^(ok|FAIL)' $(check_views_dir)/spares_bad.rpt; echo "no failure for $$fault"; exit 1; }; \
+	done
+	@test "$$(grep -c '^FAIL' $(check_views_dir)/spares_bad.rpt)" = 9 || \
+	  { grep -E '^FAIL' $(check_views_dir)/spares_bad.rpt; echo "other checks failed too"; exit 1; }
+	@grep -E '^FAIL' $(check_views_dir)/spares_bad.rpt
+	@echo "check_views_spares rejects $(spares_bad) as expected"
