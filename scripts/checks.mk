@@ -42,11 +42,11 @@ $(PNR_DIR)/7_scan_stitch.v: $(PNR_DIR)/7_scan_stitch.odb ;
 
 .PHONY: checks check-cases check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
 .PHONY: check-mbist check-mbist-bad check-mbist-status check-clock check-clock-bad check-power check-power-bad
-.PHONY: check-current check-current-good check-current-bad
+.PHONY: check-current check-current-good check-current-bad check-spare-reach check-spare-reach-bad
 
-checks: check-scan check-reset check-mbist check-mbist-status check-clock check-power check-current
+checks: check-scan check-reset check-mbist check-mbist-status check-clock check-power check-current check-spare-reach
 check-cases: check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
-  check-current-bad
+  check-current-bad check-spare-reach-bad
 
 # scan shift through every chain
 scan_dir := $(CHECKS_DIR)/scan
@@ -248,6 +248,32 @@ check-current-bad: tests/cases/current_grid.def tests/cases/current_bad/VDD.curr
 	  echo "check_current passed tests/cases/current_bad"; exit 1; fi
 	@$(call check_shows,$(current_dir)/bad.log,'^FAIL  Metal5')
 	@echo "check_current rejects tests/cases/current_bad as expected"
+
+# every register within the reach of a spare group on the routed layout
+reach_dir := $(CHECKS_DIR)/spare_reach
+SPARE_REACH_DEF ?= $(PNR_DIR)/final.def
+
+# DEF, log
+check_reach = $(pnr_env) FLOW_SETTINGS=flow/settings.tcl REACH_DEF=$(1) $(PNR) scripts/check_spare_reach.tcl > $(2) 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL|      |check_spare_reach)' $(2) || tail -n 20 $(2); exit $$status
+
+check-spare-reach: $(SPARE_REACH_DEF)
+	$(pnr_tools)
+	@echo "check: spare groups within reach of the registers of $(SPARE_REACH_DEF)"
+	@mkdir -p $(reach_dir)
+	@$(call check_reach,$(SPARE_REACH_DEF),$(reach_dir)/reach.log)
+
+# Two groups and one register of each unit, that of u_control over 400 um from both groups.
+check-spare-reach-bad: tests/cases/spare_reach_bad.def
+	$(pnr_tools)
+	@mkdir -p $(reach_dir)
+	@if ( $(call check_reach,$<,$(reach_dir)/bad.log) ) > /dev/null; then \
+	  echo "check_spare_reach passed $<"; exit 1; fi
+	@grep -E '^(FAIL|check_spare_reach)' $(reach_dir)/bad.log
+	@$(call check_shows,$(reach_dir)/bad.log,'^FAIL  u_control  *1 registers' \
+	  '^FAIL  every register within 150.0 um .* worst 546.2 um. u_control.state_reg\[0\] to g01$$')
+	@test "$$(grep -c '^FAIL' $(reach_dir)/bad.log)" = 2 || { echo "other units failed too"; exit 1; }
+	@echo "check_spare_reach rejects $< as expected"
 
 # IR drop and current density of the routed grid at the scaled workload power, fed at the sign-off's taps. The
 # load is CURRENT_SCALE times the larger of the router's power and the sign-off's (run r19), so the reports need
