@@ -71,6 +71,7 @@ proc master_kind {master} {
   return $kind
 }
 
+# The spare flip-flops are tied off, so they stay out of the reset trees and the flip-flops' figures.
 set flops {}
 set instances {}
 foreach inst [$block getInsts] {
@@ -81,7 +82,7 @@ foreach inst [$block getInsts] {
   }
   set kind [dict get $kinds $master_name]
   dict set instances [$inst getName] [list $kind $master_name [area_of $master]]
-  if {$kind eq "flop"} {
+  if {$kind eq "flop" && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -232,13 +233,17 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
 # class of every cell
 set class_order {
   "register clock tree" "SRAM branch" "clock gates" "reset trees" "scan-enable tree" "hold buffers"
-  "other buffers, inverters" flip-flops logic macros fill decap tap antenna
+  "other buffers, inverters" flip-flops logic "spare cells" macros fill decap tap antenna
 }
 set class_of {}
 set groups {}
 set overlaps 0
 dict for {name item} $instances {
   lassign $item kind master area
+  if {[string match spare_* [plain $name]]} {
+    dict set class_of [plain $name] "spare cells"
+    continue
+  }
   switch $kind {
     gate { set class "clock gates" }
     flop { set class flip-flops }
@@ -597,6 +602,13 @@ foreach engine {router signoff} {
   }
 }
 lappend lines $row
+if {[dict exists $sums {router {spare cells}}]} {
+  set spare_power [lmap engine {router signoff} {
+    set key [list $engine "spare cells"]
+    expr {[dict exists $sums $key] ? 1e6 * [lindex [dict get $sums $key] 4] : 0.0}
+  }]
+  lappend lines [format "spare cells in all: %.2f uW in the router, %.2f uW in the sign-off" {*}$spare_power]
+}
 if {[dict exists $sums {signoff {not in the layout}}] || $only_router} {
   set only_signoff [expr {[dict exists $sums {signoff {not in the layout}}] ? \
     [lindex [dict get $sums {signoff {not in the layout}}] 0] : 0}]

@@ -36,7 +36,9 @@ while {[gets $file line] >= 0} {
 close $file
 
 proc class_of {name cell} {
-  if {[string match RM_IHPSG13* $cell]} {
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  } elseif {[string match RM_IHPSG13* $cell]} {
     return macros
   } elseif {$cell eq "sg13g2_sdfrbpq_1"} {
     return "scan flops sdfrbpq_1"
