@@ -121,15 +121,18 @@ set spare_group_cells {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 set spare_reach 150.0
+# Groups are placed to cover every register at a shorter reach, because detailed placement, repair and the
+# ECOs still move registers after them.
+set spare_place_reach 145.0
 set spare_grid_inset 40.0
 set spare_unit_patterns {
   u_ahb.* u_control.* u_directory.* u_completion.* u_output.*
   {g_link?0?.u_ingress.*} {g_link?1?.u_ingress.*} {g_link?2?.u_ingress.*} {g_link?3?.u_ingress.*}
   {g_link?4?.u_ingress.*} {g_link?5?.u_ingress.*} {g_link?6?.u_ingress.*} {g_link?7?.u_ingress.*}
 }
-# The share is taken of the planned cell area at placement, and routing adds about 5% to the cells, so the
-# spare cells stay near 1.5% of the routed block's.
-set spare_area_share {0.01 0.016}
+# The share is taken of the planned cell area at placement. Repair, the trees and the ECOs add about 8%
+# to the cells, so 1.6% of the planned area is about 1.5% of the routed block's.
+set spare_area_share {0.01 0.017}
 
 # placement and repair
 set place_density 0.60

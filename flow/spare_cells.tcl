@@ -171,9 +171,9 @@ foreach pattern $spare_unit_patterns {
 # rows h apart and points 2a apart along each, offset by a from row to row, a point is at most
 # (a^2 + h^2) / 2h from the nearest group.
 set band_height [expr {$band_y1 - $band_y0 - 2 * $spare_grid_inset}]
-set grid_rows [expr {int(ceil($band_height / (1.4 * $spare_reach))) + 1}]
+set grid_rows [expr {int(ceil($band_height / (1.4 * $spare_place_reach))) + 1}]
 set step_y [expr {$band_height / ($grid_rows - 1)}]
-set half_x [expr {min(sqrt(2 * $spare_reach * $step_y - $step_y ** 2), sqrt($spare_reach ** 2 - $spare_grid_inset ** 2))}]
+set half_x [expr {min(sqrt(2 * $spare_place_reach * $step_y - $step_y ** 2), sqrt($spare_place_reach ** 2 - $spare_grid_inset ** 2))}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / (2 * $half_x)))}]
 set step_x [expr {($core_x1 - $core_x0) / $columns}]
 for {set r 0} {$r < $grid_rows} {incr r} {
@@ -238,7 +238,7 @@ while {1} {
     }
     incr index
   }
-  if {$far <= $spare_reach} {
+  if {$far <= $spare_place_reach} {
     break
   }
   lassign [lindex $registers $far_index] x y name
