@@ -255,3 +255,19 @@ pnr-route: pnr-gds pnr-routed-picture
 
 pnr-clock-eco: $(PNR_DIR)/16_clock_eco.odb
 pnr-eco: $(PNR_DIR)/17_eco.odb
+
+# Metal-only trial of one spare cell on a copy of the routed database, in a folder of its own. It is no
+# part of the release's layout, so no other target depends on it.
+SPARE_TRIAL_DIR ?= build/spare_trial
+SPARE_TRIAL_FROM ?= $(PNR_DIR)/final.odb
+spare_trial_from := $(SPARE_TRIAL_FROM)
+
+.PHONY: spare-trial
+spare-trial: PNR_DIR = $(SPARE_TRIAL_DIR)
+spare-trial: PNR_THREADS := $(or $(NUM_CORES),$(PNR_THREADS))
+spare-trial:
+	@test -f $(spare_trial_from) || { echo "no routed database at $(spare_trial_from)"; exit 1; }
+	@mkdir -p $(PNR_DIR)
+	@cp $(spare_trial_from) $(PNR_DIR)/start.odb
+	$(call pnr_run,flow/spare_trial.tcl,spare_trial,$(route_env))
+	@cat $(PNR_DIR)/reports/spare_trial.rpt
