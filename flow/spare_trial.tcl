@@ -107,14 +107,27 @@ proc pin_slacks {pin} {
 }
 
 # spare buffer between a counter bit and the read mux
-# The counter bit's next state and scan path keep the register's own drive. The read mux term has
-# 5.8 ns of setup slack, and the buffer of group g35 stands in its row 16 um away.
-set spare_name spare_g35_buf_2_0
+# The counter bit's next state and scan path keep the register's own drive. The read mux term has about
+# 5.8 ns of setup slack. The buffer is the free spare sg13g2_buf_2 nearest the register.
 set driver_name {u_control.g_counter[2].count[10]$_DFF_PP0_}
 set load_name _31585_
 set load_pin B1
-set spare [$block findInst $spare_name]
 set driver [sta::sta_to_db_inst [get_cells $driver_name]]
+set driver_box [$driver getBBox]
+set spare_name {}
+set nearest 1e18
+foreach inst [$block getInsts] {
+  if {![string match spare_*_buf_2_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set spare_name [$inst getName]
+  }
+}
+set spare [$block findInst $spare_name]
 set load [$block findInst $load_name]
 foreach {name inst} [list $spare_name $spare $driver_name $driver $load_name $load] {
   if {$inst eq "NULL" || $inst eq ""} {
