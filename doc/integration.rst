@@ -255,6 +255,20 @@ The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 
 Because one macro runs at a time, the self-test draws less than the peak load (26.0 mW while a bank is tested, against 38.4 mW for the workload, run r08).
 
+Spare cells
+-----------
+
+The base layers carry 94 groups of spare cells for changes on the metal layers alone (*Event builder specification*, section Spare cells). Each group has a scan flip-flop, two-input NAND and NOR gates, inverters, an AND-OR and an OR-AND gate, a two-input multiplexer, an XOR gate, two buffers and its tie cells. The groups stand on a grid over the logic band between the bank rows, with more at the registers of the control block, the directory, the output stage and each link's ingress, and every register of the routed layout lies within 150 µm of a group. The hand-off's ``evb_spare_cells.csv`` lists every spare cell with its cell, location, orientation and group, read from the final database, and for each spare flip-flop the nearest register-tree leaf that can take one more sink.
+
+A metal-only change uses them as follows:
+
+1. Take the spare cells for the change from the list, as near the logic they join as possible.
+2. On a copy of the routed database, move each spare input from its tie net to its new net, connect the outputs, and for a flip-flop connect the clock to the listed leaf, the reset to the nearest net of its domain's reset tree, the scan enable to the nearest net of the scan-enable tree and the scan data into the chain of its nearest chained register.
+3. Route the changed nets by the router's incremental global and detailed routing, with the wires of the other nets near the change held as they are.
+4. Check with the sign-off's frozen check, keeping the base layers, the pins and the outline, that no cell was added, removed, resized or moved and that the fill is unchanged.
+
+A trial of one such connection, a spare buffer put between a counter register and one of its loads, routed with no DRC marker or antenna fault and left the base layers unchanged (run r33). Because the spare outputs were open when the block was routed, other wires may pass over their pins, and the router may have to move one or two of them to reach a pin.
+
 Views
 -----
 
