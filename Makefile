@@ -79,11 +79,11 @@ model:
 	$(MAKE) -C model
 
 # the whole sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off command, then
-# the own checks and the views' read-back
+# the own checks, their failing cases and the views' read-back
 signoff: pnr-route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks views-check || status=1; \
+	$(MAKE) -k checks check-cases views-check || status=1; \
 	exit $$status
 
 # The kit's density rules on the same GDS, in a variant of their own: their windows and TopMetal2 are the chip's.
