@@ -103,18 +103,25 @@ set scan_enable_fanout 8
 
 # placement and repair
 set place_density 0.60
+# The read-ahead store, its lookup, write and output registers and the logic between them are held at the
+# south centre during global placement, in a region sized for this density. Left free, the store spread
+# 2 mm east of the output register and every tag match crossed that distance twice (run r32).
+set store_instances {u_output.u_store.* u_output.out_* u_output.beat_* u_output.select_data* u_output.stage_*}
+set store_density 0.68
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 }
 # The outline is fixed for 52% after placement and repair, so the placed design must stay near it.
 set utilization_bounds {0.50 0.54}
-# The repeater length that the router finds for this library, under which a bound makes wires slower.
-# A bound of 400 um put a one-drive buffer on every 400 um of 1,827 long nets (17,487 um2), and those
-# buffers made the directory's forwarding path lose 0.316 ns for 10% more wire capacitance (run r24).
+# The repeater length that the router finds for this library on the project's wire table (1,392 um on the
+# platform's), under which a bound makes wires slower. A bound of 400 um put a one-drive buffer on every
+# 400 um of 1,827 long nets (17,487 um2), and those buffers made the directory's forwarding path lose
+# 0.316 ns for 10% more wire capacitance (run r24).
 # Weak drivers of long nets are buffered by the slew limit; the bound cuts the nets that are longer than
-# repeaters pay for (run r26).
-set max_wire_length 1392
+# repeaters pay for (run r26). Left at 1,392 um, the bound had the routed ECO cut a 1,434 um tag-match net
+# of the output store with an sg13g2_buf_2 and shrink its driver to sg13g2_buf_1 (run r32).
+set max_wire_length 2024
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
