@@ -23,29 +23,22 @@ report_corners eco_before
 set eco_hold_options {}
 source_hook ECO_HOLD_HOOK
 
-# repair and route
-# Rerouted nets can come out longer than their estimates, so each later round repairs slew and hold again
-# on the extracted result of the round before, until no electrical limit is broken.
-for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+# One round of repair and routing. The repair runs inside an incremental global route, and the changed nets
+# are routed again, so the cells and wires that it leaves alone stay where they are.
+proc eco_round {name repair} {
+  set block [ord::get_db_block]
   remove_fillers
   set signatures [net_signatures]
   set masters [cell_masters]
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
-  if {$round == 1} {
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
-    # timing repair's buffers and hold delay cells can break the slew limit again, at the macro pins above all
-    repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+  uplevel 1 $repair
   legalize_changed $masters
   set touched [destroy_changed_wires $signatures]
-  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] instances more, $touched nets to route again"
-  global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco_$round.rpt
+  puts "$name: [expr {[llength [$block getInsts]] - [dict size $masters]}] instances more, $touched nets to route again"
+  global_route -end_incremental -congestion_report_file $::reports_dir/congestion_$name.rpt
 
-  lassign [route_eco eco_$round] markers antennas
-  filler_placement $fill_cells
+  lassign [route_eco $name] markers antennas
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   check_supplies routed
@@ -57,11 +50,50 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   # The database is written ahead of extraction, which drops the router's patches.
   save_stage 17_eco
   read_routed_parasitics eco
-  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-  puts "eco round $round: $violations slew, capacitance and fanout violations on the extracted wires"
-  if {$violations == 0} {
+}
+
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+# setup, hold and slew on the extracted wires
+eco_round eco_1 {
+  repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+  # timing repair's buffers and hold delay cells can break the slew limit again, at the macro pins above all
+  repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+}
+
+# wire margin
+# Setup at slow may lose at most wire_margin_loss when every wire has 10% more capacitance. Each round
+# times the extracted wires raised by that margin and repairs setup there up to the worst slack on the
+# plain wires less the allowed loss. Its buffers and sizes are kept on the plain wires too.
+for {set round 1} {$round <= $wire_margin_rounds} {incr round} {
+  set plain [worst_slack -max -corner slow]
+  read_corner_parasitics $results_dir/parasitics_eco $corners $wire_margin
+  set raised [worst_slack -max -corner slow]
+  puts [format "wire margin %d: setup %.3f ns, %.3f ns with wires at %.2f" $round $plain $raised $wire_margin]
+  if {$plain - $raised <= $wire_margin_loss} {
+    read_corner_parasitics $results_dir/parasitics_eco $corners
     break
   }
+  eco_round wire_margin_$round {
+    repair_timing -setup -setup_margin [expr {$plain - $wire_margin_loss}]
+  }
+}
+
+# Rerouted nets can come out longer than their estimates, so each later round repairs slew and hold again
+# on the extracted result of the round before, until no electrical limit is broken.
+set violations [electrical_violations]
+puts "eco: $violations slew, capacitance and fanout violations on the extracted wires"
+for {set round 2} {$round <= $eco_repair_rounds && $violations > 0} {incr round} {
+  eco_round eco_$round {
+    repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+  }
+  set violations [electrical_violations]
+  puts "eco round $round: $violations slew, capacitance and fanout violations on the extracted wires"
 }
 report_corners eco_after

@@ -58,8 +58,27 @@ proc write_corner_parasitics {directory} {
   }
 }
 
-proc read_corner_parasitics {directory corners} {
+# A wire margin above 1 reads the nominal extraction with every capacitance raised by it as well.
+proc read_corner_parasitics {directory corners {wire_margin 1.0}} {
+  if {$wire_margin == 1.0} {
+    foreach corner $corners {
+      read_spef -corner $corner $directory/$corner.spef
+    }
+    return
+  }
+  set file [open $directory/nominal.spef]
+  set text [read $file]
+  close $file
   foreach corner $corners {
-    read_spef -corner $corner $directory/$corner.spef
+    set scale [expr {[dict get $::extraction_scale $corner] * $wire_margin}]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $directory/nominal.spef"
+    }
+    set spef $directory/${corner}_margin.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef
+    file delete $spef
   }
 }

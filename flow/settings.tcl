@@ -242,3 +242,8 @@ set eco_hold_margin 0.03
 # extracted wires, with a margin for the sign-off's own extraction.
 set eco_slew_margin 10
 set eco_repair_rounds 4
+# The specification allows setup at slow to lose 0.15 ns when every wire has 10% more capacitance. The ECO
+# repairs to 0.12 ns, since the flow's extraction reads the worst paths within 0.06 ns of the sign-off's.
+set wire_margin 1.10
+set wire_margin_loss 0.12
+set wire_margin_rounds 3
