@@ -370,13 +370,34 @@ lassign [clock_leaves] register_leaves macro_leaves
 clock_summary before $register_leaves $macro_leaves
 report_corners clock_eco_before
 
-# Routing moves the leaves again, so each round measures the routed result before its edits.
+# a routed result with the register skew and every SRAM advance inside their bounds
+proc clock_settled {summary macro_leaves} {
+  lassign $summary least most mean
+  if {$most - $least > $::skew_settled} {
+    return 0
+  }
+  lassign $::macro_advance_window advance_min advance_max
+  dict for {leaf pins} $macro_leaves {
+    foreach pin $pins {
+      set advance [expr {$mean - [rise_arrival $pin]}]
+      if {$advance < $advance_min || $advance > $advance_max} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Routing moves the leaves again, so each round measures the routed result before its edits, and the
+# rounds stop at the first routed result that has settled.
 set logged 0
 file delete $reports_dir/clock_eco_changes.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     read_routed_parasitics clock_eco
-    clock_summary "routed [expr {$round - 1}]" $register_leaves $macro_leaves
+    if {[clock_settled [clock_summary "routed [expr {$round - 1}]" $register_leaves $macro_leaves] $macro_leaves]} {
+      break
+    }
   }
 
   # edits

@@ -224,7 +224,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Register skew is judged below 0.2 ns at the slow corner, and routing moves the leaves again, so the ECO
 # aims well inside it.
 set skew_aim 0.17
-set eco_rounds 3
+# Each round's routing moves the leaves by up to 0.08 ns, so the rounds go on until a routed result keeps
+# the skew within 0.18 ns and every SRAM advance within its window (run r35).
+set skew_settled 0.18
+set eco_rounds 5
 set ceiling_rise 0.04
 set sram_aim_tolerance 0.03
 # Pins whose slack stays above these may lose slack down to them. Pins below them must not lose any.
