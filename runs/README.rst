@@ -327,6 +327,46 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0 (TM2.c in the density variant)
      - 1.262 cells, 5.160 core
      - `r31_release.rst`_
+   * - r32
+     - ecb26bc
+     - GDS of three layouts with the output store held in a region for global placement; flow's timer, wire margin
+     - +0.985
+     - 0
+     - +0.027
+     - \-
+     - \-
+     - 1.254 cells, 5.160 core
+     - `r32_output_path.rst`_
+   * - r33
+     - 4529eda
+     - metal-only trial of a spare buffer on a routed build, incremental route, the sign-off's frozen check
+     - +0.507 (flow's timer)
+     - 0
+     - +0.034 (flow's timer)
+     - \-
+     - 0 (router)
+     - 1.281 cells, 5.160 core
+     - `r33_metal_only_trial.rst`_
+   * - r34
+     - 9a543f1, 369bcb3
+     - GDS of layouts with spare cells, clock pins on the tree and tied; early sign-off and its logic checks
+     - +0.507 (flow's timer)
+     - 0
+     - +0.034 (flow's timer)
+     - \-
+     - \-
+     - 1.281 cells, 5.160 core
+     - `r34_spare_cells.rst`_
+   * - r35
+     - 9ed0e3a, bb6a30f
+     - GDS of layouts with flow slew limits and with the timing ECO's wire-margin rounds; the release candidate
+     - +0.816 (flow's timer)
+     - 0
+     - +0.033 (flow's timer)
+     - \-
+     - \-
+     - 1.281 cells, 5.160 core
+     - `r35_wire_margin.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -359,6 +399,10 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r29_hold_margin_by_endpoint.rst: r29_hold_margin_by_endpoint.rst
 .. _r30_clock_network_sizing.rst: r30_clock_network_sizing.rst
 .. _r31_release.rst: r31_release.rst
+.. _r32_output_path.rst: r32_output_path.rst
+.. _r33_metal_only_trial.rst: r33_metal_only_trial.rst
+.. _r34_spare_cells.rst: r34_spare_cells.rst
+.. _r35_wire_margin.rst: r35_wire_margin.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r31, release 1.2, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
