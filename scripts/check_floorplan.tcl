@@ -381,9 +381,27 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Spare flip-flops stay out of the chains until a change uses them, so their scan enable must be tied.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+    if {[string match spare_* [plain $inst]] && [tied_low [$inst findITerm SCE]]} {
+      incr spare_flops
+      continue
+    }
     dict set scan_flops $inst 0
   }
 }
@@ -441,6 +459,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 result [expr {[dict size $scan_flops] > 0 && $unchained == 0 && [llength $chain_faults] == 0}] \
   "$target_chains chains hold all [dict size $scan_flops] scan flops, $unchained outside them [lrange $chain_faults 0 5]"
+if {$spare_flops} {
+  puts "      $spare_flops spare flip-flops with their scan enable tied stay outside the chains"
+}
 if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
