@@ -101,6 +101,19 @@ It passed in 77 s (``signoff run $TRIAL/frozen.toml --only frozen --out $TRIAL/s
 
 The trial's own report counts the same four, the three touched nets and ``_08677_``. The equivalence checker proved the trial's netlist equal to the RTL (``make equiv`` with ``EQUIV_NETLIST`` at the trial's netlist and the build folder moved to the trial's).
 
+Release layout
+--------------
+
+The trial ran again on the build of release 1.3 (run r36, 94 groups), where ``flow/spare_trial.tcl`` now takes the free ``sg13g2_buf_2`` nearest the counter register by query, here ``spare_g57_buf_2_0``. The router held 944 nets and left one free over the spare's output pin, which kept its wire. The frozen check passed with no cell added, removed, resized or moved and only the three touched nets rerouted::
+
+    spare trial: spare_g57_buf_2_0 between u_control.g_counter[2].count[10] and _31585_/B1
+    wire added: 66.18 um on touched nets
+    other nets with changed wiring: 0, 0.00 um before, 0.00 um after
+    router: 0 drc markers, 0 antenna violations
+    slow: setup slack through _31585_/B1 6.134 ns before, 5.955 ns after
+    PASS  frozen       3 of 3 items passed, 60 s
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+
 Not checked
 -----------
 
