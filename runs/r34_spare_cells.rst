@@ -44,7 +44,7 @@ In the first layout each spare flip-flop's clock pin joined the root net of the 
      - 1,293,869 µm² (53.9%)
      - 1,281,366 µm² (53.6%)
 
-The tree is 0.13 ns deeper with the spare sinks on it, so the clock pins are now tied low like every other spare input, and the flip-flops carry dont_touch too. The skew before the clock ECO rose with either layout, so that rise comes from the new placement and not from the spare sinks. The clock ECO brought it to 0.172 ns and 0.177 ns respectively.
+The tree is 0.13 ns deeper with the spare sinks on it, so the clock pins are now tied low like every other spare input, and the flip-flops carry dont_touch too. The skew before the clock ECO rose with either layout, so that rise comes from the new placement and not from the spare sinks. The clock ECO brought it to 0.172 ns in the first layout but left 0.268 ns in the second, which run r35 traces to the ECO's last round.
 
 A tied clock pin is an unclocked register pin to the timer. The sign-off accepts it: an early sign-off of the repaired placement passed its ``constrained`` check with 26 of 26 items, and ``--only logic`` on the routed layout passed size, structure, equivalence, crossings and the RTL match. The flow's own constraint check (``check_constrained`` in ``flow/common.tcl``) failed at detailed placement on the 87 spare clock pins. It now allows unclocked pins only where they are the clock pins of ``spare_*`` instances, and it still fails when the clock pin of a real register is disconnected, which was tried on the same database.
 

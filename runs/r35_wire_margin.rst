@@ -76,6 +76,6 @@ Result
 
 The release candidate holds the spare cells (94 groups), r32's store region and wire-length bound, and the ECO's wire-margin rounds. Its ECO needed one round: the loss was 0.137 ns before it and 0.083 ns after it in the flow's constraints, and ``make wire-margin`` reads +0.816 ns and +0.689 ns, a loss of 0.127 ns, against the aim of 0.15 ns. The cells routed take 1,281,280 µm² (53.6%), the same as without the rounds.
 
-The clock ECO of r34's first two layouts ended at 0.268 and 0.245 ns of register skew (release 1.2: 0.177 ns), because its third round's routing moved leaves that no round measured again. It now goes on, up to five rounds, until a routed result keeps the skew within 0.18 ns and every SRAM advance within 0.8 to 1.0 ns.
+The clock ECO ended at 0.268 ns of register skew on r34's layout with tied clock pins and at 0.245 ns on r32's third layout (release 1.2: 0.177 ns), because routing after its third and last round moved leaves that no round measured again. It now goes on, up to five rounds, until a routed result keeps the skew within 0.18 ns and every SRAM advance within 0.8 to 1.0 ns. On the release candidate the routed results read 0.194, 0.199 and 0.169 ns, so it stopped after the third round, with the same layout as before the change.
 
 Not run here: the sign-off, the fill's capacitance and the own checks. The release run gives them.
