@@ -51,11 +51,11 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.2 at 1.25 times the peak-load power (run r31). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.3 at 1.25 times the peak-load power (run r36). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
-The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 30.30 mW and the sign-off's gives 37.83 mW. The grid carries 1.25 times the larger figure, 47.29 mW, with every cell's power in the router scaled by 1.56, so 8.01 mW of it is drawn by the SRAMs. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 29.68 mW and the sign-off's gives 37.22 mW. The grid carries 1.25 times the larger figure, 46.52 mW, with every cell's power in the router scaled by 1.57, so 8.05 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
 
-.. list-table:: Taps and their currents at 47.29 mW
+.. list-table:: Taps and their currents at 46.52 mW
    :header-rows: 1
 
    * - rail
@@ -67,56 +67,56 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
      - TopMetal1
      - 387.90
      - 663.39
-     - 5.08
+     - 5.33
    * - VDD
      - TopMetal1
      - 1177.70
      - 663.39
-     - 8.55
+     - 9.33
    * - VDD
      - TopMetal1
      - 1967.50
      - 663.39
-     - 9.95
+     - 10.70
    * - VDD
      - TopMetal1
      - 2757.30
      - 663.39
-     - 9.80
+     - 8.73
    * - VDD
      - TopMetal1
      - 3547.10
      - 663.39
-     - 6.02
+     - 4.69
    * - VSS
      - TopMetal1
      - 401.90
      - 663.39
-     - 5.13
+     - 5.38
    * - VSS
      - TopMetal1
      - 1191.70
      - 663.39
-     - 8.59
+     - 9.37
    * - VSS
      - TopMetal1
      - 1981.50
      - 663.39
-     - 10.07
+     - 10.81
    * - VSS
      - TopMetal1
      - 2771.30
      - 663.39
-     - 9.77
+     - 8.67
    * - VSS
      - TopMetal1
      - 3561.10
      - 663.39
-     - 5.85
+     - 4.55
 
-Each rail carries 39.41 mA in all. The worst drop of VDD is at an input buffer's Metal1 supply pin on the north edge, 650 µm north of the third tap, and that of VSS at a clock buffer's supply pin 256 µm south of the fourth tap.
+Each rail carries 38.77 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
 
-.. list-table:: Static IR drop at 47.29 mW, limit 2% (24 mV)
+.. list-table:: Static IR drop at 46.52 mW, limit 2% (24 mV)
    :header-rows: 1
 
    * - rail
@@ -125,19 +125,19 @@ Each rail carries 39.41 mA in all. The worst drop of VDD is at an input buffer's
      - mean drop (mV)
      - place (x, y in µm, Metal1)
    * - VDD
-     - 5.70
-     - 0.48
-     - 2.28
-     - 1896.46, 1311.17
+     - 6.88
+     - 0.57
+     - 2.19
+     - 2045.23, 18.41
    * - VSS
-     - 5.45
-     - 0.45
-     - 2.26
-     - 2703.12, 407.85
+     - 7.01
+     - 0.58
+     - 2.16
+     - 1902.66, 22.98
 
 The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
 
-.. list-table:: Worst DC current density at 47.29 mW
+.. list-table:: Worst DC current density at 46.52 mW
    :header-rows: 1
 
    * - layer
@@ -148,38 +148,38 @@ The current density of every strap and via layer is judged against 70% of the te
      - LEF limit
      - share of 70%
    * - Metal1
-     - 2753.76, 404.46 (VDD)
-     - 0.111
+     - 1763.28, 601.02 (VDD)
+     - 0.092
      - 0.44 µm
-     - 0.253 mA/µm
+     - 0.210 mA/µm
      - 1.0 mA/µm
-     - 36%
+     - 30%
    * - Metal5
      - 1973.67, 576.16 (VSS)
-     - 0.375
+     - 0.418
      - 2.0 µm
-     - 0.187 mA/µm
+     - 0.209 mA/µm
      - 2.0 mA/µm
-     - 13%
+     - 15%
    * - TopMetal1
      - 1981.50, 657.72 (VSS)
-     - 6.16
+     - 6.80
      - 10.0 µm
-     - 0.616 mA/µm
+     - 0.680 mA/µm
      - 15 mA/µm
      - 6%
    * - Via1 to Via4
-     - 1967.50, 1311.66 (VDD)
-     - 0.117
+     - 1981.50, 22.68 (VSS)
+     - 0.129
      - 4 cuts
-     - 0.029 mA/cut
+     - 0.032 mA/cut
      - 0.4 mA/cut
-     - 10%
+     - 12%
    * - TopVia1
-     - 1967.08, 1311.66 (VDD)
-     - 0.087
+     - 1981.08, 22.68 (VSS)
+     - 0.096
      - 4 cuts
-     - 0.022 mA/cut
+     - 0.024 mA/cut
      - 1.4 mA/cut
      - 2%
 
@@ -239,7 +239,7 @@ The input budgets assume the chip's drivers launch from the same clock tree root
      - all
      - asynchronous, bounded inside the block to half a ``core_clk`` period (4.167 ns, 20 ns in scan shift), ``fab_rst_n`` included, which the timing models carry
 
-The block's clock tree has an insertion delay of about 1.86 ns from ``core_clk`` and 0.66 ns from ``fab_clk`` at the slow corner. Its SRAM macros are clocked on a branch of their own, 0.8 to 1.0 ns ahead of the registers at the slow corner (0.87 to 0.93 ns in run r13), so that their read data has time to reach the registers at the macro pins. The chip sees none of this at the ports except through the timing models.
+The block's clock tree has an insertion delay of about 1.99 ns from ``core_clk`` and 0.68 ns from ``fab_clk`` at the slow corner (run r36). Its SRAM macros are clocked on a branch of their own, 0.8 to 1.0 ns ahead of the registers at the slow corner (0.885 to 0.933 ns in run r36), so that their read data has time to reach the registers at the macro pins. The chip sees none of this at the ports except through the timing models.
 
 Test
 ----
@@ -372,7 +372,7 @@ With these arcs the chip's timing keeps the block's bound, and the top no longer
 
 At slow in the functional mode the release of ``core_rst_n`` may thus reach the pin up to 3.257 ns after a ``core_clk`` edge and that of ``fab_rst_n`` up to 3.503 ns after a ``fab_clk`` edge. In scan shift ``mbist_en`` has setup arcs of 20.625 ns (rise) and 20.612 ns (fall) and hold arcs of −0.214 and −0.199 ns at slow.
 
-The SDC files give the port budgets against the clock ports. The block's own constraints count them from the mean clock arrival at its registers, which in the routed block at the slow corner is 1.866 ns after ``core_clk`` and 0.713 ns after ``fab_clk``. The boundary lines (an ``sg13g2_buf_4`` driver and 10 fF) stand for the neighbours in the channel and can be replaced by the top's own cells.
+The SDC files give the port budgets against the clock ports. The block's own constraints count them from the mean clock arrival at its registers, which in the routed block at the slow corner is 1.993 ns after ``core_clk`` and 0.679 ns after ``fab_clk`` (run r36). The boundary lines (an ``sg13g2_buf_4`` driver and 10 fF) stand for the neighbours in the channel and can be replaced by the top's own cells.
 
 .. list-table:: Read-back
    :header-rows: 1
@@ -401,8 +401,8 @@ Open items
    * - TopMetal2 density
      - The kit's global TopMetal2 density (TM2.c, 25%) reads 0% on the block, which draws nothing on TopMetal2, and stands open in the block's density run as the chip's. The chip's trunks and fill must bring that layer to its density.
    * - fill coupling
-     - The fill is in the GDS only. The SPEF and the timing models leave out its capacitance, which the sign-off's extraction does not read from the database either. Measured on the release 1.1 layout, it adds 8.6% (floating) to 10.5% (grounded) to the wire capacitance, and setup at slow reads +0.551 and +0.525 ns with it in the flow's timer on the sign-off's extraction, against +0.671 ns without it (run r27, ``make fill-capacitance``). The worst path is the port path from ``out_ready`` to the output stage's beat clock gate.
+     - The fill is in the GDS only. The SPEF and the timing models leave out its capacitance, which the sign-off's extraction does not read from the database either. Measured on the release 1.3 layout, it adds 8.8% (floating) to 9.8% (grounded) to the wire capacitance, and setup at slow reads +0.673 and +0.655 ns with it in the flow's timer on the sign-off's extraction, against +0.809 ns without it (run r36, ``make fill-capacitance``). The worst path is the port path from ``out_ready`` to the output stage's beat clock gate.
    * - removal at the reset pins
      - The removal arcs of the reset pins are the early side of the block's bound, not a check that the block times. The block takes no hold relation from the reset pins, in scan shift too, where ``test_mode`` takes them to every register.
    * - power engines
-     - The sign-off's engine reads the workload at 37.83 mW and the router's at 30.30 mW (run r31), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
+     - The sign-off's engine reads the workload at 37.22 mW and the router's at 29.68 mW (run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
