@@ -241,10 +241,10 @@ set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set drive_sizes {1 2 4 8 16}
 
 # eco
-# The GDS fill, which extraction leaves out, costs the worst setup path 0.23 ns at the slow corner when
-# it floats and 0.27 ns when grounded (run r31, measured with the fill drawn), so the ECO keeps 0.28 ns of
+# The GDS fill, which extraction leaves out, costs the worst setup path 0.136 ns at the slow corner when
+# it floats and 0.154 ns when grounded (run r36, measured with the fill drawn), so the ECO keeps 0.16 ns of
 # setup slack. The flow's extraction reads the worst paths within 0.06 ns of the sign-off's (run r28).
-set eco_setup_margin 0.28
+set eco_setup_margin 0.16
 # The flow's extraction reads hold at most 0.027 ns above the sign-off's, at the fast corner on the macros'
 # data pins (run r29), so the ECO repairs every endpoint to the same 0.03 ns.
 set eco_hold_margin 0.03
