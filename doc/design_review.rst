@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D4 were made while the units were specified and measured, and P1 to P4 by the protocol models of *Entry and block ownership protocol*. A review of the later changes (read-ahead store, ``out_link``, per-fragment error bits, zero fill of truncated fragments, MBIST fail bits, one-macro self-test) against the documents added V1 to V4, each with a directed test in the run named. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it. A second review of the plan added cases C1 to C5. Findings D1 to D4 were made while the units were specified and measured, and P1 to P4 by the protocol models of *Entry and block ownership protocol*. A review of the later changes (read-ahead store, ``out_link``, per-fragment error bits, zero fill of truncated fragments, MBIST fail bits, one-macro self-test) against the documents added V1 to V4, each with a directed test in the run named. The spare cells added in release 1.3 were reviewed in the same way, against the requirements and the plan's sections on test, floorplan, clocks and spare cells, and added S1 to S7. Every row below holds for the plan as first written. The fix is the one now in *Event builder specification* and *Event builder interface*, and the last column names the testbench run (``+test=NAME``) or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,38 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - medium
      - The hold resets the datapath only. ``MBIST_STATUS`` is defined bit by bit, and a test start clears bits 11:0 with done and fail, the controller masking the local bits until the run bit clears them (RTL change in ``evb_mbist``).
      - ``mbist`` (configuration kept, short pulse); ``check-mbist-status`` on the RTL with a stuck cell in bank 1
+   * - S1
+     - A used spare flip-flop's reset and scan enable taken from the nearest net of their trees, built from clusters of eight loads, give that net nine, over the kit's fanout limit of eight, and two spares that list the same leaf with seven sinks give it nine.
+     - medium
+     - The metal-only procedure takes reset, scan-enable and clock nets with fewer than eight loads and counts them again for each spare used, or drives the new pin from a spare buffer on a branch of its own.
+     - the change's own sign-off (electrical check); spare-cell list gives each leaf's sinks
+   * - S2
+     - A spare hung 150 µm from a ``sg13g2_buf_2`` leaf adds about 17 fF, which makes that leaf's registers about 40 ps later and its slew about 48 ps slower at slow. With routed skew up to 0.18 ns, a late leaf can end near 220 ps.
+     - medium
+     - The procedure picks a leaf near the spare whose arrival leaves room in the 200 ps window and runs the clock check and the sign-off's clocks and slack checks on the changed layout. Metal-only changes cannot resize the tree, so a leaf without room is passed over.
+     - the change's own clock check and sign-off
+   * - S3
+     - Picked by distance alone, a ``core_clk`` spare at the west end can join chain 15 of the ``fab_clk`` registers and fail hold in shift mode, and a configuration bit on the datapath reset is cleared by every self-test.
+     - medium
+     - The spare takes a leaf, a reset tree and a chain of its own register's clock domain and reset class (control registers on ``core_rst_n``'s tree, not the datapath reset). The list gives each leaf's clock.
+     - the change's scan shift check and sign-off
+   * - S4
+     - The integration notes named one listed leaf, and the nearest leaf of every spare flip-flop is behind a clock gate, so a new enable bit would miss AHB writes made while that gate is off.
+     - medium
+     - The list gives the nearest leaf and the nearest leaf behind no gate. A register takes the ungated one unless it shares the gated registers' enable.
+     - views read-back of the list (r36)
+   * - S5
+     - The procedure said the fill stays unchanged, but metal fill is drawn in the free area after the merge, so a new wire meets it.
+     - medium
+     - The fill cells and the cells stay unchanged. The metal fill is drawn again around the new wires when the changed layout is merged, and the Activ fill follows the unchanged cells.
+     - sign-off's frozen check of the base layers (r33, r36); DRC of the changed GDS
+   * - S6
+     - The procedure ended at the frozen check and left out the RTL patch, the equivalence of the new registers, timing in every mode and corner, crossings and scan shift with the new chain length.
+     - medium
+     - The procedure names the whole change: patch in ``eco/``, the script on the routed database, its sign-off configuration with the ``[frozen]`` table, and the own checks.
+     - the change's own sign-off run
+   * - S7
+     - The band's height and the distance measure were not stated, and the directory macros take grid points out of the middle row. Unused spare flip-flops stand outside the chains. A register at a new address needs about seven gates of decode, two or three groups.
+     - low
+     - The band, the measure (straight line, so a wire can be up to 1.4 times longer) and the checks that treat unused spares apart are stated. Extra groups cover the registers the grid misses. A new bit goes into an existing register where it can.
+     - ``make check-spare-reach``, floorplan check (r36)

@@ -362,9 +362,9 @@ The base layers carry spare cells, so that a late change to the control register
      - 4
      - hold the group's 28 inputs, at most eight each, the kit's fanout limit
 
-A group has 17 cells and 206.8 µm² in two abutted rows. The groups are placed after the first global placement and before repair, legal, fixed and marked dont_touch, so no repair, resizing or buffer removal touches them. They stand on a staggered grid over the logic band between the bank rows: five rows, the outer ones 40 µm inside the band's edges where the bank ports' registers line the macros, with points 262 µm apart along each row and offset by half a step from row to row. With rows *h* apart and points 2\ *a* apart, no point of the band is more than (*a*\ ² + *h*\ ²)/2\ *h* from a group, and the grid is the coarsest that keeps this within the placement reach *r*. The registers of each unit named below get a further group at their centre, which makes the groups denser where the registers and control logic are: ``u_ahb`` and ``u_control`` at the west end, ``u_directory`` and ``u_completion`` at the centre, ``u_output``, and each link's ingress beside its bank. Any register still beyond *r* then gets a group beside it, in the channels between the banks too. *r* is 145 µm, 5 µm inside the 150 µm that the routed layout must keep, because detailed placement, repair and the ECOs still move registers. The groups take about 1.5% of the routed block's cell area.
+A group has 17 cells and 206.8 µm² in two abutted rows. The groups are placed after the first global placement and before repair, legal, fixed and marked dont_touch, so no repair, resizing or buffer removal touches them. They stand on a staggered grid over the logic band between the bank rows' halos, from y = 218.9 to 1106.4 µm: five rows 201.9 µm apart, the outer ones 40 µm inside the band's edges where the bank ports' registers line the macros, with points 262 µm apart along each row and offset by half a step from row to row. With rows *h* apart and points 2\ *a* apart, no point of the band is more than (*a*\ ² + *h*\ ²)/2\ *h* from a group, and the grid is the coarsest that keeps this within the placement reach *r*. The registers of each unit named below get a further group at their centre, which makes the groups denser where the registers and control logic are: ``u_ahb`` and ``u_control`` at the west end, ``u_directory`` and ``u_completion`` at the centre, ``u_output``, and each link's ingress beside its bank. Any register still beyond *r* then gets a group beside it, in the channels between the banks too. *r* is 145 µm, 5 µm inside the 150 µm that the routed layout must keep, because detailed placement, repair and the ECOs still move registers. Distances are straight lines between a register's centre and its group's centre, so a wire to a spare can be up to 1.4 times as long. The directory macros take grid points out of the middle row, and the groups at the directory's registers and beside the farthest registers cover them. The groups take about 1.5% of the routed block's cell area.
 
-Every input is tied low through the group's tie cells and every output is left open. The flip-flop's clock pin is tied as well, so it draws no clock power and the register tree is built as it would be without it. On the tree, the scattered spare sinks made it 0.13 ns deeper (run r34). Its reset pin is tied low, which holds its output at 0 in every simulation, and its data, scan data and scan enable are tied. A change that uses a spare flip-flop takes its clock from a nearby leaf of the register tree with fewer than eight sinks, so that it arrives with that leaf's other registers, within the 200 ps of register skew. The hand-off's spare-cell list names the nearest such leaf for each spare flip-flop and the nearest one behind no clock gate. Its reset is taken from the nearest net of the reset tree of its domain, and its scan enable from the nearest net of the scan-enable tree. It joins the chain of its nearest chained register, after that register, so that the change keeps full scan and the chain report gives the new chain length.
+Every input is tied low through the group's tie cells and every output is left open. The flip-flop's clock pin is tied as well, so it draws no clock power and the register tree is built as it would be without it. On the tree, the scattered spare sinks made it 0.13 ns deeper (run r34). Its reset pin is tied low, which holds its output at 0 in every simulation, and its data, scan data and scan enable are tied. A change that uses a spare flip-flop takes its clock from a nearby leaf of the register tree with fewer than eight sinks, so that it arrives with that leaf's other registers, within the 200 ps of register skew. The hand-off's spare-cell list names the nearest such leaf for each spare flip-flop and the nearest one behind no clock gate. Its reset is taken from the nearest net of the reset tree of its domain, and its scan enable from the nearest net of the scan-enable tree. It joins the chain of its nearest chained register of the same clock, after that register, so that the change keeps full scan and the chain report gives the new chain length. Every net that gains a load keeps eight loads at most. Until then the spare flip-flops stand outside the chains with their scan enable tied. The floorplan check counts them apart, and the flow's constraint check allows their tied clock pins, which the sign-off's constrained check accepts (run r34).
 
 Power grid
 ----------
