@@ -367,6 +367,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - 1.281 cells, 5.160 core
      - `r35_wire_margin.rst`_
+   * - r36
+     - 918be72
+     - release 1.3: make signoff from a clean checkout, extra rules, density variant, release bars, views, power reports, network report, wire margin, fill capacitance, metal-only trial
+     - +0.833
+     - 0
+     - +0.036
+     - 0 edges
+     - 0 (TM2.c in the density variant)
+     - 1.281 cells, 5.160 core
+     - `r36_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -403,7 +413,8 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r33_metal_only_trial.rst: r33_metal_only_trial.rst
 .. _r34_spare_cells.rst: r34_spare_cells.rst
 .. _r35_wire_margin.rst: r35_wire_margin.rst
+.. _r36_release.rst: r36_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r31, release 1.2, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r36, release 1.3, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of r27, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.
+``signoff.csv`` holds the main figures of r36, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.

@@ -4,46 +4,79 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r31, release 1.2: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic in the band between.
+The routed design of run r36, release 1.3: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between.
 
 ## Targets and results
 
-This commit is release 1.2, the block's power and area recovery. Its layout and the figures below come from run r31, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 8a0f057, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, set the timing ECO's setup margin to the fill's cost measured in r31 (c609515), and fold repeated code of the report scripts and of the flow's hook files into shared procedures (c485472, c9ed50d); rebuilt at c609515 and at c9ed50d, the layout's DEF, netlist and GDS come out the same as the release's (run r31). The release is built by `make signoff` from this checkout alone, and release 1.1 from its own commit, ac6b790.
+This commit is release 1.3, which lays spare cells into the base layers and restores the wire margin of the output path. Its layout and the figures below come from run r36, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 918be72, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, and set the timing ECO's setup margin to the fill's cost measured in r36 (3325c2c). Rebuilt at 3325c2c, the layout's DEF and netlist come out the same as the release's, and its GDS differs only in header dates. The release is built by `make signoff` from this checkout alone, release 1.2 from its own commit, 8a0f057, and release 1.1 from ac6b790.
 
-The whole sign-off of r31 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass on the same build, with 30 items and the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power and current density, and the views' read-back with 665 checks. Release 1.2 is therefore **signed off** at the specification's targets.
+The whole sign-off of r36 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS and the spare cells in the layout. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass with 30 items on the same build, with the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power, current density, the spare cells' reach, and the views' read-back with 686 checks, the spare-cell list among them. Each own check also failed on its bad input in the same run (`make check-cases`). Release 1.3 is therefore **signed off** at the specification's targets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r31 (testbench `workload`) |
-| fragments dropped at peak load | 0 | 0 | r31 |
-| latency without contention | 14 cycles or fewer | 14 | r31 (testbench `latency`) |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.960 ns (func, mbist), +16.84 ns (shift) | r31 |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r31 |
-| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.062 ns slow, +0.049 ns typical, +0.034 ns fast, in every mode | r31 |
-| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r31 |
-| registers' clock slew at typical | 150 ps at most (sign-off) | 121 ps | r31 |
-| setup with the fill's capacitance | slack 0 or more (own measure) | +0.731 ns with the fill floating, +0.685 ns with it grounded, against +0.959 ns without it, in the flow's timer on the sign-off's extraction | r31 (`make fill-capacitance`) |
-| register skew at slow | under 200 ps (plan) | 180 ps in the sign-off's clock_skew_ns, 177 ps in the own clock check | r31 |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.880 to 0.924 ns | r31 (own clock check) |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r31 |
-| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 51.9% after placement and repair, 53.3% routed (clock check's bound 54%) | r05, r31 |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 55,276 placed | r31 |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route edge short of tracks | r31 |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r31 |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.28% (3.36 mV) at 37.83 mW in the sign-off; 0.48% (5.70 mV) in the own grid report at 47.29 mW, 1.25 times the sign-off's power of the workload | r31 |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 29% of that share and worst via 9% on the sign-off's currents (own check); 36% and 10% in the own grid report | r31 |
-| MBIST power | below the workload's | 25.0 mW at most per macro window against 37.83 mW | r31 |
-| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r31 |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`; the read-back passes 665 checks | r31 |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r36 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r36 |
+| latency without contention | 14 cycles or fewer | 14 | r36 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.833 ns (func, mbist), +16.55 ns (shift) | r36 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r36 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.245 ns slow, +0.124 ns typical, +0.036 ns fast, in every mode | r36 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r36 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 127 ps | r36 |
+| setup with 10% more wire capacitance | at most 0.15 ns lost at slow (release aim) | +0.816 to +0.689 ns, 0.127 ns lost, in the flow's timer | r36 (`make wire-margin`) |
+| setup with the fill's capacitance | at most 0.15 ns lost at slow (release aim) | +0.673 ns with the fill floating and +0.655 ns with it grounded, against +0.809 ns without it (0.136 and 0.154 ns lost), in the flow's timer on the sign-off's extraction | r36 (`make fill-capacitance`) |
+| register skew at slow | under 200 ps (plan) | 173 ps in the sign-off's clock_skew_ns, 169 ps in the own clock check | r36 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.885 to 0.933 ns | r36 (own clock check) |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r36 |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 52.2% after placement and repair, 53.6% routed (clock check's bound 54%) | r05, r36 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,894 placed | r36 |
+| spare cells | about 1 to 1.5% of the cell area, every register within about 150 µm of a group (release aim) | 94 groups, 1,598 cells, 19,443 µm² (1.5% of the routed cells); every register within 143.5 µm | r36 (`make check-spare-reach`) |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route edge short of tracks | r36 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r36 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.40% (4.76 mV) at 37.22 mW in the sign-off; 0.58% (7.01 mV) in the own grid report at 46.52 mW, 1.25 times the sign-off's power of the workload | r36 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 40% of that share and worst via 11% on the sign-off's currents (own check); 30% and 12% in the own grid report | r36 |
+| MBIST power | below the workload's | 24.9 mW at most per macro window against 37.22 mW | r36 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r36 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 686 checks | r36 |
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+Release 1.3 lays spare cells into the base layers for changes on the metal layers alone, and restores the wire margin of the output path. The RTL, the outline, the testbench and the locked limits are unchanged (runs r32 to r36).
+
+- 94 groups of spare cells stand on a staggered grid over the logic band, with a further group at the registers of each of 13 units and one beside any register still farther than 145 µm. Each holds a scan flip-flop of the registers' kind, two-input NAND and NOR gates, inverters, an AND-OR and an OR-AND gate, a multiplexer, an XOR gate, two buffers and four tie cells. They are placed fixed and dont_touch before repair, with every input tied low, the flip-flops' clocks included, and every output open (runs r34, r35). `make check-spare-reach` measures the distance from every register to its nearest group on the routed layout, `make views` writes the spare-cell list, and the views' read-back checks it against the layout and against the placement of the repair stage.
+- A metal-only connection of a spare buffer, routed incrementally on a copy of the routed database with the other wires held, passes the sign-off's frozen check of the base layers with no cell added, removed, resized or moved (`make spare-trial`, runs r33 and r36).
+- The output store, its lookup and output registers and the logic between them are held in a region at the south centre during global placement, next to the beat ports, so that the match and select nets no longer cross 2 mm of the band. Repair bounds wires at 2,024 µm, the repeater length on the project's wire table (run r32).
+- After its first round the timing ECO times the extracted wires with 10% more capacitance, and where setup at slow then loses more than 0.12 ns it repairs setup on those wires (run r35).
+- The clock ECO goes on, up to five rounds, until a routed result keeps the register skew within 0.18 ns and every SRAM advance within its window (run r35).
+- `make signoff` also runs the own checks' failing cases (`make check-cases`).
+
+| figure (r31 → r36) | release 1.2 | release 1.3 | change |
+|---|---|---|---|
+| spare cells | none | 94 groups, 1,598 cells, 19,443 µm², 0.23 µW | |
+| largest distance from a register to a spare group | \- | 143.5 µm (u_directory) | aim 150 µm |
+| cell area after placement and repair | 1,192,986 µm² (51.9%) | 1,208,931 µm² (52.2%) | +15,945 µm² |
+| cell area, routed | 1,262,313 µm² (53.3%) | 1,281,280 µm² (53.6%) | +18,967 µm², +1.5% |
+| setup slack at slow, sign-off | +0.960 ns | +0.833 ns | |
+| setup at slow with 10% more wire capacitance | +0.983 to +0.625 ns (−0.358) | +0.816 to +0.689 ns (−0.127) | aim −0.15 ns |
+| setup at slow with the fill | +0.959 to +0.685 ns (−0.274, grounded) | +0.809 to +0.673 ns (−0.136, floating), +0.655 ns (−0.154, grounded) | aim −0.15 ns |
+| timing ECO's setup margin | 0.28 ns | 0.28 ns in r36, 0.16 ns from commit 3325c2c | the fill's cost on each layout; the same layout at either |
+| hold slack at slow, typical, fast | +0.062, +0.049, +0.034 ns | +0.245, +0.124, +0.036 ns | |
+| register skew, sign-off | 180 ps | 173 ps | |
+| register clock tree | 4,176 cells, 47,454 µm² | 4,265 cells, 46,498 µm² | |
+| hold buffers | 1,135 cells, 9,765 µm² | 1,029 cells, 11,875 µm² | |
+| power, sign-off's engine | 37.83 mW | 37.22 mW | −1.6% |
+| power, router's engine | 30.31 mW | 29.68 mW | −2.1% |
+| of it the register clock tree | 8.14 mW | 7.88 mW | |
+
+Power figures are the workload's at the typical corner, from `make power-reports` and `make network-report` on each release's build.
+
+## Changes in release 1.2
 
 Release 1.2 recovers area and power in the clock network and the repair cells, with the RTL, the outline, the testbench and the locked limits unchanged (runs r28 to r31).
 
 - The register clock tree aims at 0.15 ns of clock slew at slow, a third inside the sign-off's 150 ps at typical, and its leaves are `sg13g2_buf_2` and `_4`. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, 20% inside the same bound. 24 of 2,763 buffer leaves are an `sg13g2_buf_8` or `_16`, against 908 of 2,447 (runs r30, r31).
 - r26's setup loss with slower clock edges lay in the reset trees: the recovery checks from `core_rst_n` ended behind a chain of sixteen repeaters, and the repair that followed spent the register paths' slack for area. The reset trees are now built by level from `sg13g2_buf_2`, `_4` and `_8`, and the scan-enable tree from `sg13g2_buf_1`, `_2` and `_4` under half the shift period, which is all that `scan_en` needs (run r30).
 - Hold is repaired to 0.1 ns at the macros' inputs and to 0.07 ns elsewhere, from the hold correlation between the flow and the sign-off (run r29).
-- The flow's extraction uses the router's older engine and estimates use the project's wire table, both fitted to the sign-off's extraction: the flow's timer reads the sign-off's 20 worst setup endpoints within 0.056 ns, against 0.168 ns (run r28). The timing ECO's setup margin is 0.28 ns, the fill's measured cost on this release's layout (run r31), and the ECO repairs hold only where an endpoint misses its 30 ps.
+- The flow's extraction uses the router's older engine and estimates use the project's wire table, both fitted to the sign-off's extraction: the flow's timer reads the sign-off's 20 worst setup endpoints within 0.056 ns, against 0.168 ns (run r28). The timing ECO's setup margin is 0.28 ns, the fill's measured cost on release 1.2's layout (run r31), and the ECO repairs hold only where an endpoint misses its 30 ps.
 - The router's own options for the tree builder and for the timing ECO's hold repair stand in hooks under `tools/`, so that the layout scripts keep to OpenROAD's commands.
 - `make network-report` gives the clock network's and the repair cells' area and power by class, the tree's levels and leaves, and the clock slews.
 
@@ -65,7 +98,7 @@ Release 1.2 recovers area and power in the clock network and the repair cells, w
 | clock gates, flip-flops, macros, logic (sign-off) | 1.28, 18.22, 5.14, 1.05 mW | 1.29, 18.19, 5.14, 1.10 mW | |
 | setup slack at slow, hold slack at fast | +0.628, +0.080 ns | +0.960, +0.034 ns | |
 | register skew, sign-off | 175 ps | 180 ps | |
-| setup with 10% more wire capacitance | +0.614 to +0.467 ns (−0.147) | +0.983 to +0.625 ns (−0.358) | see Open |
+| setup with 10% more wire capacitance | +0.614 to +0.467 ns (−0.147) | +0.983 to +0.625 ns (−0.358) | restored in release 1.3 |
 
 Power figures are the workload's at the typical corner, from `make power-reports` and `make network-report` on each release's build. The register tree's figures are the network report's classes, traced by connectivity.
 
@@ -92,15 +125,16 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
-| `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode |
+| `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
 | `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
-| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, and `make check-cases` for their failing cases |
+| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, the spare cells' reach, and `make check-cases` for their failing cases |
 | `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, the fill's measured effect |
 | `make wire-fit` | the layers' wire values fitted to the sign-off's extraction of a built layout (`WIRE_FIT_BUILD=` a build with `pnr/` and `signoff/evb/`), with the slack of the sign-off's worst endpoints on each extraction and estimate |
 | `make fill-capacitance` | the fill's capacitance on a built layout (`FILL_CAP_BUILD=` a build with `pnr/` and `signoff/evb/`), with the setup and slew slack it leaves |
 | `make network-report` | area, cells and workload power by class of the clock network and the repair cells, the register tree's levels and leaves, clock slews and utilization, of a routed build with its sign-off run (`NETWORK_BUILD=`, `NETWORK_RUN=`) |
+| `make spare-trial` | a metal-only connection of a spare buffer on a copy of the routed database, in `SPARE_TRIAL_DIR`; no part of the release's layout |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
+| `make signoff` | everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
 | `make signoff-density` | the kit's density rules on the same GDS, in the sign-off variant `evb-density` |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
@@ -119,13 +153,16 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Three aims of release 1.2 are missed after four attempts at the clock tree (run r30: a slew aim of 0.12 ns, of 0.15 ns, of 0.15 ns with leaves of `sg13g2_buf_2` and `_4`, and that tree built without `sg13g2_buf_16`, which routing unbalanced so that the clock ECO grew the tree past the release's). The register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power, 4.48 mW, is three quarters of the aimed 5.98 mW for the whole tree: it is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. The buffers' internal power fell by 15.5%. Above the leaves the tree still holds 150 cells of `sg13g2_buf_16` or `_inv_16` and 360 of `_8` (about 13,500 µm²) to cross the 3.9 mm band. Flip-flops take 48% of the block's power (18.19 mW), which the RTL sets.
-- Setup loses 0.358 ns at slow with every wire capacitance 10% higher (`make wire-margin`, r31), against the aim of well under 0.2 ns that release 1.1 met at 0.147 ns. The worst path then runs from the output stage's `beat_link` register to `out_data[42]`, the bank select, through one-drive repair buffers on long nets. Placement repair on the calibrated wire table buffers less, and this path's drivers are weaker. Setup still reads +0.625 ns there. The fill adds 8.6% (floating) to 10.3% (grounded) to the wire capacitance and costs the same path 0.23 to 0.27 ns, against 0.12 to 0.15 ns in release 1.1, so setup with the fill reads +0.685 ns at worst.
-- Hold at fast is +0.034 ns in the sign-off, against +0.080 ns in release 1.1, because hold is now repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
-- The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r31, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
+- Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
+- The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
+- The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
+- Hold at fast is +0.036 ns in the sign-off, because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
+- The spare cells' outputs were open when the block was routed, so other wires may cross their pins. The router had to leave one such net free to reach a spare buffer's output in the trial (runs r33 and r36), and a later change may move a neighbour, which the frozen check counts among the rerouted nets but no check bounds. For 94 spare flip-flops the nearest register-tree leaf with room for one more sink lies 24 µm away in the median and 533 µm at most, but every such nearest leaf is behind a clock gate. The nearest free-running leaf is 104 µm away in the median and 702 µm at most, so a change that needs an ungated clock may need a spare buffer on the way.
+- The spare cells are an addition to the plan that has had no design review of its own.
+- The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r36, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
-- The clock ECO's result varies with the layout: in run r26 one layout ended with 230 ps of register skew, and in r29 one ended at 212 ps, each behind a late leaf that the ECO did not speed up. The release layout ends at 177 ps.
+- The clock ECO's result varied with the layout: layouts of runs r26, r29 and r34 ended with 212 to 268 ps of register skew, because the routing of its last round went unmeasured or a late leaf could not be sped up. It now goes on until a routed result keeps the skew within 0.18 ns, up to five rounds (run r35), and the release layout settled after three at 169 ps. A layout whose late leaf no round can speed up would still end above the aim.
 - The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
 - Six mutants survive the bench (r07): three registers without reset that are loaded before any use, a clock pin inverted on one pointer macro, which a zero-delay simulation cannot see, and two ingress conditions that the ports cannot reach. The mutant check passes with 26 of 30 and 18 of 20.
 - The sign-off's power engine reads the workload 25% above the router's, because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
