@@ -158,7 +158,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
 - Hold at fast is +0.036 ns in the sign-off, because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
 - The spare cells' outputs were open when the block was routed, so other wires may cross their pins. The router had to leave one such net free to reach a spare buffer's output in the trial (runs r33 and r36), and a later change may move a neighbour, which the frozen check counts among the rerouted nets but no check bounds. For 94 spare flip-flops the nearest register-tree leaf with room for one more sink lies 24 µm away in the median and 533 µm at most, but every such nearest leaf is behind a clock gate. The nearest free-running leaf is 104 µm away in the median and 702 µm at most, so a change that needs an ungated clock may need a spare buffer on the way.
-- The spare cells are an addition to the plan that has had no design review of its own.
+- The review of the spare cells (*Design review*, S1 to S7) changed the procedure for using them, not the layout. The spare-cell list gives each leaf's clock, sinks and distance, but not its arrival in the skew window, nor the reset and scan-enable nets that can take one more load, so a change finds those in its own timing and electrical checks (S1, S2). No GDS has been written for a metal-only change, so the kit's DRC on redrawn metal fill around new wires is untried (S5).
 - The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r36, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
