@@ -72,7 +72,7 @@ eco_round eco_1 {
 # plain wires less the allowed loss. Its buffers and sizes are kept on the plain wires too.
 for {set round 1} {$round <= $wire_margin_rounds} {incr round} {
   set plain [worst_slack -max -corner slow]
-  read_corner_parasitics $results_dir/parasitics_eco $corners $wire_margin
+  read_raised_parasitics $results_dir/parasitics_eco/nominal.spef $corners $wire_margin $results_dir/parasitics_eco
   set raised [worst_slack -max -corner slow]
   puts [format "wire margin %d: setup %.3f ns, %.3f ns with wires at %.2f" $round $plain $raised $wire_margin]
   if {$plain - $raised <= $wire_margin_loss} {

@@ -49,35 +49,35 @@ proc write_corner_parasitics {directory} {
   set text [read $file]
   close $file
   dict for {corner scale} $::extraction_scale {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "no capacitance unit of 1 PF in $directory/nominal.spef"
-    }
-    set file [open $directory/$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
+    write_scaled_spef $text $directory/nominal.spef $scale $directory/$corner.spef
   }
 }
 
-# A wire margin above 1 reads the nominal extraction with every capacitance raised by it as well.
-proc read_corner_parasitics {directory corners {wire_margin 1.0}} {
-  if {$wire_margin == 1.0} {
-    foreach corner $corners {
-      read_spef -corner $corner $directory/$corner.spef
-    }
-    return
+# a copy of a SPEF's text with its capacitance unit scaled, as the sign-off scales its corners
+proc write_scaled_spef {text source scale path} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no capacitance unit of 1 PF in $source"
   }
-  set file [open $directory/nominal.spef]
+  set file [open $path w]
+  puts -nonewline $file $scaled
+  close $file
+}
+
+proc read_corner_parasitics {directory corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $directory/$corner.spef
+  }
+}
+
+# The nominal extraction read by each corner with its capacitance factor times a wire margin, through
+# scaled copies in a scratch folder.
+proc read_raised_parasitics {nominal corners wire_margin scratch} {
+  set file [open $nominal]
   set text [read $file]
   close $file
   foreach corner $corners {
-    set scale [expr {[dict get $::extraction_scale $corner] * $wire_margin}]
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "no capacitance unit of 1 PF in $directory/nominal.spef"
-    }
-    set spef $directory/${corner}_margin.spef
-    set file [open $spef w]
-    puts -nonewline $file $scaled
-    close $file
+    set spef $scratch/${corner}_margin.spef
+    write_scaled_spef $text $nominal [expr {[dict get $::extraction_scale $corner] * $wire_margin}] $spef
     read_spef -corner $corner $spef
     file delete $spef
   }

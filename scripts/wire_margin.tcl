@@ -9,21 +9,7 @@ file mkdir $work_dir
 open_corners final
 
 # extracted wires, each corner's capacitance raised by the margin
-set file [open $::env(MARGIN_SPEF)]
-set text [read $file]
-close $file
-foreach corner $corners {
-  set scale [expr {[dict get $extraction_scale $corner] * $margin}]
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-    error "no capacitance unit of 1 PF in $::env(MARGIN_SPEF)"
-  }
-  set spef $work_dir/$corner.spef
-  set file [open $spef w]
-  puts -nonewline $file $scaled
-  close $file
-  read_spef -corner $corner $spef
-  file delete $spef
-}
+read_raised_parasitics $::env(MARGIN_SPEF) $corners $margin $work_dir
 
 puts [format "margin %s %-5s setup slow %7.3f  hold slow %7.3f  hold fast %7.3f" $margin $mode \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
