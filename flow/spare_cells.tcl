@@ -258,7 +258,19 @@ if {$share < $share_min || $share > $share_max} {
     [expr {100 * $share}] [expr {100 * $share_min}] [expr {100 * $share_max}]]
 }
 
+# a spare cell fixed in its row, with the row's orientation
+proc place_spare {master name left row_y offset} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient [lindex [row_segment $row_y $left [expr {$left + $::block_width}]] 2]
+  $inst setLocation [dbu [expr {$left + $offset}]] [dbu $row_y]
+  $inst setPlacementStatus FIRM
+  lappend ::spare_insts $inst
+  return $inst
+}
+
 # instances, ties and connections
+set spare_insts {}
+set spare_nets {}
 set index 0
 set group_lines {}
 foreach group $groups {
@@ -275,17 +287,15 @@ foreach group $groups {
     set short [string map {sg13g2_ {}} [$master getName]]
     dict incr counts $short
     set name [format "spare_%s_%s_%d" $group_name $short [expr {[dict get $counts $short] - 1}]]
-    set inst [odb::dbInst_create $block $master $name]
-    set orient [lindex [row_segment [expr {$row_y + $row * $row_height}] $left [expr {$left + $block_width}]] 2]
-    $inst setOrient $orient
-    $inst setLocation [dbu [expr {$left + $offset}]] [dbu [expr {$row_y + $row * $row_height}]]
-    $inst setPlacementStatus FIRM
+    set inst [place_spare $master $name $left [expr {$row_y + $row * $row_height}] $offset]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {$tie_loads % $spare_tie_fanout == 0} {
-        lappend ties [odb::dbNet_create $block [format "spare_%s_tie_%d" $group_name [llength $ties]]]
+        set net [odb::dbNet_create $block [format "spare_%s_tie_%d" $group_name [llength $ties]]]
+        lappend ties $net
+        lappend spare_nets $net
       }
       [$inst findITerm [$mterm getName]] connect [lindex $ties end]
       incr tie_loads
@@ -298,11 +308,7 @@ foreach group $groups {
       continue
     }
     set name [format "spare_%s_tielo_%d" $group_name $tie_index]
-    set inst [odb::dbInst_create $block $master $name]
-    set orient [lindex [row_segment [expr {$row_y + $row * $row_height}] $left [expr {$left + $block_width}]] 2]
-    $inst setOrient $orient
-    $inst setLocation [dbu [expr {$left + $offset}]] [dbu [expr {$row_y + $row * $row_height}]]
-    $inst setPlacementStatus FIRM
+    set inst [place_spare $master $name $left [expr {$row_y + $row * $row_height}] $offset]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
         [$inst findITerm [$mterm getName]] connect [lindex $ties $tie_index]
@@ -319,15 +325,9 @@ foreach group $groups {
 global_connect
 
 # kept out of repair
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
-    $net setDoNotTouch 1
-  }
+# The database refuses connections to dont_touch cells and nets, so the mark comes once all are made.
+foreach object [concat $spare_insts $spare_nets] {
+  $object setDoNotTouch 1
 }
 
 # placed spare cells, for the hand-off list to compare against
@@ -337,11 +337,9 @@ puts $file [format "# %d groups, %.0f um2, registers within %.1f um of a group" 
 foreach line $group_lines {
   puts $file "group $line"
 }
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {[string match spare_* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    puts $file [format "cell %s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
-      [microns $x] [microns $y] [$inst getOrient]]
-  }
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_insts] {
+  lassign [$inst getLocation] x y
+  puts $file [format "cell %s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    [microns $x] [microns $y] [$inst getOrient]]
 }
 close $file
