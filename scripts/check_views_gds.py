@@ -4,6 +4,8 @@ from collections import Counter
 
 import klayout.db as db
 
+from check_lines import finish, listed, result
+
 gds_file, netlist_file = sys.argv[1:3]
 top_name = "evb"
 supply_taps = 5
@@ -11,21 +13,6 @@ supply_taps = 5
 layer_numbers = {"Metal3": 30, "Metal4": 50, "TopMetal1": 126}
 pin_datatype = 2
 label_datatype = 25
-
-failures = 0
-
-
-def result(passed, text):
-    global failures
-    print(f"{'ok  ' if passed else 'FAIL'}  {text}")
-    if not passed:
-        failures += 1
-
-
-def listed(names):
-    names = sorted(names)
-    return f": {', '.join(names[:10])}" if names else ""
-
 
 # ports of the netlist's top module, bit by bit
 with open(netlist_file) as file:
@@ -91,7 +78,4 @@ result(not off_layer, f"labels on the layer of their pins: links on TopMetal1, c
        f"the rest on Metal3{listed(off_layer)}")
 result(not off_pin, f"every label on a pin shape of its layer{listed(off_pin)}")
 
-if failures:
-    print(f"check_views_gds: {failures} checks failed")
-    sys.exit(1)
-print("check_views_gds: all checks passed")
+finish("check_views_gds")

@@ -3,6 +3,9 @@ import re
 import sys
 from collections import defaultdict
 
+import check_lines
+from check_lines import finish, listed, result
+
 list_file, def_file, placed_file, netlist_file, cell_lef, settings_file = sys.argv[1:7]
 top_name = "evb"
 columns = ["instance", "cell", "x_um", "y_um", "orientation", "group",
@@ -12,24 +15,10 @@ columns = ["instance", "cell", "x_um", "y_um", "orientation", "group",
 def_orient = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
-failures = 0
-
-
-def result(passed, text):
-    global failures
-    print(f"{'ok  ' if passed else 'FAIL'}  {text}")
-    if not passed:
-        failures += 1
-
-
-def listed(names):
-    names = sorted(names)
-    return f": {', '.join(names[:10])}" if names else ""
-
 
 def stop(text):
     result(False, text)
-    print(f"check_views_spares: {failures} checks failed")
+    print(f"check_views_spares: {check_lines.failures} checks failed")
     sys.exit(1)
 
 
@@ -292,7 +281,4 @@ for name, row in sorted(rows.items()):
 result(flops and not leaf_faults, f"{flops} spare flip-flops, each with leaves that drive fewer than {leaf_limit} "
        f"sinks at the listed distance{listed(leaf_faults)}")
 
-if failures:
-    print(f"check_views_spares: {failures} checks failed")
-    sys.exit(1)
-print("check_views_spares: all checks passed")
+finish("check_views_spares")
