@@ -8,7 +8,7 @@ The routed design of run r36, release 1.3: the eight fragment banks in two rows 
 
 ## Targets and results
 
-This commit is release 1.3, which lays spare cells into the base layers and restores the wire margin of the output path. Its layout and the figures below come from run r36, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 918be72, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, and set the timing ECO's setup margin to the fill's cost measured in r36 (3325c2c). Rebuilt at 3325c2c, the layout's DEF and netlist come out the same as the release's, and its GDS differs only in header dates. The release is built by `make signoff` from this checkout alone, release 1.2 from its own commit, 8a0f057, and release 1.1 from ac6b790.
+This commit is release 1.3, which lays spare cells into the base layers and restores the wire margin of the output path. Its layout and the figures below come from run r36, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 918be72, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, set the timing ECO's setup margin to the fill's cost measured in r36 (3325c2c), and fold repeated code of the parasitics, the spare cells' stage and the views' read-back into shared procedures (b313f33, c2c67e7, 4a5be74). Rebuilt at 3325c2c and at c2c67e7, the layout's DEF and netlist come out the same as the release's, and its GDS differs only in header dates. The release is built by `make signoff` from this checkout alone, release 1.2 from its own commit, 8a0f057, and release 1.1 from ac6b790.
 
 The whole sign-off of r36 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS and the spare cells in the layout. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass with 30 items on the same build, with the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power, current density, the spare cells' reach, and the views' read-back with 686 checks, the spare-cell list among them. Each own check also failed on its bad input in the same run (`make check-cases`). Release 1.3 is therefore **signed off** at the specification's targets.
 
