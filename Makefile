@@ -56,6 +56,7 @@ $(SYNTH_DIR)/evb_pkg.sv: $(SYNTH_STAMP)
 	sed -E 's/(localparam int FRAG_BLOCKS = )[0-9]+;/\1$(FRAG_BLOCKS);/' $(RTL_PACKAGE) > $@
 	grep -q 'localparam int FRAG_BLOCKS = $(FRAG_BLOCKS);' $@
 
+include flow/evict.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk

@@ -13,6 +13,8 @@ SIGNOFF_RUN ?= $(BUILD)/signoff/evb
 CURRENT_DEF ?= $(PNR_DIR)/final.def
 CURRENT_SCALE := 1.25
 CURRENT_SHARE := 0.70
+# the configuration that gives the supply taps
+GRID_TAPS_CONFIG := signoff/evb-block.toml
 
 check_sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 check_cell_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -287,7 +289,7 @@ SPICE ?= ngspice -b
 
 # The sign-off's report is a prerequisite where it exists, so that a new run renews the reports; where it does
 # not, signoff_power.tcl stops the target.
-$(grid_dir)/power.txt: $(PNR_DIR)/final.def $(power_dir)/workload.saif $(SIGNOFF_CONFIG) scripts/grid_solve.tcl \
+$(grid_dir)/power.txt: $(PNR_DIR)/final.def $(power_dir)/workload.saif $(GRID_TAPS_CONFIG) scripts/grid_solve.tcl \
   scripts/grid_common.tcl scripts/power_activity.tcl scripts/signoff_power.tcl $(wildcard $(GRID_SIGNOFF_REPORT))
 	$(pnr_tools)
 	@mkdir -p $(@D)
@@ -295,7 +297,7 @@ $(grid_dir)/power.txt: $(PNR_DIR)/final.def $(power_dir)/workload.saif $(SIGNOFF
 	@tclsh scripts/signoff_power.tcl $(GRID_SIGNOFF_REPORT) $(PNR_DIR)/final.def $(grid_dir)/signoff_power.txt
 	@$(pnr_env) THREADS=$(THREADS) GRID_DIR=$(grid_dir) GRID_DB=$(PNR_DIR)/final.odb GRID_SDC=constraints/evb_func.sdc \
 	  GRID_SPEF=$(PNR_DIR)/parasitics/typ.spef SAIF_FILE=$(power_dir)/workload.saif POWER_SCALE=$(CURRENT_SCALE) \
-	  SIGNOFF_POWER=$(grid_dir)/signoff_power.txt SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(PNR) scripts/grid_solve.tcl \
+	  SIGNOFF_POWER=$(grid_dir)/signoff_power.txt SIGNOFF_CONFIG=$(GRID_TAPS_CONFIG) $(PNR) scripts/grid_solve.tcl \
 	  > $(grid_dir)/solve.log 2>&1 || { tail -n 20 $(grid_dir)/solve.log; exit 1; }
 	@grep '^power: router' $(grid_dir)/solve.log
 	@for net in VDD VSS; do \
