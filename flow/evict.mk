@@ -1,7 +1,9 @@
 # Release 1.4 adds EVICT_ERR on the metal layers of release 1.3. The RTL and testbench change is a patch that is
 # applied to a copy, and the change is made on a copy of release 1.3's routed database.
 
-EVICT_DIR := $(BUILD)/evict
+# The change builds in a folder of its own, with the release 1.3 build beside it as its start.
+EVICT_DIR := build/evict
+BASE_PNR_DIR := build/pnr
 EVICT_SRC := $(EVICT_DIR)/src
 EVICT_PATCH := eco/evict_err.patch
 EVICT_CONFIG := signoff/evb-evict.toml
@@ -9,7 +11,7 @@ EVICT_RTL_PACKAGE := $(EVICT_SRC)/$(RTL_PACKAGE)
 EVICT_RTL_UNITS := $(addprefix $(EVICT_SRC)/,$(RTL_UNITS))
 EVICT_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/models/*))
 
-.PHONY: evict-source evict-bench evict-function
+.PHONY: evict-source evict-bench evict-function evict-synth evict-eco evict-layout
 
 $(STAMPS)/evict_source.sha: FORCE
 	@scripts/stamp $@ $(EVICT_PATCH) $(RTL_PACKAGE) $(RTL_UNITS) $(EVICT_TB_FILES)
@@ -32,3 +34,29 @@ evict-bench: $(EVICT_SRC)/applied
 
 evict-function: $(EVICT_SRC)/applied
 	signoff run $(EVICT_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/evict_function
+
+# Synthesis, layout stages, views and own checks of the change run in make again, on the patched RTL and in the
+# change's own folders.
+evict_make = $(MAKE) --no-print-directory BUILD=$(EVICT_DIR) PNR_DIR=$(EVICT_DIR)/pnr RTL_PACKAGE=$(EVICT_RTL_PACKAGE) \
+  RTL_UNITS="$(EVICT_RTL_UNITS)" PNR_NETLIST=$(EVICT_DIR)/synth/evb.synth.v PNR_FINAL_STAGE=eco \
+  SIGNOFF_CONFIG=$(EVICT_CONFIG) SIGNOFF_RUN=build/signoff/evb-evict
+
+evict-synth: $(EVICT_SRC)/applied
+	$(evict_make) synth
+
+# the change on a copy of release 1.3's routed database
+$(EVICT_DIR)/pnr/start.odb: $(BASE_PNR_DIR)/final.def
+	mkdir -p $(@D)
+	cp $(BASE_PNR_DIR)/final.odb $@
+
+$(STAMPS)/pnr_evict_eco.sha: FORCE
+	@scripts/stamp $@ flow/evict_eco.tcl flow/held_wires.tcl flow/corners.tcl $(pnr_common) PNR_THREADS=$(PNR_THREADS)
+
+$(EVICT_DIR)/pnr/eco.odb: $(STAMPS)/pnr_evict_eco.sha $(EVICT_DIR)/pnr/start.odb $(BASE_PNR_DIR)/reports/scan_chains.rpt
+	$(call pnr_run,flow/evict_eco.tcl,eco,$(route_env) BASE_SCAN_CHAINS=$(BASE_PNR_DIR)/reports/scan_chains.rpt)
+
+evict-eco: $(BASE_PNR_DIR)/final.def
+	$(evict_make) $(EVICT_DIR)/pnr/eco.odb
+
+evict-layout: $(BASE_PNR_DIR)/final.def evict-synth
+	$(evict_make) pnr-route

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] held_wires.tcl]
 
 set started [clock seconds]
 open_corners start
@@ -24,74 +25,6 @@ proc routed_length {figures names} {
     }
   }
   microns $total
-}
-
-# held wires
-# The router rips up and moves the wires of neighbouring nets near the edit, whatever their wire type or
-# dont_touch mark. Every other net near the edit is therefore made special for the route, with its shapes
-# copied as special wires, which the router leaves alone, and its own wire is detached and put back
-# afterwards unchanged. The spare's output was open when the block was routed, so wires may pass over its
-# pin. A net with a Metal2 shape there is left free, or the router finds no access point for the pin.
-proc hold_nets {window free skip} {
-  lassign $window x0 y0 x1 y1
-  lassign $free free_x0 free_y0 free_x1 free_y1
-  set held {}
-  set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [$net getName] in $skip} {
-      continue
-    }
-    set box [$wire getBBox]
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-      continue
-    }
-    set boxes {}
-    set over 0
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        lappend boxes [list $via {*}[$shape getViaXY]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      if {$::min_routing_layer in $layers && [$shape xMax] > $free_x0 && [$shape xMin] < $free_x1 \
-          && [$shape yMax] > $free_y0 && [$shape yMin] < $free_y1} {
-        set over 1
-        break
-      }
-    }
-    if {$over} {
-      lappend ::freed [$net getName]
-      continue
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      odb::dbSBox_create $special {*}$box NONE
-    }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire]
-  }
-  return $held
-}
-
-proc release_nets {held} {
-  foreach item $held {
-    lassign $item net wire
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    $wire attach $net
-  }
 }
 
 # setup and hold slack through a pin at each corner
@@ -197,7 +130,7 @@ set pin [$spare_output getBBox]
 set pitch [dbu 0.48]
 set free [list [expr {[$pin xMin] - $pitch}] [$pin yMin] [expr {[$pin xMax] + $pitch}] [$pin yMax]]
 set freed {}
-set held [hold_nets $window $free $touched]
+set held [hold_nets [list $window] [list $free] $touched]
 puts "spare trial: [llength $held] nets held within [lmap value $window { microns $value }], free: $freed"
 
 # route

@@ -6,3 +6,27 @@ design = "eco/design.json"
 synth = "build/evict/synth/evb.synth.v"
 def = "build/evict/pnr/final.def"
 gds = "build/evict/pnr/final.gds"
+
+# Release 1.4 starts from release 1.3's routed layout, rebuilt from its commit, and changes only wiring.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+# the layers that the change leaves as they are: Metal1 inside the cells, and TopMetal1 with the grid's straps
+layers = ["Metal1", "TopVia1", "TopMetal1"]
+reason = "EVICT_ERR is made on the metal layers alone: spare cells of release 1.3 are rewired and no cell is added, removed, resized or moved"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
