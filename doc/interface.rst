@@ -1,7 +1,7 @@
 Event builder interface
 =======================
 
-The event builder ``evb`` receives fragments on eight links, one byte per link per ``core_clk`` cycle, and sends every event as a header beat followed by the payload words of links 0 to 7 in order. This document gives what is seen at the ports and in the registers, with the outcome wherever two requests can meet on one resource. Timing budgets are those of the constraints and are repeated here for integration.
+The event builder ``evb`` receives fragments on eight links, one byte per link per ``core_clk`` cycle, and sends every event as a header beat followed by the payload words of links 0 to 7 in order. This document gives what is seen at the ports and in the registers, with the outcome wherever two requests can meet on one resource. Timing budgets are those of the constraints and are repeated here for integration. It describes release 1.4. Release 1.3 lacks ``EVICT_ERR`` (bit 1 of ``CTRL``) and is otherwise the same.
 
 Ports
 -----
@@ -49,7 +49,7 @@ Ports
    * - ``out_err``
      - out
      - core
-     - payload error in the event, valid with ``out_last``, 0 on every other beat
+     - payload error in the event, or an evicted event while ``EVICT_ERR`` is set; valid with ``out_last``, 0 on every other beat
    * - ``out_link[2:0]``
      - out
      - core
@@ -247,6 +247,25 @@ Events leave in the order in which they complete or are evicted. Each event is o
    * - 63:49
      - 0
 
+``out_err`` is set on the last beat of an event that has a payload error, as given in Errors in a fragment. While ``EVICT_ERR`` is set it is also set on the last beat of an evicted event, which is the header beat when no reported link sends a payload word. A readout board that reads only ``out_err`` then sees every evicted event as well as every payload error. The flag is that of the event whose last beat is sent, never that of the next event, which the block may already be preparing. An event that completes with an overflow fragment is not evicted. Its overflow is reported in the header beat's overflow mask alone, and ``out_err`` stays low unless another of its fragments had a payload error. In release 1.3 ``out_err`` reports payload errors only.
+
+A beat's ``out_err`` is fixed when the beat is loaded into the output register, from ``EVICT_ERR`` as it is at that ``core_clk`` edge. It does not change while the beat waits for ``out_ready``, even when ``EVICT_ERR`` is written meanwhile.
+
+A ``CTRL`` write that changes ``EVICT_ERR`` crosses from ``fab_clk`` to the core, so it takes effect in a window of the transfer. The core register changes at a ``core_clk`` edge strictly after the ``fab_clk`` edge that samples the write's address phase and strictly before the ``fab_clk`` edge that ends its data phase (``hreadyout`` high). The outcome for a last beat depends on the cycle in which it is first shown with ``out_valid`` high.
+
+.. list-table:: Last beat against a ``CTRL`` write
+   :header-rows: 1
+   :widths: 60 40
+
+   * - last beat first shown
+     - ``out_err`` from ``EVICT_ERR``
+   * - at or before the edge that samples the write's address phase
+     - old value
+   * - after the edge that ends the write's data phase
+     - new value
+   * - between the two
+     - either, fixed for that beat
+
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -280,7 +299,7 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hbu
      - ``CTRL``
      - RW
      - 0x1
-     - bit 0 ``AGE_ENABLE``
+     - configuration, in the table below
    * - 0x104
      - ``AGE_TICK``
      - RW
@@ -347,6 +366,29 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hbu
      - 0
      - self-test result, in the table below
 
+.. list-table:: ``CTRL``
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - bits
+     - field
+     - reset
+     - behaviour
+   * - 0
+     - ``AGE_ENABLE``
+     - 1
+     - the aging scan evicts open entries (see Aging)
+   * - 1
+     - ``EVICT_ERR``
+     - 0
+     - ``out_err`` is also set on the last beat of an evicted event (see Event output); reads 0 and ignores writes in release 1.3
+   * - 31:2
+     -
+     - 0
+     - read 0, writes ignored
+
+Both fields are set to their reset values by ``core_rst_n`` alone. A fabric reset and the self-test leave them as they are, and a read of ``CTRL`` returns both.
+
 .. list-table:: ``MBIST_STATUS``
    :header-rows: 1
    :widths: 10 18 72
@@ -385,7 +427,7 @@ Resets and modes
    * - ``core_rst_n`` released
      - The core registers answer once ``core_ready`` reads 1, at most 4 ``fab_clk`` cycles plus 3 ``core_clk`` cycles after the release; an access before that gets ERROR. Links are ignored until the next SOF: a SOF on ``link_data`` in the fourth cycle after the release or later starts a fragment, and one before may or may not. A fragment in progress at the reset is never received in part.
    * - ``fab_rst_n`` low
-     - Core traffic and counters continue. ``hreadyout`` is 1 and ``hresp`` OKAY. A core register write in flight is applied once or not at all; a read in flight is abandoned.
+     - Core traffic and counters continue, and the configuration registers keep their values. ``hreadyout`` is 1 and ``hresp`` OKAY. A core register write in flight is applied once or not at all; a read in flight is abandoned.
    * - ``fab_rst_n`` released
      - A transfer is accepted from the third ``fab_clk`` cycle after the release and completes normally, with extra wait states while an abandoned crossing drains.
    * - ``mbist_en`` high

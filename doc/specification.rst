@@ -164,6 +164,8 @@ While a link of *W* words streams, its bank gives up *W*/8 cycles to its write s
 
 The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It holds two event contexts, the event being sent and the next one, and has one release outstanding at a time. A fragment is opened once every word of the previous fragment on its bank has been requested, the older event's first, and ``rd_err`` is sampled with ``rd_complete`` when a fragment's last word is requested. The bank port shows ``rd_avail``, ``rd_complete`` and ``rd_err`` of a newly opened fragment within three cycles of ``rd_open``. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
 
+``out_err`` is loaded with the beat as ``final_beat & (context_err[beat_sel] | (evict_err & context_evicted[beat_sel]))``. ``beat_sel`` names the context whose beats are being formed, so the evicted flag is the one popped from the completion queue with that event, never that of the next event in the other context. ``evict_err`` is ``EVICT_ERR`` of ``CTRL`` from the control block. The output register is clocked only in a cycle in which a beat advances, so ``out_err`` keeps the value it was loaded with while ``out_ready`` holds the beat. Release 1.3 loads ``final_beat & context_err[beat_sel]``.
+
 Directory
 ---------
 
@@ -256,6 +258,39 @@ The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request 
      - its request synchronizer resets to 1, so only a real low sample arms it; a read is performed in the cycle after the capture, and a write two cycles after it and only if the request is still high, so a write is whole even when a fabric reset clears the held address and data
    * - counters
      - event pulses are registered where they arrive and the eight-link sums once more, so a counter counts an event two or three cycles after it
+
+A core register write passes the edges below. F are ``fab_clk`` edges, C are ``core_clk`` edges, and a synchronizer's first stage samples at C1 and A1.
+
+.. list-table:: Core register write
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - F0
+     - address phase sampled: address and write flag held, ``hreadyout`` low (state START)
+   * - F1
+     - request raised and write data held, at the next edge while the acknowledge synchronizer reads low, later while an earlier crossing drains (state REQUEST)
+   * - C1
+     - first ``core_clk`` edge that samples the request high
+   * - C2
+     - synchronized request high
+   * - C3
+     - request taken, address, flag and data captured (state HELD)
+   * - C4, C5
+     - two waiting cycles (states CONFIRM, then COMMIT)
+   * - C6
+     - register written if the request is still high, acknowledge raised (state ACKED)
+   * - A1
+     - first ``fab_clk`` edge that samples the acknowledge high
+   * - A2
+     - synchronized acknowledge high
+   * - A3
+     - request dropped, ``hreadyout`` high (state IDLE)
+   * - A4
+     - data phase ends
+
+C1 is the first ``core_clk`` edge after F1, or the one after it when the first stage resolves late, and A1 is likewise the first or second ``fab_clk`` edge after C6. A register therefore changes five ``core_clk`` cycles after C1, 51.7 to 60.0 ns after F0 (68.3 ns with a late resolution), and more than three ``fab_clk`` cycles before A4. The data phase ends at F9, after 8 wait states, and at F10 or F11 when a synchronizer resolves late. Every ``CTRL`` field changes at C6, and a beat loaded at C6 or earlier takes the old ``EVICT_ERR``, one loaded at C7 or later the new. F0 < C6 < A4 gives the window stated in *Event builder interface*, section Event output.
 
 
 .. list-table::
@@ -365,6 +400,91 @@ The base layers carry spare cells, so that a late change to the control register
 A group has 17 cells and 206.8 µm² in two abutted rows. The groups are placed after the first global placement and before repair, legal, fixed and marked dont_touch, so no repair, resizing or buffer removal touches them. They stand on a staggered grid over the logic band between the bank rows' halos, from y = 218.9 to 1106.4 µm: five rows 201.9 µm apart, the outer ones 40 µm inside the band's edges where the bank ports' registers line the macros, with points 262 µm apart along each row and offset by half a step from row to row. With rows *h* apart and points 2\ *a* apart, no point of the band is more than (*a*\ ² + *h*\ ²)/2\ *h* from a group, and the grid is the coarsest that keeps this within the placement reach *r*. The registers of each unit named below get a further group at their centre, which makes the groups denser where the registers and control logic are: ``u_ahb`` and ``u_control`` at the west end, ``u_directory`` and ``u_completion`` at the centre, ``u_output``, and each link's ingress beside its bank. Any register still beyond *r* then gets a group beside it, in the channels between the banks too. *r* is 145 µm, 5 µm inside the 150 µm that the routed layout must keep, because detailed placement, repair and the ECOs still move registers. Distances are straight lines between a register's centre and its group's centre, so a wire to a spare can be up to 1.4 times as long. The directory macros take grid points out of the middle row, and the groups at the directory's registers and beside the farthest registers cover them. The groups take about 1.5% of the routed block's cell area.
 
 Every input is tied low through the group's tie cells and every output is left open. The flip-flop's clock pin is tied as well, so it draws no clock power and the register tree is built as it would be without it. On the tree, the scattered spare sinks made it 0.13 ns deeper (run r34). Its reset pin is tied low, which holds its output at 0 in every simulation, and its data, scan data and scan enable are tied. A change that uses a spare flip-flop takes its clock from a nearby leaf of the register tree with fewer than eight sinks, so that it arrives with that leaf's other registers, within the 200 ps of register skew. The hand-off's spare-cell list names the nearest such leaf for each spare flip-flop and the nearest one behind no clock gate. Its reset is taken from the nearest net of the reset tree of its domain, and its scan enable from the nearest net of the scan-enable tree. It joins the chain of its nearest chained register of the same clock, after that register, so that the change keeps full scan and the chain report gives the new chain length. Every net that gains a load keeps eight loads at most. Until then the spare flip-flops stand outside the chains with their scan enable tied. The floorplan check counts them apart, and the flow's constraint check allows their tied clock pins, which the sign-off's constrained check accepts (run r34).
+
+EVICT_ERR on the metal layers
+-----------------------------
+
+Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``) on release 1.3's base layers. The readout firmware reads only ``out_err`` of each event, and an event closed by the aging scan, with links missing, was marked only in bit 48 of its header beat. With the bit set, the last beat of an evicted event carries ``out_err`` as well (*Event builder interface*, section Event output). The change is made on the metal layers alone. Spare cells already in the layout take the new logic, no cell is added, removed, resized or moved, and the ports, outline, pins and base masks stay as they are. The RTL change is a patch to ``evb_control``, ``evb_output`` and ``evb``, applied to a copy of the release's RTL, and the layout change is a script on a copy of release 1.3's routed database.
+
+.. list-table:: Logic of the change (distances from release 1.3's layout)
+   :header-rows: 1
+   :widths: 22 44 20 14
+
+   * - logic
+     - function
+     - spare cells
+     - group
+   * - ``EVICT_ERR`` register
+     - holds its value, or takes write data bit 1 when the ``CTRL`` write enable is set (data select)
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``
+     - g57, 44 µm from ``AGE_ENABLE``
+   * - read-back
+     - ORs ``EVICT_ERR`` under the ``CTRL`` read decode into bit 1's read value, ahead of the read data register
+     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
+     - g57
+   * - long net
+     - carries ``EVICT_ERR`` from the control block at the west end to the output stage at the south centre
+     - ``sg13g2_buf_4``
+     - g43, on the way east
+   * - evicted flag of the beat's context
+     - selects ``context_evicted[beat_sel]`` from the two context flags
+     - ``sg13g2_mux2_1``
+     - g31, 0.2 mm from the flags
+   * - output term
+     - inverts the error select and forms NOT(error OR (``EVICT_ERR`` AND evicted)) in its place, ahead of the gate before ``out_err``'s register
+     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``
+     - g20, 0.12 mm from that gate
+
+Release 1.3's netlist has no net that carries the evicted flag of the beat's context alone, because synthesis merged the select of the header beat's bit 48 with the beat-type logic, so a spare multiplexer forms it again. Its select is the output stage's existing beat-select net, which gains one load about 0.7 mm east of its inverter.
+
+The long net runs about 1.1 mm between the buffer and the output term, well inside the repeater length of 2,024 µm, so it needs no repeater for delay. It needs a buffer for slew. At the slow corner, with the estimates' 0.16 fF/µm and the timing ECO's 10% margin on the 1.04 ns limit, an ``sg13g2_sdfrbpq_1`` reaches about 0.9 mm and an ``sg13g2_buf_4`` about 3.6 mm, which leaves room for detours and the fill. The multiplexer's output runs about 0.6 mm to the output term, inside the 0.85 mm that an ``sg13g2_mux2_1`` reaches.
+
+The register takes its clock from the leaf of ``AGE_ENABLE``, a leaf behind no clock gate, so it arrives with ``AGE_ENABLE`` inside the 200 ps window of register skew. A gated leaf would serve only where the gate's enable is the ``CTRL`` write itself, and release 1.3 has no such gate, because ``AGE_ENABLE`` has a data select. A counter's leaf, or another unit's, must never be used, because a ``CTRL`` write made while that gate is off would be lost. The reset comes from the net of the core reset tree that resets ``AGE_ENABLE``, never from the datapath reset, which the self-test asserts. The scan enable comes from the scan-enable tree, and the register joins the ``core_clk`` chain of its nearest chained register, after that register, so one of chains 0 to 14 grows by one flip-flop. In release 1.3's layout the leaf drives four registers and the reset and scan-enable nets seven each, so every net that gains a load keeps eight at most. The new paths are single-cycle ``core_clk`` paths, and the register is written from the core side of the handshake, so the change adds neither a crossing nor a timing exception.
+
+The change reroutes the nets it connects and may move a few neighbours. The layout script holds every other net within 50 µm of the change's cells and leaves free only the nets with a Metal2 shape over a used spare output (within one track), which the router may have to move to reach the pin (run r33). Counted on release 1.3's routed DEF, 872 of the 1,222 spare outputs have no such net, and none has more than three. The groups above are chosen so that no free net is a clock, reset or scan-enable net, which rules out the buffer of g57 (under a clock net) and the multiplexer of g48 (under the directory's forwarding path).
+
+.. list-table:: Nets the change may reroute
+   :header-rows: 1
+   :widths: 26 54 10 10
+
+   * - part
+     - nets it connects
+     - nets
+     - free nets
+   * - register
+     - clock leaf, reset, scan enable, scan data from the previous register, data from the select, output
+     - 6
+     - 2
+   * - data select
+     - ``CTRL`` write enable, write data bit 1
+     - 2
+     - 2
+   * - read-back
+     - ``CTRL`` read decode, bit 1's read value, the outputs of both gates
+     - 4
+     - 2
+   * - long net
+     - the buffer's output
+     - 1
+     - 1
+   * - evicted flag
+     - both context flags, the beat select, the output
+     - 4
+     - 2
+   * - output term
+     - error select, its inversion, the term's output into the gate before ``out_err``'s register
+     - 3
+     - 0
+   * - tie nets that lose a load
+     - three of g57, one each of g43 and g31, two of g20
+     - 7
+     - \-
+   * - total
+     -
+     - 27
+     - 9
+
+The change may therefore reroute at most 36 nets, 27 that it connects and 9 free neighbours, and its frozen check must count no more. A layout that takes other spares, or a further buffer, recounts the bound in the same way before it is run.
 
 Power grid
 ----------
