@@ -80,19 +80,20 @@ model:
 	$(MAKE) -C model
 
 # the whole sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off command, then
-# the own checks, their failing cases and the views' read-back
+# the own checks, their failing cases and the views' read-back, for release 1.3 and then for release 1.4
 signoff: pnr-route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-cases views-check || status=1; \
+	$(MAKE) evict-signoff || status=1; \
 	exit $$status
 
 # The kit's density rules on the same GDS, in a variant of their own: their windows and TopMetal2 are the chip's.
-signoff-density: pnr-gds
+signoff-density: pnr-gds evict-density
 	signoff run signoff/evb-density.toml --only lock,drc --out $(BUILD)/signoff/evb-density
 
 # the test command of the README
-ci: ci-function ci-layout
+ci: ci-function ci-layout evict-function
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function

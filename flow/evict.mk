@@ -11,7 +11,8 @@ EVICT_RTL_PACKAGE := $(EVICT_SRC)/$(RTL_PACKAGE)
 EVICT_RTL_UNITS := $(addprefix $(EVICT_SRC)/,$(RTL_UNITS))
 EVICT_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/models/*))
 
-.PHONY: evict-source evict-bench evict-function evict-synth evict-eco evict-layout
+.PHONY: evict-source evict-bench evict-function evict-synth evict-eco evict-layout evict-picture evict-views
+.PHONY: evict-signoff evict-density
 
 $(STAMPS)/evict_source.sha: FORCE
 	@scripts/stamp $@ $(EVICT_PATCH) $(RTL_PACKAGE) $(RTL_UNITS) $(EVICT_TB_FILES)
@@ -60,3 +61,27 @@ evict-eco: $(BASE_PNR_DIR)/final.def
 
 evict-layout: $(BASE_PNR_DIR)/final.def evict-synth
 	$(evict_make) pnr-route
+
+# pictures of the change: wiring that differs from release 1.3 in red over the layout, used spare cells outlined
+$(EVICT_DIR)/pnr/evict_change.png: flow/evict_picture.py $(EVICT_DIR)/pnr/final.unfilled.gds $(BASE_PNR_DIR)/final.unfilled.gds
+	$(KLAYOUT) -r flow/evict_picture.py -rd eco_report=$(EVICT_DIR)/pnr/reports/eco.rpt \
+	  -rd after_gds=$(EVICT_DIR)/pnr/final.unfilled.gds -rd before_gds=$(BASE_PNR_DIR)/final.unfilled.gds \
+	  -rd picture_path=$@ -rd zoom_path=$(EVICT_DIR)/pnr/evict_change_zoom.png > $(EVICT_DIR)/pnr/logs/evict_picture.log 2>&1 || \
+	  { tail -n 20 $(EVICT_DIR)/pnr/logs/evict_picture.log; exit 1; }
+
+evict-picture: evict-layout
+	$(MAKE) --no-print-directory $(EVICT_DIR)/pnr/evict_change.png
+
+# release 1.4's views, sign-off and own checks, with their failing cases and the views' read-back
+evict-views: evict-layout
+	$(evict_make) views
+
+evict-signoff: evict-views evict-picture
+	status=0; \
+	signoff run $(EVICT_CONFIG) -D rules=$(DRC_RULES) --out build/signoff/evb-evict $(SIGNOFF_FLAGS) || status=1; \
+	$(evict_make) -k checks check-cases views-check || status=1; \
+	exit $$status
+
+# the kit's density rules on release 1.4's GDS, as for release 1.3
+evict-density: evict-layout
+	signoff run signoff/evb-evict-density.toml --only lock,drc --out build/signoff/evb-evict-density

@@ -130,7 +130,7 @@ proc nearest_leaf {x y ungated} {
 set lines [list [join {
   instance cell x_um y_um orientation group
   clock_leaf leaf_clock leaf_gate leaf_sinks leaf_distance_um
-  ungated_leaf ungated_clock ungated_sinks ungated_distance_um
+  ungated_leaf ungated_clock ungated_sinks ungated_distance_um used_by
 } ,]]
 set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
   expr {[string match spare_* [$inst getName]] ? $inst : [continue]}
@@ -151,6 +151,15 @@ foreach inst $spares {
   } else {
     lappend fields {} {} {} {} {} {} {} {} {}
   }
+
+  # a spare that a change on the metal layers has used drives a net
+  set used_by {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_*_tie_* [[$iterm getNet] getName]]} {
+      set used_by [plain_name [$iterm getNet]]
+    }
+  }
+  lappend fields $used_by
   lappend lines [join $fields ,]
 }
 if {[llength $spares] == 0} {

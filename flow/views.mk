@@ -194,7 +194,8 @@ views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
 # spare_g01_buf_2_0, gives spare_g00_inv_1_0 as sg13g2_inv_2 and moves spare_g00_nand2_1_1 by 4.8 um. Since the
 # placement report, spare_g01_nor2_1_0 has gone from the layout, spare_g01_nand2_1_0 has moved and spare_g01_inv_1_0
 # has been resized. In the netlist spare_g01_nand2_1_1/B is off its tie net, spare_g00_buf_2_0 drives a net, and the
-# leaf listed for spare_g01_sdfrbpq_1_0 drives 8 registers.
+# leaf listed for spare_g01_sdfrbpq_1_0 drives 8 registers. The list gives spare_g00_nand2_1_0 as used, but it drives
+# nothing.
 spares_bad := tests/cases/spares_bad
 
 views-check-bad: views-check-spares-bad
@@ -213,13 +214,14 @@ views-check-spares-bad:
 	    'every placed spare cell is still in .*: spare_g01_nor2_1_0$$' \
 	    'spare cells keep their placed cell: spare_g01_inv_1_0 (sg13g2_inv_1, sg13g2_inv_2)$$' \
 	    'spare cells keep their placed location and orientation: spare_g01_nand2_1_0 ' \
-	    'every spare input on a tie net of its group: spare_g01_nand2_1_1/B (u_control.count_next)$$' \
-	    'every spare output open.*: spare_g00_buf_2_0/X (u_control.enable)$$' \
+	    'every unused spare input on a tie net of its group: spare_g01_nand2_1_1/B (u_control.count_next)$$' \
+	    'every unused spare output open.*: spare_g00_buf_2_0/X (u_control.enable)$$' \
+	    'listed as used.*: spare_g00_nand2_1_0 (listed u_control.spare_use, drives nothing' \
 	    'spare flip-flops.*: spare_g01_sdfrbpq_1_0 (leaf clkbuf_leaf_1: 7 sinks, 8 in the netlist'; do \
 	  grep -q "^FAIL.*$$fault" $(check_views_dir)/spares_bad.rpt || \
 	    { grep -E '^(ok|FAIL)' $(check_views_dir)/spares_bad.rpt; echo "no failure for $$fault"; exit 1; }; \
 	done
-	@test "$$(grep -c '^FAIL' $(check_views_dir)/spares_bad.rpt)" = 9 || \
+	@test "$$(grep -c '^FAIL' $(check_views_dir)/spares_bad.rpt)" = 10 || \
 	  { grep -E '^FAIL' $(check_views_dir)/spares_bad.rpt; echo "other checks failed too"; exit 1; }
 	@grep -E '^FAIL' $(check_views_dir)/spares_bad.rpt
 	@echo "check_views_spares rejects $(spares_bad) as expected"

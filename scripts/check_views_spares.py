@@ -10,7 +10,7 @@ list_file, def_file, placed_file, netlist_file, cell_lef, settings_file = sys.ar
 top_name = "evb"
 columns = ["instance", "cell", "x_um", "y_um", "orientation", "group",
            "clock_leaf", "leaf_clock", "leaf_gate", "leaf_sinks", "leaf_distance_um",
-           "ungated_leaf", "ungated_clock", "ungated_sinks", "ungated_distance_um"]
+           "ungated_leaf", "ungated_clock", "ungated_sinks", "ungated_distance_um", "used_by"]
 # the router's orientations in DEF's names
 def_orient = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -215,10 +215,24 @@ netlist_spares = {name for name in instances if name.startswith("spare_")}
 unmatched = sorted((netlist_spares ^ spares.keys()) | {name for name in netlist_spares & spares.keys()
                                                        if instances[name][0] != spares[name][0]})
 result(not unmatched, f"{netlist_file}: the spare cells of {def_file}{listed(unmatched)}")
+
+# Spares that a change on the metal layers used are listed with the net that they drive, and every input is
+# connected. The others stay tied and open.
+used = {name: row["used_by"] for name, row in rows.items() if row["used_by"]}
+wrong_use = []
+for name, net in sorted(used.items()):
+    cell, pins = instances.get(name, (None, {}))
+    outputs = [pins.get(pin, "") for pin, direction in directions.get(cell, {}).items() if direction == "OUTPUT"]
+    inputs = [pin for pin, direction in directions.get(cell, {}).items() if direction == "INPUT" and not pins.get(pin)]
+    if outputs != [net] or inputs or "tielo" in (cell or ""):
+        wrong_use.append(f"{name} (listed {net}, drives {', '.join(outputs) or 'nothing'}, open inputs "
+                         f"{', '.join(inputs) or 'none'})")
+result(not wrong_use, f"{len(used)} spare cells listed as used, each driving its listed net with every input "
+       f"connected{listed(wrong_use)}")
 untied = []
 connected = []
 tie_nets = set()
-for name in sorted(netlist_spares):
+for name in sorted(netlist_spares - used.keys()):
     cell, pins = instances[name]
     if cell not in directions:
         untied.append(f"{name} ({cell} not in {cell_lef})")
@@ -236,8 +250,9 @@ for name in sorted(netlist_spares):
                 connected.append(f"{name}/{pin} ({net or 'open'})")
         elif net:
             connected.append(f"{name}/{pin} ({net})")
-result(netlist_spares and not untied, f"every spare input on a tie net of its group{listed(untied)}")
-result(netlist_spares and not connected, f"every spare output open, each tie cell on its own tie net{listed(connected)}")
+result(netlist_spares and not untied, f"every unused spare input on a tie net of its group{listed(untied)}")
+result(netlist_spares and not connected, f"every unused spare output open, each tie cell on its own tie "
+       f"net{listed(connected)}")
 faulty_ties = []
 for net in sorted(tie_nets | {net for net in set(loads) | set(drivers) if net.startswith("spare_")}):
     group = re.match(r"spare_(g\d+)_tie_(\d+)$", net)
@@ -254,7 +269,7 @@ leaf_faults = []
 flops = 0
 for name, row in sorted(rows.items()):
     flop = "CLK" in directions.get(row["cell"], {})
-    fields = [row[column] for column in columns[6:]]
+    fields = [row[column] for column in columns[6:15]]
     if not flop:
         if any(fields):
             leaf_faults.append(f"{name} (leaf given for a {row['cell']})")

@@ -1,6 +1,10 @@
-include = ["signoff/evb.limits.toml", "signoff/evb-block.toml", "signoff/evb-main.decks.toml"]
+include = ["signoff/evb.limits.toml", "signoff/evb-block.toml", "signoff/evb-$rules.decks.toml"]
 name = "evb-evict"
 design = "eco/design.json"
+
+# DRC rules: main, or all for the kit's extra rules as well. The density rules run in the evb-evict-density variant.
+[vars]
+rules = "main"
 
 [files]
 synth = "build/evict/synth/evb.synth.v"
@@ -11,8 +15,8 @@ gds = "build/evict/pnr/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-# the layers that the change leaves as they are: Metal1 inside the cells, and TopMetal1 with the grid's straps
-layers = ["Metal1", "TopVia1", "TopMetal1"]
+# the layers that the change leaves as they are: TopMetal1 with the grid's straps and its vias
+layers = ["TopVia1", "TopMetal1"]
 reason = "EVICT_ERR is made on the metal layers alone: spare cells of release 1.3 are rewired and no cell is added, removed, resized or moved"
 
 [[goal]]
@@ -30,3 +34,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the 24 nets that the new logic connects and the 12 tie nets that its spare cells leave, as the specification
+# derives them; every other net near the change is held
+[[goal]]
+figure = "nets_rerouted"
+max = 36
