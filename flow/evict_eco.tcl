@@ -360,43 +360,50 @@ connect $readback B1 $rdata_next
 connect $readback_invert A [new_net $readback Y]
 connect $rdata_reg D [new_net $readback_invert Y]
 
+# A connection longer than a repeater span gets spare buffers on the straight line from its driver to its load.
+set repeater_span 300.0
+set buffers {}
+set spans {}
+proc repeat_to {net inst pin} {
+  lassign [location [[driver $net] getInst]] from_x from_y
+  lassign [location $inst] to_x to_y
+  set span [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set stages [expr {max(1, int(ceil($span / $::repeater_span)))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set buffer [free_spare buf_4 [expr {$from_x + ($to_x - $from_x) * $stage / $stages}] \
+      [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]]
+    connect $buffer A $net
+    set net [new_net $buffer X]
+    lappend ::buffers [$buffer getName]
+  }
+  connect $inst $pin $net
+  lappend ::spans [format "%s/%s %.0f um in %d stages" [$inst getName] $pin $span $stages]
+}
+
 # out_err: the last beat also carries the evicted flag of its own event while EVICT_ERR is set
 # The new term replaces the inverted payload error at the NOR with the last-beat flag by its AND with the
-# complement of EVICT_ERR and the event's evicted flag.
+# complement of EVICT_ERR and the event's evicted flag. The term is formed beside out_err's gate, where the
+# beat select is, and the two contexts' flags come to it from their registers.
 lassign $beat_select_copy select_net select_inverted
 set evicted_flags [lmap reg $evicted_regs { pin_net $reg Q }]
 if {$select_inverted} {
   set evicted_flags [lreverse $evicted_flags]
 }
-set evicted_select [free_spare mux2_1 {*}[centre [concat $evicted_regs [list $select_net $err_gate]]]]
-set evicted_term [free_spare nand2_1 {*}[location $evicted_select]]
+set evicted_select [free_spare mux2_1 {*}[location $err_gate]]
+set evicted_term [free_spare nand2_1 {*}[location $err_gate]]
 set error_term [free_spare nand2_1 {*}[location $err_gate]]
 set error_invert [free_spare inv_1 {*}[location $err_gate]]
-connect $evicted_select A0 [lindex $evicted_flags 0]
-connect $evicted_select A1 [lindex $evicted_flags 1]
-connect $evicted_select S $select_net
-connect $evicted_term B [new_net $evicted_select X]
+repeat_to [lindex $evicted_flags 0] $evicted_select A0
+repeat_to [lindex $evicted_flags 1] $evicted_select A1
+repeat_to $select_net $evicted_select S
+repeat_to [new_net $evicted_select X] $evicted_term B
 connect $error_term A $error_inverted
 connect $error_term B [new_net $evicted_term Y]
 connect $error_invert A [new_net $error_term Y]
 connect $err_gate $error_pin [new_net $error_invert Y]
 
-# the long net from the control block to the output stage, a spare buffer every 300 um or so
-lassign [location $evict_reg] from_x from_y
-lassign [location $evicted_term] to_x to_y
-set span [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-set stages [expr {max(1, int(ceil($span / 300.0)))}]
-set long_net $evict_err
-set buffers {}
-for {set stage 1} {$stage < $stages} {incr stage} {
-  set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
-  set y [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]
-  set buffer [free_spare buf_4 $x $y]
-  connect $buffer A $long_net
-  set long_net [new_net $buffer X]
-  lappend buffers $buffer
-}
-connect $evicted_term A $long_net
+# the long net from the control block to the output stage
+repeat_to $evict_err $evicted_term A
 
 foreach object $marked {
   $object setDoNotTouch 1
@@ -542,7 +549,10 @@ foreach name $changed {
   set wire [[$block findNet $name] getWire]
   lappend lines [format "  %s %.2f um" [string map {\\ {}} $name] [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]]
 }
-lappend lines [format "evict eco: long net %.0f um in %d stages, buffers %s" $span $stages [lmap buffer $buffers { $buffer getName }]]
+foreach span $spans {
+  lappend lines "evict eco: repeated connection to $span"
+}
+lappend lines "evict eco: spare buffers [join $buffers { }]"
 lappend lines "evict eco: [$evict_reg getName] follows [$ctrl_reg getName] in scan chain $evict_chain"
 lappend lines "evict eco: nets held [llength $held], free over spare outputs [string map {\\ {}} $freed]"
 lappend lines "evict eco: router $markers drc markers, $antennas antenna violations"
