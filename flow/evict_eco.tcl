@@ -261,8 +261,10 @@ proc output_clear {iterm} {
   return 1
 }
 
-proc free_spare {kind x y} {
-  set candidates {}
+# free spares of a kind with a clear output, each as its instance and location
+set clear_outputs {}
+proc free_spares {kind} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match spare_g*_${kind}_* $name] || $name in $::used} {
@@ -272,17 +274,36 @@ proc free_spare {kind x y} {
     if {[$output getNet] ne "NULL"} {
       continue
     }
-    lassign [location $inst] inst_x inst_y
-    lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst $output]
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance inst output
-    if {[output_clear $output]} {
-      lappend ::used [$inst getName]
-      return $inst
+    if {![dict exists $::clear_outputs $name]} {
+      dict set ::clear_outputs $name [output_clear $output]
+    }
+    if {[dict get $::clear_outputs $name]} {
+      lappend found [list $inst {*}[location $inst]]
     }
   }
-  error "no free spare $kind with a clear output"
+  return $found
+}
+
+proc take_spare {inst} {
+  lappend ::used [$inst getName]
+  return $inst
+}
+
+proc free_spare {kind x y} {
+  set nearest {}
+  set distance 1e18
+  foreach candidate [free_spares $kind] {
+    lassign $candidate inst inst_x inst_y
+    set here [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$here < $distance} {
+      set distance $here
+      set nearest $inst
+    }
+  }
+  if {$nearest eq ""} {
+    error "no free spare $kind with a clear output"
+  }
+  take_spare $nearest
 }
 
 proc centre {objects} {
@@ -360,21 +381,49 @@ connect $readback B1 $rdata_next
 connect $readback_invert A [new_net $readback Y]
 connect $rdata_reg D [new_net $readback_invert Y]
 
-# A connection longer than a repeater span gets spare buffers on the straight line from its driver to its load.
+# A connection longer than a repeater span gets spare buffers. From the driver on, each buffer is the free one
+# within a span that adds the least detour on the way to the load, with the distance it covers counted in its
+# favour.
 set repeater_span 300.0
 set buffers {}
 set spans {}
+proc manhattan {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
 proc repeat_to {net inst pin} {
-  lassign [location [[driver $net] getInst]] from_x from_y
-  lassign [location $inst] to_x to_y
-  set span [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-  set stages [expr {max(1, int(ceil($span / $::repeater_span)))}]
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set buffer [free_spare buf_4 [expr {$from_x + ($to_x - $from_x) * $stage / $stages}] \
-      [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]]
+  set here [location [[driver $net] getInst]]
+  set goal [location $inst]
+  set reach [dbu [expr {1.5 * $::repeater_span}]]
+  set span [microns [manhattan $here $goal]]
+  set stages 1
+  while {[manhattan $here $goal] > $reach} {
+    set left [manhattan $here $goal]
+    set best {}
+    set best_cost 1e18
+    foreach candidate [concat [free_spares buf_4] [free_spares buf_2]] {
+      lassign $candidate buffer x y
+      set step [manhattan $here [list $x $y]]
+      set rest [manhattan [list $x $y] $goal]
+      if {$step > $reach || $rest >= $left} {
+        continue
+      }
+      set cost [expr {$step + $rest - $left - 0.25 * $step}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      error "no free spare buffer on the way from [plain_name $net] to [$inst getName]/$pin"
+    }
+    lassign $best buffer x y
+    take_spare $buffer
     connect $buffer A $net
     set net [new_net $buffer X]
     lappend ::buffers [$buffer getName]
+    set here [list $x $y]
+    incr stages
   }
   connect $inst $pin $net
   lappend ::spans [format "%s/%s %.0f um in %d stages" [$inst getName] $pin $span $stages]

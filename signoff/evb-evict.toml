@@ -35,8 +35,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 24 nets that the new logic connects and the 12 tie nets that its spare cells leave, as the specification
-# derives them; every other net near the change is held
+# the 27 nets that the change connects (20 of its logic and 7 spare buffers' outputs) and the 13 tie nets that
+# its 15 spare cells leave, as the specification derives them; every other net near the change is held
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 40
