@@ -23,10 +23,11 @@ top_after = after.top_cell()
 top_before = before.top_cell()
 dbu = after.dbu
 
-# the region of the change, 40 um around its cells
+# The wiring is compared within 300 um of the change's cells, which holds the registers that it taps, and the
+# picture shows the changed wiring with a margin of 20 um.
 xs = [float(x) for _, _, x, _ in cells]
 ys = [float(y) for _, _, _, y in cells]
-margin = 40.0
+margin = 300.0
 area = db.DBox(min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
 clip = db.Region(area.to_itype(dbu))
 
@@ -91,7 +92,10 @@ def save(box, width, path):
     view.save_image(path, width, int(width * box.height() / box.width()))
 
 
-save(area, 1600, picture_path)
+changed = db.Region(top.begin_shapes_rec(picture.layer(1000, 0)))
+if changed.is_empty():
+    raise RuntimeError(f"no wiring differs between {before_gds} and {after_gds}")
+save(changed.bbox().to_dtype(dbu).enlarged(20.0, 20.0), 1600, picture_path)
 register = cells[0]
 x, y = float(register[2]), float(register[3])
 save(db.DBox(x - 30.0, y - 20.0, x + 30.0, y + 20.0), 1200, zoom_path)
