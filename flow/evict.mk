@@ -12,7 +12,7 @@ EVICT_RTL_UNITS := $(addprefix $(EVICT_SRC)/,$(RTL_UNITS))
 EVICT_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/models/*))
 
 .PHONY: evict-source evict-bench evict-function evict-synth evict-eco evict-layout evict-picture evict-views
-.PHONY: evict-signoff evict-density
+.PHONY: evict-signoff evict-density evict-power-reports evict-network-report
 
 $(STAMPS)/evict_source.sha: FORCE
 	@scripts/stamp $@ $(EVICT_PATCH) $(RTL_PACKAGE) $(RTL_UNITS) $(EVICT_TB_FILES)
@@ -40,7 +40,8 @@ evict-function: $(EVICT_SRC)/applied
 # change's own folders.
 evict_make = $(MAKE) --no-print-directory BUILD=$(EVICT_DIR) PNR_DIR=$(EVICT_DIR)/pnr RTL_PACKAGE=$(EVICT_RTL_PACKAGE) \
   RTL_UNITS="$(EVICT_RTL_UNITS)" PNR_NETLIST=$(EVICT_DIR)/synth/evb.synth.v PNR_FINAL_STAGE=eco \
-  SIGNOFF_CONFIG=$(EVICT_CONFIG) SIGNOFF_RUN=build/signoff/evb-evict
+  SIGNOFF_CONFIG=$(EVICT_CONFIG) SIGNOFF_RUN=build/signoff/evb-evict \
+  SPARE_PLACEMENT_REPORT=$(BASE_PNR_DIR)/reports/spare_cells.rpt
 
 evict-synth: $(EVICT_SRC)/applied
 	$(evict_make) synth
@@ -85,3 +86,12 @@ evict-signoff: evict-views evict-picture
 # the kit's density rules on release 1.4's GDS, as for release 1.3
 evict-density: evict-layout
 	signoff run signoff/evb-evict-density.toml --only lock,drc --out build/signoff/evb-evict-density
+
+# power, grid and network reports of release 1.4, from its sign-off run. The tree-repair stage, which the network
+# report compares with the final layout, is release 1.3's.
+evict-power-reports: evict-layout
+	$(evict_make) power-reports
+
+evict-network-report: evict-layout $(BASE_PNR_DIR)/final.def
+	cp $(BASE_PNR_DIR)/11_tree_repair.odb $(EVICT_DIR)/pnr/11_tree_repair.odb
+	$(evict_make) network-report NETWORK_SIGNOFF=build/signoff/evb-evict NETWORK_RUN=$(NETWORK_RUN)

@@ -138,10 +138,13 @@ views-check-gds:
 	@$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/evb.gds $(VIEWS_DIR)/evb.v > $(check_views_dir)/gds.rpt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_)' $(check_views_dir)/gds.rpt; exit $$status
 
-# The spare cells against the final layout, the repair stage's placement and the hand-off netlist
+# The spare cells against the final layout, the repair stage's placement and the hand-off netlist. A change on
+# the metal layers names its base's placement report.
+SPARE_PLACEMENT_REPORT ?= $(PNR_DIR)/reports/spare_cells.rpt
+
 views-check-spares:
 	@mkdir -p $(check_views_dir)
-	@$(call check_spares,$(VIEWS_DIR)/evb_spare_cells.csv,$(PNR_DIR)/final.def,$(PNR_DIR)/reports/spare_cells.rpt,\
+	@$(call check_spares,$(VIEWS_DIR)/evb_spare_cells.csv,$(PNR_DIR)/final.def,$(SPARE_PLACEMENT_REPORT),\
 	  $(VIEWS_DIR)/evb.v,$(check_views_dir)/spares.rpt); status=$$?; \
 	  grep -E '^(ok|FAIL|check_)' $(check_views_dir)/spares.rpt || tail -n 5 $(check_views_dir)/spares.rpt; exit $$status
 

@@ -378,7 +378,9 @@ NETWORK_RUN ?=
 network_own = $(filter $(BUILD),$(NETWORK_BUILD))
 NETWORK_SAIF ?= $(if $(network_own),$(power_dir)/workload.saif,$(NETWORK_BUILD)/checks/power/final/workload.saif)
 network_dir := $(CHECKS_DIR)/network
-network_signoff = $(NETWORK_BUILD)/signoff/evb
+# the whole sign-off run of that build
+NETWORK_SIGNOFF ?= $(NETWORK_BUILD)/signoff/evb
+network_signoff = $(NETWORK_SIGNOFF)
 network_corners := slow_1p08V_125C typ_1p20V_25C
 # the kit's views of one corner
 network_libs = $(pnr_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
