@@ -215,7 +215,7 @@ Headers, evictions by the aging scan and releases by the output stage are applie
    * - two headers with different IDs for one free entry
      - one allocates the entry, the other is a collision; which one is free
    * - header and eviction of the same open entry
-     - either the header merges and the eviction follows, or the eviction closes the entry and the header is late
+     - either the header merges and the eviction follows, or the eviction closes the entry and the header is late. When the header is the eighth, merging completes the event and closes the entry, so the eviction leaves it alone. The event then leaves complete, with bit 48 clear and no eviction term in ``out_err``
    * - header and release of the same closed entry
      - either the header is late, or the release frees the entry and the header allocates it as a new event
 
@@ -251,7 +251,7 @@ Events leave in the order in which they complete or are evicted. Each event is o
 
 A beat's ``out_err`` is fixed when the beat is loaded into the output register, from ``EVICT_ERR`` as it is at that ``core_clk`` edge. It does not change while the beat waits for ``out_ready``, even when ``EVICT_ERR`` is written meanwhile.
 
-A ``CTRL`` write that changes ``EVICT_ERR`` crosses from ``fab_clk`` to the core, so it takes effect in a window of the transfer. The core register changes at a ``core_clk`` edge strictly after the ``fab_clk`` edge that samples the write's address phase and strictly before the ``fab_clk`` edge that ends its data phase (``hreadyout`` high). The outcome for a last beat depends on the cycle in which it is first shown with ``out_valid`` high.
+A ``CTRL`` write changes ``EVICT_ERR`` once, at one ``core_clk`` edge inside the window given in Registers. A last beat loaded at that edge still takes the old value. The outcome for a last beat therefore depends on the cycle in which it is first shown with ``out_valid`` high.
 
 .. list-table:: Last beat against a ``CTRL`` write
    :header-rows: 1
@@ -411,7 +411,9 @@ Both fields are set to their reset values by ``core_rst_n`` alone. A fabric rese
 
 A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. Bits 11:0, 16 and 17 are cleared in that cycle, also when ``mbist_en`` falls again before the first macro is tested. A test stopped by ``mbist_en`` leaves done and fail at 0 and keeps bits 11:0. ``mbist_done`` and ``mbist_fail`` follow bits 16 and 17. ``core_rst_n`` clears the register.
 
-Core registers are 0x100 and up. Counters are 32 bits and wrap. When several units count the same event class in one cycle the counter advances by their number. A clear and an increment in the same cycle leave the counter at the number of increments, so no event is lost. A read returns the counter as it was in the ``core_clk`` cycle in which the request was taken. A write takes effect in the cycle in which it is taken.
+Core registers are 0x100 and up. Counters are 32 bits and wrap. When several units count the same event class in one cycle the counter advances by their number. A clear and an increment in the same cycle leave the counter at the number of increments, so no event is lost. A read returns the counter as it was in the ``core_clk`` cycle in which the request was taken.
+
+A write to a core register takes effect once, at one ``core_clk`` edge. That edge comes strictly after the ``fab_clk`` edge that samples the write's address phase and strictly before the ``fab_clk`` edge that ends its data phase (``hreadyout`` high). Logic clocked at that edge sees the old value, and from the next edge on the new one. Every field of the register changes at the same edge. A clear of the counters takes effect in the same way.
 
 Resets and modes
 ----------------
@@ -427,12 +429,12 @@ Resets and modes
    * - ``core_rst_n`` released
      - The core registers answer once ``core_ready`` reads 1, at most 4 ``fab_clk`` cycles plus 3 ``core_clk`` cycles after the release; an access before that gets ERROR. Links are ignored until the next SOF: a SOF on ``link_data`` in the fourth cycle after the release or later starts a fragment, and one before may or may not. A fragment in progress at the reset is never received in part.
    * - ``fab_rst_n`` low
-     - Core traffic and counters continue, and the configuration registers keep their values. ``hreadyout`` is 1 and ``hresp`` OKAY. A core register write in flight is applied once or not at all; a read in flight is abandoned.
+     - Core traffic and counters continue, and the configuration registers keep their values. ``hreadyout`` is 1 and ``hresp`` OKAY. No transfer is taken, so a write is ignored and a read returns 0, also at a fabric register. A core register write in flight is applied once or not at all, and a register it changes does so no later than the second ``core_clk`` edge after ``fab_rst_n`` falls. A read in flight is abandoned.
    * - ``fab_rst_n`` released
-     - A transfer is accepted from the third ``fab_clk`` cycle after the release and completes normally, with extra wait states while an abandoned crossing drains.
+     - A transfer whose address phase is in the first or second ``fab_clk`` cycle after the release is not taken, as during the reset. It completes with no wait state and OKAY. From the third cycle on (the fourth when the release comes close to a rising edge) a transfer is taken and completes normally, with extra wait states while an abandoned crossing drains.
    * - ``mbist_en`` high
-     - The datapath is held in reset as by ``core_rst_n``. Configuration registers and counters keep their values, and register accesses are answered normally. The self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``.
+     - The datapath is held in reset as by ``core_rst_n``, from the fourth ``core_clk`` edge counted from the first that samples ``mbist_en`` high. Configuration registers and counters keep their values, and register accesses are answered normally. The self-test runs on the twelve macros one at a time (banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro), and ``mbist_done`` rises within 52,000 cycles. ``mbist_fail`` is valid with ``mbist_done``.
    * - ``mbist_en`` low
-     - The datapath leaves reset as after ``core_rst_n``, the same number of cycles after ``mbist_en`` falls whether the test had finished or was stopped. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test. A stopped test leaves ``mbist_done`` and ``mbist_fail`` low.
+     - The datapath leaves reset as after ``core_rst_n``, at the ninth ``core_clk`` edge counted from the first that samples ``mbist_en`` low, whether the test had finished or was stopped. ``mbist_done``, ``mbist_fail`` and the per-macro fail bits keep their values until the next self-test starts or ``core_rst_n`` is asserted, so they can be read over AHB-Lite after the test. A stopped test leaves ``mbist_done`` and ``mbist_fail`` low.
 
 A scan test sets ``test_mode`` and ``scan_en`` and clocks both clock ports at 25 MHz. Chains 0 to 14 hold the ``core_clk`` registers and chain 15 the ``fab_clk`` registers.

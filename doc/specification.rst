@@ -290,7 +290,9 @@ A core register write passes the edges below. F are ``fab_clk`` edges, C are ``c
    * - A4
      - data phase ends
 
-C1 is the first ``core_clk`` edge after F1, or the one after it when the first stage resolves late, and A1 is likewise the first or second ``fab_clk`` edge after C6. A register therefore changes five ``core_clk`` cycles after C1, 51.7 to 60.0 ns after F0 (68.3 ns with a late resolution), and more than three ``fab_clk`` cycles before A4. The data phase ends at F9, after 8 wait states, and at F10 or F11 when a synchronizer resolves late. Every ``CTRL`` field changes at C6, and a beat loaded at C6 or earlier takes the old ``EVICT_ERR``, one loaded at C7 or later the new. F0 < C6 < A4 gives the window stated in *Event builder interface*, section Event output.
+C1 is the first ``core_clk`` edge after F1, or the one after it when the first stage resolves late, and A1 is likewise the first or second ``fab_clk`` edge after C6. A register therefore changes five ``core_clk`` cycles after C1, 51.7 to 60.0 ns after F0 (68.3 ns with a late resolution), and more than three ``fab_clk`` cycles before A4. The data phase ends at F9, after 8 wait states, and at F10 or F11 when a synchronizer resolves late. A write takes effect once, at C6. The core side writes a register only in state COMMIT and leaves that state at the same edge, so every field of ``CTRL`` changes at C6 and at no other edge. A beat loaded at C6 or earlier takes the old ``EVICT_ERR``, one loaded at C7 or later the new. F0 < C6 < A4 gives the window stated in *Event builder interface*, section Registers.
+
+A fabric reset drops the request at once. The write is applied at C6 only if the synchronized request is still high in COMMIT, which it is when the request was still high at C4. A reset before C4 therefore cancels the write, and one after it lets the write complete at C6, no more than two ``core_clk`` edges after ``fab_rst_n`` falls. A reset that clears the held address and data before their capture at C3 has dropped the request before C4, so a write is never applied torn.
 
 
 .. list-table::
@@ -404,87 +406,192 @@ Every input is tied low through the group's tie cells and every output is left o
 EVICT_ERR on the metal layers
 -----------------------------
 
-Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``) on release 1.3's base layers. The readout firmware reads only ``out_err`` of each event, and an event closed by the aging scan, with links missing, was marked only in bit 48 of its header beat. With the bit set, the last beat of an evicted event carries ``out_err`` as well (*Event builder interface*, section Event output). The change is made on the metal layers alone. Spare cells already in the layout take the new logic, no cell is added, removed, resized or moved, and the ports, outline, pins and base masks stay as they are. The RTL change is a patch to ``evb_control``, ``evb_output`` and ``evb``, applied to a copy of the release's RTL, and the layout change is a script on a copy of release 1.3's routed database.
+Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``) on release 1.3's base layers. The readout firmware reads only ``out_err`` of each event, and an event closed by the aging scan, with links missing, was marked only in bit 48 of its header beat. With the bit set, the last beat of an evicted event carries ``out_err`` as well (*Event builder interface*, section Event output). The RTL change is a patch to ``evb_control``, ``evb_output`` and ``evb``, applied to a copy of the release's RTL. The layout change is a script on a copy of release 1.3's routed database, which maps the new logic onto 15 spare cells of that layout. No cell is added, removed, resized or moved, and the ports, outline, pins and base layers stay as they are.
 
-.. list-table:: Logic of the change (distances from release 1.3's layout)
+That premise is checked in two ways. The sign-off's frozen check compares the cells and their places, the base layers, the pins and the outline of release 1.4 with release 1.3 rebuilt from its commit. A rebuild could itself differ from the released masks, so a record of release 1.3's base layers, a digest of each base layer of its GDS written by a make target, is committed with the change, and the sign-off's rebuilt check compares the rebuild with that record.
+
+Function
+^^^^^^^^
+
+The script finds every net of release 1.3 that the change uses by query on the routed database, and checks the fan-in of each decoded net (the registers and ports behind it) before it connects anything. It stops on any mismatch.
+
+.. list-table:: Nets of release 1.3 that the change uses
    :header-rows: 1
-   :widths: 22 44 20 14
+   :widths: 24 54 22
 
-   * - logic
-     - function
-     - spare cells
-     - group
-   * - ``EVICT_ERR`` register
-     - holds its value, or takes write data bit 1 when the ``CTRL`` write enable is set (data select)
-     - ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``
-     - g57, 44 µm from ``AGE_ENABLE``
-   * - read-back
-     - ORs ``EVICT_ERR`` under the ``CTRL`` read decode into bit 1's read value, ahead of the read data register
-     - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``
-     - g57
-   * - long net
-     - carries ``EVICT_ERR`` from the control block at the west end to the output stage at the south centre
-     - ``sg13g2_buf_4``
-     - g43, on the way east
-   * - evicted flag of the beat's context
-     - selects ``context_evicted[beat_sel]`` from the two context flags
-     - ``sg13g2_mux2_1``
-     - g31, 0.2 mm from the flags
-   * - output term
-     - inverts the error select and forms NOT(error OR (``EVICT_ERR`` AND evicted)) in its place, ahead of the gate before ``out_err``'s register
-     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``
-     - g20, 0.12 mm from that gate
+   * - signal
+     - found as
+     - net
+   * - ``CTRL`` write enable
+     - the term that pairs with write data bit 0 in the next state of ``AGE_ENABLE``, with a fan-in of the access address, the access state and the synchronized request
+     - ``_23477_``
+   * - ``CTRL`` read decode
+     - the term that pairs with ``AGE_ENABLE`` in the read-back of bit 0, with a fan-in of the access address alone
+     - ``net5005``
+   * - write data bit 1
+     - output of the access data register
+     - ``u_control.access_wdata[1]``
+   * - bit 1's read value
+     - D of the read data register ``hs_rdata[1]``
+     - ``net6152``
+   * - inverted payload error
+     - the input of ``out_err``'s NOR that is not the inverted last-beat flag, an ``a22oi`` output that is low when the beat's context has a payload error
+     - ``_25334_``
+   * - evicted flags
+     - outputs of the two contexts' evicted registers
+     - ``u_output.g_context[0].evicted``, ``[1].evicted``
+   * - beat select
+     - the copy of the beat-select register's output with the fewest loads among the buffers and inverters that repeat it
+     - ``net12661``, inverted, one load
+   * - clock, reset, scan enable, scan data
+     - the nets on ``AGE_ENABLE``'s pins CLK, RESET_B and SCE, and its output
+     - ``clknet_leaf_207_core_clk``, ``reset_tree18438``, ``scan_enable_tree23873``, ``_00013_``
 
-Release 1.3's netlist has no net that carries the evicted flag of the beat's context alone, because synthesis merged the select of the header beat's bit 48 with the beat-type logic, so a spare multiplexer forms it again. Its select is the output stage's existing beat-select net, which gains one load about 0.7 mm east of its inverter.
+``EVICT_ERR`` is a spare flip-flop with a data select that holds its value or takes write data bit 1 while the ``CTRL`` write enable is set. That enable also writes ``AGE_ENABLE``, so both fields change at C6. The read value of bit 1 becomes the old value OR (read decode AND ``EVICT_ERR``), through an ``a21oi`` and an inverter ahead of the read data register. Every other address reads bit 1 as before.
 
-The long net runs about 1.1 mm between the buffer and the output term, well inside the repeater length of 2,024 µm, so it needs no repeater for delay. It needs a buffer for slew. At the slow corner, with the estimates' 0.16 fF/µm and the timing ECO's 10% margin on the 1.04 ns limit, an ``sg13g2_sdfrbpq_1`` reaches about 0.9 mm and an ``sg13g2_buf_4`` about 3.6 mm, which leaves room for detours and the fill. The multiplexer's output runs about 0.6 mm to the output term, inside the 0.85 mm that an ``sg13g2_mux2_1`` reaches.
+In release 1.3 the next state of ``out_err`` is the NOR of the inverted last-beat flag and the inverted payload error. The change replaces the inverted payload error at that NOR pin by NOT(payload error OR (``EVICT_ERR`` AND evicted)), formed as NAND(inverted payload error, NAND(``EVICT_ERR``, evicted)) followed by an inverter. The NOR then gives the patch's ``final_beat & (context_err[beat_sel] | (evict_err & context_evicted[beat_sel]))``. Both legs take the event whose last beat is formed, the payload error as the ``a22oi`` selects it for the beat's context and the evicted flag through a copy of the same beat select. The release 1.3 netlist merges the header beat's evicted bit with the beat-header select, so no net carries the flag alone, and a spare multiplexer selects it from the two contexts' flag registers. The register's own beat-select output is left alone, because it starts the output bank select. The copy chosen is an inverter's output, so the flags are swapped on A0 and A1.
 
-The register takes its clock from the leaf of ``AGE_ENABLE``, a leaf behind no clock gate, so it arrives with ``AGE_ENABLE`` inside the 200 ps window of register skew. A gated leaf would serve only where the gate's enable is the ``CTRL`` write itself, and release 1.3 has no such gate, because ``AGE_ENABLE`` has a data select. A counter's leaf, or another unit's, must never be used, because a ``CTRL`` write made while that gate is off would be lost. The reset comes from the net of the core reset tree that resets ``AGE_ENABLE``, never from the datapath reset, which the self-test asserts. The scan enable comes from the scan-enable tree, and the register joins the ``core_clk`` chain of its nearest chained register, after that register, so one of chains 0 to 14 grows by one flip-flop. In release 1.3's layout the leaf drives four registers and the reset and scan-enable nets seven each, so every net that gains a load keeps eight at most. The new paths are single-cycle ``core_clk`` paths, and the register is written from the core side of the handshake, so the change adds neither a crossing nor a timing exception.
-
-The change reroutes the nets it connects and may move a few neighbours. The layout script holds every other net within 50 µm of the change's cells and leaves free only the nets with a Metal2 shape over a used spare output (within one track), which the router may have to move to reach the pin (run r33). Counted on release 1.3's routed DEF, 872 of the 1,222 spare outputs have no such net, and none has more than three. The groups above are chosen so that no free net is a clock, reset or scan-enable net, which rules out the buffer of g57 (under a clock net) and the multiplexer of g48 (under the directory's forwarding path).
-
-.. list-table:: Nets the change may reroute
+.. list-table:: Spare cells used
    :header-rows: 1
-   :widths: 26 54 10 10
+   :widths: 22 14 40 24
+
+   * - cell
+     - kind
+     - inputs
+     - output
+   * - ``spare_g60_sdfrbpq_1_0``
+     - ``sdfrbpq_1``
+     - D from the data select, CLK, RESET_B and SCE from ``AGE_ENABLE``'s nets, SCD from ``AGE_ENABLE``'s output
+     - Q is ``EVICT_ERR``, 0 at reset, and the scan data of ``u_control.age_limit[0]``
+   * - ``spare_g60_mux2_1_0``
+     - ``mux2_1``
+     - A0 ``EVICT_ERR``, A1 write data bit 1, S the ``CTRL`` write enable
+     - X, next state of ``EVICT_ERR``
+   * - ``spare_g60_a21oi_1_0``
+     - ``a21oi_1``
+     - A1 read decode, A2 ``EVICT_ERR``, B1 bit 1's old read value
+     - Y, low when bit 1 reads 1
+   * - ``spare_g42_inv_1_1``
+     - ``inv_1``
+     - A from the ``a21oi``
+     - Y into D of ``hs_rdata[1]``
+   * - ``spare_g20_mux2_1_0``
+     - ``mux2_1``
+     - A0 context 1's evicted flag, A1 context 0's, both through a buffer of g21, S the inverted beat select
+     - X, evicted flag of the beat's context
+   * - ``spare_g20_nand2_1_0``
+     - ``nand2_1``
+     - A ``EVICT_ERR`` through five buffers, B the evicted flag
+     - Y, low for an evicted event while ``EVICT_ERR`` is set
+   * - ``spare_g20_nand2_1_1``
+     - ``nand2_1``
+     - A inverted payload error, B from ``spare_g20_nand2_1_0``
+     - Y, payload error OR (``EVICT_ERR`` AND evicted)
+   * - ``spare_g20_inv_1_1``
+     - ``inv_1``
+     - A from ``spare_g20_nand2_1_1``
+     - Y into the NOR's pin in place of the inverted payload error
+   * - ``spare_g21_buf_2_0``, ``spare_g21_buf_4_0``
+     - ``buf_2``, ``buf_4``
+     - context 1's and context 0's evicted flags
+     - X, the repeated flags
+   * - ``spare_g27_buf_4_0``, ``spare_g24_buf_4_0``, ``spare_g29_buf_2_0``, ``spare_g39_buf_4_0``, ``spare_g46_buf_4_0``
+     - ``buf_4``, ``buf_2``
+     - ``EVICT_ERR``, then each buffer's predecessor, in that order
+     - X, the last into ``spare_g20_nand2_1_0``
+
+Clock, reset and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+The register takes ``AGE_ENABLE``'s clock leaf. The script walks from it to ``core_clk`` and stops if any cell on the way is not a buffer or an inverter, so no clock gate drives the leaf. A gated leaf, a counter's for instance, would lose a ``CTRL`` write made while its gate is off. The reset is ``AGE_ENABLE``'s reset net, whose fan-in must hold the core reset synchronizer and not the datapath reset, which the self-test asserts. The scan enable is ``AGE_ENABLE``'s net. The register follows ``AGE_ENABLE`` in chain 0, and ``u_control.age_limit[0]``, which followed it, now takes its scan data from ``EVICT_ERR``, so chain 0 grows from 886 to 887 flip-flops and the ``core_clk`` chains spread by 0.2%. The new paths are single-cycle ``core_clk`` paths, and the register is written from the core side of the handshake, so the change adds neither a crossing nor a timing exception.
+
+Every net that gains a load keeps eight loads or fewer, and the script stops otherwise. The reset and scan-enable nets go from seven loads to eight, the clock leaf from four to five and the beat select's copy from one to two.
+
+Placement and repeaters
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each cell is the free spare of its kind nearest to the centre of what it connects, by Manhattan distance between cell origins. A spare counts as free while its output is open, and only spares whose output pin no other net crosses on Metal2 within one track (0.48 µm) are taken, because the router needs access to that pin and would move the crossing wire. Tie nets of the spare groups are excepted. The register is taken at the centre of ``AGE_ENABLE``, the write data register and the write enable's driver, with its data select beside it. The ``a21oi`` is taken at the centre of the read data register, its old next state, the read decode and the new register, and its inverter beside the read data register. The four cells of the output term are taken beside ``out_err``'s NOR.
+
+A connection whose load lies more than 1.5 repeater spans of 300 µm (450 µm) from its driver gets spare buffers. From the driver on, each stage is the free ``sg13g2_buf_4`` or ``sg13g2_buf_2`` within 450 µm that comes closer to the load and adds the least detour, a quarter of its step counted in its favour. This took one buffer on each evicted flag (691 and 700 µm from register to multiplexer) and five on ``EVICT_ERR`` (1,497 µm from the control block to the output term). The beat select's copy lies 231 µm from the multiplexer and needs none.
+
+.. list-table:: Long segments (routed length of each net, at its driver)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - connection
+     - segments, µm
+   * - ``EVICT_ERR`` to ``spare_g20_nand2_1_0``
+     - register 441.7 (with its local loads), g27 362.4, g24 176.8, g29 305.6, g39 293.0, g46 369.4
+   * - context 0's flag to A1
+     - flag register 459.4 (with its old loads), g21 ``buf_4`` 279.8
+   * - context 1's flag to A0
+     - flag register 448.6 (with its old loads), g21 ``buf_2`` 276.1
+   * - read-back term to its inverter, inverter to ``hs_rdata[1]``
+     - ``a21oi`` 336.6, inverter 151.1
+   * - output term to ``out_err``'s NOR
+     - inverter 133.6
+
+No pin is over the 1.04 ns slew limit at the slow corner on this layout. The flow's timer reports no max-slew violator after the change, and the worst path through the change shows 0.61 ns at the ``a21oi``'s output. The sign-off's electrical check of release 1.4 is made in the release run.
+
+Routing and the rerouted nets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Only the changed nets are routed. Every other net whose routed wiring comes within 50 µm of the box around a changed net's pins is held during the route, made special so that the router leaves it alone, and restored afterwards (12,306 nets). A net with a Metal2 shape within one track of a used spare's output would stay free, because the router must reach that pin. With clear outputs chosen, the only such net is a tie net of g46, which kept its wiring. TopMetal1 carries the grid's straps and gets no global-routing room, so the change's wires stay on Metal2 to Metal5 and the frozen check keeps TopVia1 and TopMetal1. The new Via1 landings on the spare pins change the Metal1 mask, though. Cells, fill and diodes stay as they are, so antenna faults are reported and not repaired. The router left no DRC marker and no antenna fault.
+
+.. list-table:: Nets changed
+   :header-rows: 1
+   :widths: 22 64 14
 
    * - part
-     - nets it connects
      - nets
-     - free nets
+     - count
    * - register
-     - clock leaf, reset, scan enable, scan data from the previous register, data from the select, output
+     - clock leaf, reset, scan enable, scan data from ``AGE_ENABLE``, data from the select, ``EVICT_ERR``
      - 6
-     - 2
    * - data select
      - ``CTRL`` write enable, write data bit 1
      - 2
-     - 2
    * - read-back
-     - ``CTRL`` read decode, bit 1's read value, the outputs of both gates
+     - read decode, bit 1's old read value, outputs of the ``a21oi`` and its inverter
      - 4
-     - 2
-   * - long net
-     - the buffer's output
-     - 1
-     - 1
-   * - evicted flag
-     - both context flags, the beat select, the output
-     - 4
-     - 2
    * - output term
-     - error select, its inversion, the term's output into the gate before ``out_err``'s register
-     - 3
-     - 0
-   * - tie nets that lose a load
-     - three of g57, one each of g43 and g31, two of g20
+     - both evicted flags, the beat select's copy, the multiplexer's output, the inverted payload error, both NAND outputs, the inverter's output
+     - 8
+   * - repeaters
+     - outputs of the seven buffers
      - 7
-     - \-
+   * - tie nets
+     - the tie nets that the used spares leave: three of g60, three of g20, one each of g42, g21, g27, g24, g29, g39 and g46
+     - 13
    * - total
      -
-     - 27
-     - 9
+     - 40
 
-The change may therefore reroute at most 36 nets, 27 that it connects and 9 free neighbours, and its frozen check must count no more. A layout that takes other spares, or a further buffer, recounts the bound in the same way before it is run.
+No other net is rerouted, and the frozen check allows at most these 40. A layout that takes other spares recounts the bound in the same way before it is run.
+
+.. list-table:: Slack, ns
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - block setup at slow
+     - +0.707
+     - +0.696
+   * - block hold at slow
+     - +0.238
+     - +0.232
+   * - block hold at fast
+     - +0.033
+     - +0.033
+   * - setup at slow through the change
+     -
+     - +3.084
+   * - hold at slow and fast through the change
+     -
+     - +0.762, +0.226
+
+The worst setup path through the change runs from the access address into ``hs_rdata[1]`` through the read-back term, and the worst hold path from ``EVICT_ERR`` into the scan data of ``u_control.age_limit[0]``.
 
 Power grid
 ----------
