@@ -186,7 +186,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 EVICT_ERR on the metal layers
 -----------------------------
 
-``EVICT_ERR`` of release 1.4 is the first change made on the metal layers alone. A review given only the requirements and the change's plan added E1 to E4, and a review given only the requirements and the specification's first text of the change added V1 to V12. Its V1 to V12 are not the V1 to V4 of the table above. The fix is the one now in *Event builder specification*, section EVICT_ERR on the metal layers, and in *Event builder interface*. The last column names the testbench run on the patched RTL (``+test=NAME``) and its check, or the layout run that covers the row.
+``EVICT_ERR`` of release 1.4 is the first change made on the metal layers alone. A review given only the requirements and the change's plan added E1 to E4, and a review given only the requirements and the specification's first text of the change added M1 to M12. The fix is the one now in *Event builder specification*, section EVICT_ERR on the metal layers, and in *Event builder interface*. The last column names the testbench run on the patched RTL (``+test=NAME``) and its check, or the layout run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -217,62 +217,62 @@ EVICT_ERR on the metal layers
      - medium
      - The clock is found by query, ``AGE_ENABLE``'s leaf, and the script stops unless only buffers and inverters lie between it and ``core_clk``.
      - the layout script's walk to ``core_clk``; ``registers``, ``CTRL`` written while every counter's gate is closed; release 1.4 sign-off run (clocks, slack)
-   * - V1
+   * - M1
      - The held nets were stated as those within 50 µm of the change's cells, while the bound of 36 counted nine free neighbours that this rule does not give, so the frozen check's bound did not follow from the rule.
      - medium
      - The held set is stated as the script builds it, every other net whose wiring comes within 50 µm of a changed net's pins. Spares with clear outputs leave no neighbour free, so the bound is the changed nets, now 40.
      - release 1.4 sign-off run (frozen)
-   * - V2
+   * - M2
      - Only the long ``EVICT_ERR`` net's slew was estimated. The flags, the flag select and the read-back had no length, and the first layout had a 430 µm NAND output at 1.41 ns against the 1.04 ns limit.
      - medium
      - Spare buffers by the repeater rule, the routed length of every long segment, and no pin over 1.04 ns at slow on the layout.
      - the flow's max-slew report; release 1.4 sign-off run (electrical)
-   * - V3
+   * - M3
      - The beat select's new load was named by place, not by a rule that the script can follow, and the fanout of the nets that gain a load was given for the register's nets alone.
      - low
      - The copy of the beat select with the fewest loads, never the register's own output. Every net that gains a load keeps eight or fewer, and the script stops otherwise.
      - the layout script's fanout check; release 1.4 sign-off run (electrical)
-   * - V4
+   * - M4
      - The spare cells' pins and polarities were not given. The output term's input was an error select of unstated polarity, and the flags' order on the multiplexer depends on whether the select's copy is inverted.
      - medium
      - A table gives every spare used with its pins and the sense of its output. The flags are swapped on an inverted copy.
      - ``aging``, ``EVICT_ERR`` set and clear with and without payload errors; release 1.4 sign-off run (equivalence)
-   * - V5
+   * - M5
      - The spares were chosen by hand, by group, so that no free neighbour was a clock, reset or scan-enable net, a rule that the script cannot repeat.
      - low
      - Each spare is the nearest of its kind to the centre of what it connects whose output no other wire crosses on Metal2 within one track, tie nets excepted.
      - the layout run's report (one tie net left free, its wiring unchanged); release 1.4 sign-off run (frozen)
-   * - V6
+   * - M6
      - What a master sees during a fabric reset and in the first two ``fab_clk`` cycles after it was not stated. Release 1.3 behaves the same.
      - low
      - No transfer is taken. It completes with no wait state and OKAY, a write is ignored and a read returns 0. Transfers are taken from the third cycle, or the fourth when the release comes close to a rising edge.
      - ``resets``, ``hreadyout`` high and OKAY during the reset, and writes in the first cycle after it answered OKAY and either taken or ignored; read data during the reset is not checked
-   * - V7
+   * - M7
      - A fabric reset during a ``CTRL`` write applied it once or not at all, with no bound on when.
      - low
      - The write is applied at C6 when the request is still high at C4, never later than the second ``core_clk`` edge after ``fab_rst_n`` falls, and never torn.
      - ``resets``, a write in flight at the reset reads back old or new; the edge bound is not measured
-   * - V8
+   * - M8
      - The interface let a write take effect in the cycle in which it is taken, while the specification changes the register at C6, three cycles later.
      - medium
      - Both documents define it: once, at one ``core_clk`` edge (C6), at which clocked logic still sees the old value.
      - ``aging``, the model judges every last beat by the edge that loaded it; ``registers``, ``CTRL`` read back after each write
-   * - V9
+   * - M9
      - The ``CTRL``-write window let the value change at any edge inside it, and more than once, so a later beat could see an older value.
      - low
      - The value changes once, at one ``core_clk`` edge inside the window.
      - ``aging``, last beats held and loaded on each edge from before the write to after it, the model failing a change after a judged beat
-   * - V10
+   * - M10
      - A completing (eighth) header against an eviction had no stated ``out_err``.
      - low
      - The event is complete, with bit 48 clear and no eviction term.
      - ``collide`` case ``collide_age_header_write``, with ``EVICT_ERR`` clear, and the scoreboard's check of bit 48 and ``out_err`` in every run; no case races them with ``EVICT_ERR`` set
-   * - V11
+   * - M11
      - Self-test entry and exit were given as a hold and as the same number of cycles, with no count.
      - low
      - The counts from the RTL: the hold from the fourth ``core_clk`` edge counted from the first that samples ``mbist_en`` high, the release at the ninth counted from the first that samples it low.
      - ``mbist``, the same links received after every exit; the counts themselves are not checked
-   * - V12
+   * - M12
      - The metal-only premise was stated but tied to no check.
      - medium
      - The sign-off's frozen check (cells, places, base layers, pins, outline) and the committed record of release 1.3's base layers, compared by its rebuilt check.

@@ -381,10 +381,10 @@ connect $readback B1 $rdata_next
 connect $readback_invert A [new_net $readback Y]
 connect $rdata_reg D [new_net $readback_invert Y]
 
-# A connection longer than a repeater span gets spare buffers. From the driver on, each buffer is the free one
-# within a span that adds the least detour on the way to the load, with the distance it covers counted in its
+# A load more than 450 um from its driver gets spare buffers. From the driver on, each buffer is the free one
+# within 450 um that adds the least detour on the way to the load, with the distance it covers counted in its
 # favour.
-set repeater_span 300.0
+set repeater_reach 450.0
 set buffers {}
 set spans {}
 proc manhattan {first second} {
@@ -394,7 +394,7 @@ proc manhattan {first second} {
 proc repeat_to {net inst pin} {
   set here [location [[driver $net] getInst]]
   set goal [location $inst]
-  set reach [dbu [expr {1.5 * $::repeater_span}]]
+  set reach [dbu $::repeater_reach]
   set span [microns [manhattan $here $goal]]
   set stages 1
   while {[manhattan $here $goal] > $reach} {
