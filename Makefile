@@ -60,6 +60,7 @@ include flow/evict.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/masks.mk
 include scripts/checks.mk
 
 # function: lock, design description and the testbench on the RTL
