@@ -270,6 +270,17 @@ A change after the base is frozen is an ECO of its own. The released RTL and scr
 
 A trial of steps 2 to 4, a spare buffer put between a counter register and one of its loads, routed with no DRC marker or antenna fault and left the base layers unchanged (runs r33 and r36). No GDS was written for the trial. Because the spare outputs were open when the block was routed, other wires may pass over their pins, and the router may have to move one or two of them to reach a pin.
 
+Base layers and masks
+---------------------
+
+A change on the metal layers alone may redraw Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2 in every datatype, fill and pins included. Every other layer of the GDS is a base layer and must stay as released. Cont is a base layer, because it is drawn only inside the cells and the router's lowest cut is Via1. The cells' own Metal1 is not, because it lies on the Metal1 mask, which the change redraws. The cells' places are held by their device layers instead. Every cell, fill cells included, draws Activ, Cont and pSD, every one but the antenna diode also GatPoly, and a logic cell moved by one site (0.48 µm) changes all four. NWell and prBoundary merge into the rows and the die outline, so they do not show such a move. The Activ fill follows the cell outlines alone and is a base layer too.
+
+Release 1.3's base layers are recorded in ``eco/evb_base_layers.txt``, one line per GDS layer and datatype with its name from the kit's layer properties, its shape count and a SHA-256 digest. Each layer of the top cell is flattened and merged, and the digest covers the merged polygons and the texts in sorted order, in database units of 1 nm. The shape count is the number of merged polygons and texts. Equal masks give equal lines whatever the hierarchy, the cell order or the header dates of the GDS. ``make evict-base`` writes the same record from the rebuilt release 1.3 into ``build/evict/base/``, and the change's sign-off compares the two files with its rebuilt check. ``make evict-base-commit`` copies the built record over the committed one, which is done only for a new base.
+
+``make evict-masks`` lists the masks to remake. It records every layer of release 1.3's and release 1.4's GDS (``MASKS_BEFORE`` and ``MASKS_AFTER``) and writes each layer whose lines differ, with its shape counts before and after, to ``build/evict/masks/evb_masks.rpt``. With four threads the base record of release 1.3 takes about 80 s and the record of every layer about 2 minutes.
+
+Both have failing cases. ``make evict-base-bad`` moves one ``sg13g2_nand2_1`` of the rebuilt base by one site, and its record must differ from the committed one on Activ, Cont, GatPoly and pSD alone. ``make evict-masks-cases`` requires an empty list for release 1.3 against itself, and Activ, Cont, GatPoly, Metal1 and pSD for the moved copy.
+
 Views
 -----
 
