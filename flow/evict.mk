@@ -77,7 +77,7 @@ evict-picture: evict-layout
 evict-views: evict-layout
 	$(evict_make) views
 
-evict-signoff: evict-views evict-picture
+evict-signoff: evict-views evict-picture evict-base evict-masks
 	status=0; \
 	signoff run $(EVICT_CONFIG) -D rules=$(DRC_RULES) --out build/signoff/evb-evict $(SIGNOFF_FLAGS) || status=1; \
 	$(evict_make) -k checks check-cases views-check || status=1; \

@@ -19,6 +19,12 @@ keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1"]
 reason = "EVICT_ERR is made on the metal layers alone: spare cells of release 1.3 are rewired and no cell is added, removed, resized or moved"
 
+# The change must start from the masks of release 1.3 as released, not from a rebuild that a tool or thread
+# count moved, so the rebuilt base's layer record must equal the committed one.
+[[rebuilt]]
+committed = "eco/evb_base_layers.txt"
+built = "build/evict/base/evb_base_layers.txt"
+
 [[goal]]
 figure = "cells_added"
 max = 0
