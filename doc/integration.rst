@@ -281,6 +281,79 @@ Release 1.3's base layers are recorded in ``eco/evb_base_layers.txt``, one line 
 
 Both have failing cases. ``make evict-base-bad`` moves one ``sg13g2_nand2_1`` of the rebuilt base by one site, and its record must differ from the committed one on Activ, Cont, GatPoly and pSD alone. ``make evict-masks-cases`` requires an empty list for release 1.3 against itself, and Activ, Cont, GatPoly, Metal1 and pSD for the moved copy.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``), so that the last beat of an evicted event carries ``out_err`` while the bit is set (*Event builder interface*, sections Event output and Registers). It is made on release 1.3's base layers alone, with release 1.3's spare cells, by ``flow/evict_eco.tcl`` on a copy of release 1.3's routed database (*Event builder specification*, section EVICT_ERR on the metal layers). The ports, pins, outline and supply pins are unchanged, and the chip takes release 1.4's views in place of release 1.3's.
+
+The masks to remake are the eight layers whose shapes differ between the two releases' GDS (``make evict-masks``, run r38). The metal fill is drawn again around the new wires on Metal2 to Metal5. Every base layer is unchanged, as are Metal1, TopVia1, TopMetal1 and TopMetal2. The new wires land on the cells' pins through Via1, whose Metal1 enclosures lie inside the pins' Metal1, so the Metal1 mask keeps its shapes.
+
+.. list-table:: Masks to remake for release 1.4 (shape counts after merging)
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - layer
+     - GDS
+     - release 1.3
+     - release 1.4
+   * - Via1
+     - 19/0
+     - 1,893,342
+     - 1,893,357
+   * - Metal2, drawing and fill
+     - 10/0, 10/22
+     - 583,587 and 214,823
+     - 583,606 and 214,786
+   * - Via2
+     - 29/0
+     - 1,227,563
+     - 1,227,587
+   * - Metal3, drawing and fill
+     - 30/0, 30/22
+     - 117,669 and 186,769
+     - 117,711 and 186,765
+   * - Via3
+     - 49/0
+     - 835,736
+     - 835,779
+   * - Metal4, drawing and fill
+     - 50/0, 50/22
+     - 38,377 and 248,223
+     - 38,415 and 248,283
+   * - Via4
+     - 66/0
+     - 347,762
+     - 347,793
+   * - Metal5, drawing and fill
+     - 67/0, 67/22
+     - 19,131 and 282,677
+     - 19,145 and 282,526
+
+The change uses 15 spare cells of 9 groups, which ``evb_spare_cells.csv`` of release 1.4 lists with the net each one drives (column ``used_by``). It changes 40 nets: 20 of its logic, the outputs of 7 spare buffers on its long connections, and 13 tie nets that the used spares leave. No other net is rerouted.
+
+.. list-table:: Spare cells used by release 1.4
+   :header-rows: 1
+   :widths: 32 68
+
+   * - spare cell
+     - use
+   * - ``spare_g60_sdfrbpq_1_0``
+     - the ``EVICT_ERR`` register, on ``AGE_ENABLE``'s clock leaf, core reset and scan enable, after ``AGE_ENABLE`` in scan chain 0
+   * - ``spare_g60_mux2_1_0``
+     - the register's data select, write data bit 1 on the ``CTRL`` write
+   * - ``spare_g60_a21oi_1_0``, ``spare_g42_inv_1_1``
+     - bit 1 of the ``CTRL`` read-back
+   * - ``spare_g20_mux2_1_0``
+     - the evicted flag of the event at the beat select
+   * - ``spare_g20_nand2_1_0``, ``spare_g20_nand2_1_1``, ``spare_g20_inv_1_1``
+     - the error term of the last beat, into ``out_err``'s gate
+   * - ``spare_g27_buf_4_0``, ``spare_g24_buf_4_0``, ``spare_g29_buf_2_0``, ``spare_g39_buf_4_0``, ``spare_g46_buf_4_0``
+     - repeaters of ``EVICT_ERR`` from the control block to the output stage, 1,497 µm
+   * - ``spare_g21_buf_4_0``, ``spare_g21_buf_2_0``
+     - repeaters of the two contexts' evicted flags, 691 and 700 µm
+
+After the change 138 spare cells, tie cells included, remain in the nine groups used, and the other 85 groups are untouched. Scan chain 0 holds 887 flip-flops in release 1.4, so a shift of the longest chain takes 887 cycles (35.5 µs).
+
 Views
 -----
 
