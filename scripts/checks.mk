@@ -102,9 +102,10 @@ check-reset-bad: $(RTL_PACKAGE) $(RTL_UNITS) tests/cases/reset_bad.patch
 	$(check_sim_tools)
 	@rm -rf $(reset_dir)/bad
 	@mkdir -p $(reset_dir)/bad
-	@cp -r rtl $(reset_dir)/bad/rtl
+	@cp -r $(dir $(RTL_PACKAGE)) $(reset_dir)/bad/rtl
 	patch -s -p1 -d $(reset_dir)/bad/rtl < tests/cases/reset_bad.patch
-	@$(call check_list,$(reset_dir)/bad/rtl.f,$(subst rtl/,$(reset_dir)/bad/rtl/,$(check_rtl_models)) tb/evb_reset_tb.sv)
+	@$(call check_list,$(reset_dir)/bad/rtl.f,$(subst $(dir $(RTL_PACKAGE)),$(reset_dir)/bad/rtl/,$(check_rtl_models)) \
+	  tb/evb_reset_tb.sv)
 	@if $(call sim_run,$(reset_dir)/bad/rtl.f,evb_reset_tb,$(reset_dir)/bad/rtl.log); then \
 	  echo "the reset check passed RTL without the reset of mbist_done"; exit 1; fi
 	@grep -E '^(ERROR|reset check)' $(reset_dir)/bad/rtl.log
