@@ -85,3 +85,35 @@ The last layout (9bfc84d) uses 15 spare cells and changes 40 nets: 20 of the new
      - +0.226 ns
 
 The sign-off of the last layout (``--out build/signoff/evict_try3``) passed frozen with 0 cells added, removed, resized or moved and 40 nets rerouted, equiv and rtl against the resynthesized patched RTL, structure, crossings, placement, grid, routing, antenna, parasitics, electrical, corners, slack, clocks, power, IR drop, DRC with the main rules on the GDS with its fill drawn again, and LVS. Its figures equal release 1.3's r36 within a few picoseconds: setup +0.833 ns at slow, hold +0.239 / +0.124 / +0.036 ns at slow, typical and fast (r36: +0.245 / +0.124 / +0.036), register skew 173 ps, power 37.23 mW, IR drop 4.76 mV. The worst path through the change at slow, in the flow's timer, runs from ``u_control.access_addr[11]`` through the ``CTRL`` decode and the read-back term (``spare_g60_a21oi_1_0``, 0.59 ns into a 336 µm wire, and ``spare_g42_inv_1_1``) into ``u_control.hs_rdata[1]``, with +3.08 ns of slack. The worst hold path through the change at fast starts at the new register and has +0.23 ns.
+
+Base record
+-----------
+
+``eco/evb_base_layers.txt`` records the 11 base layers of release 1.3's GDS, written by ``make evict-base`` (``scripts/layer_record.py``, 80 to 90 s with four threads). Release 1.3 rebuilt from its commit with four threads gives the same record, byte for byte, as the build of r36's commit, whose layout had been routed with eight. A copy of the rebuilt GDS with the lowest, leftmost ``sg13g2_nand2_1`` moved by one site (0.48 µm, ``make evict-base-bad``) changes 4 of the 11 lines, and the sign-off's rebuilt check, run once against that record with a configuration of its own, fails:
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 1 items passed, 0 s
+           fail eco/evb_base_layers.txt: differs from build/evict/base/moved/evb_base_layers.txt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - base layer
+     - release 1.3
+     - one cell moved by a site
+   * - Activ.drawing, shapes
+     - 742,911
+     - 742,912
+   * - GatPoly.drawing, shapes
+     - 1,591,567
+     - 1,591,567 (digest changed)
+   * - Cont.drawing, shapes
+     - 7,836,894
+     - 7,836,893
+   * - pSD.drawing, shapes
+     - 44,141
+     - 44,143
+
+With the record of the rebuilt base the same check passes. NWell and prBoundary merge into the rows and the die outline, so they do not show such a move, which the four device layers do. ``make evict-masks-cases`` requires an empty mask list for release 1.3 against itself and Activ, Cont, GatPoly, Metal1 and pSD for the moved copy, and got both.
