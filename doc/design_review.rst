@@ -201,12 +201,12 @@ EVICT_ERR on the metal layers
      - The output term took an evicted flag that is not the sent event's own. While the output stage prepares the next event in the other context, the last beat of a complete event could carry that event's eviction, and an evicted event could leave without it.
      - high
      - The flag of the event whose last beat is formed, on both legs: the payload error and the evicted flag are each selected by the beat select.
-     - ``aging``, complete and evicted events alternating in a stalled queue, ``out_err`` of each last beat; release 1.4 sign-off run (equivalence)
+     - ``aging``, complete and evicted events alternating in a stalled queue, ``out_err`` of each last beat, on the RTL and on the final netlist (the sign-off's gate-level runs); run r38 (equivalence)
    * - E2
      - The frozen check compared release 1.4 with release 1.3 rebuilt from its commit, so a rebuild that differed from the released masks would let a change to the base pass.
      - high
      - A committed record of release 1.3's base layers (a digest of each base layer of the GDS) is compared by the rebuilt check, which was shown once to fail on a base moved by one site.
-     - release 1.4 sign-off run (frozen, rebuilt)
+     - ``make evict-base-bad`` and run r37 (the rebuilt check fails on a base with one cell moved by a site); run r38 (frozen, rebuilt)
    * - E3
      - The plan claimed that a board reading only ``out_err`` sees every incomplete event, but a complete event with an overflow fragment is not evicted and keeps ``out_err`` low.
      - medium
@@ -216,32 +216,32 @@ EVICT_ERR on the metal layers
      - The new register took the nearest leaf of the spare-cell list, which is behind a counter's clock gate, so a ``CTRL`` write made while that gate is off would be lost.
      - medium
      - The clock is found by query, ``AGE_ENABLE``'s leaf, and the script stops unless only buffers and inverters lie between it and ``core_clk``.
-     - the layout script's walk to ``core_clk``; ``registers``, ``CTRL`` written while every counter's gate is closed; release 1.4 sign-off run (clocks, slack)
+     - the layout script's walk to ``core_clk``; ``registers``, ``CTRL`` written while every counter's gate is closed, on the RTL and on the final netlist (the sign-off's gate-level runs); run r38 (clocks, slack)
    * - M1
      - The held nets were stated as those within 50 µm of the change's cells, while the bound of 36 counted nine free neighbours that this rule does not give, so the frozen check's bound did not follow from the rule.
      - medium
      - The held set is stated as the script builds it, every other net whose wiring comes within 50 µm of a changed net's pins. Spares with clear outputs leave no neighbour free, so the bound is the changed nets, now 40.
-     - release 1.4 sign-off run (frozen)
+     - run r38 (frozen)
    * - M2
      - Only the long ``EVICT_ERR`` net's slew was estimated. The flags, the flag select and the read-back had no length, and the first layout had a 430 µm NAND output at 1.41 ns against the 1.04 ns limit.
      - medium
      - Spare buffers by the repeater rule, the routed length of every long segment, and no pin over 1.04 ns at slow on the layout.
-     - the flow's max-slew report; release 1.4 sign-off run (electrical)
+     - the flow's max-slew report; run r38 (electrical)
    * - M3
      - The beat select's new load was named by place, not by a rule that the script can follow, and the fanout of the nets that gain a load was given for the register's nets alone.
      - low
      - The copy of the beat select with the fewest loads, never the register's own output. Every net that gains a load keeps eight or fewer, and the script stops otherwise.
-     - the layout script's fanout check; release 1.4 sign-off run (electrical)
+     - the layout script's fanout check; run r38 (electrical)
    * - M4
      - The spare cells' pins and polarities were not given. The output term's input was an error select of unstated polarity, and the flags' order on the multiplexer depends on whether the select's copy is inverted.
      - medium
      - A table gives every spare used with its pins and the sense of its output. The flags are swapped on an inverted copy.
-     - ``aging``, ``EVICT_ERR`` set and clear with and without payload errors; release 1.4 sign-off run (equivalence)
+     - ``aging``, ``EVICT_ERR`` set and clear with and without payload errors; run r38 (equivalence)
    * - M5
      - The spares were chosen by hand, by group, so that no free neighbour was a clock, reset or scan-enable net, a rule that the script cannot repeat.
      - low
      - Each spare is the nearest of its kind to the centre of what it connects whose output no other wire crosses on Metal2 within one track, tie nets excepted.
-     - the layout run's report (one tie net left free, its wiring unchanged); release 1.4 sign-off run (frozen)
+     - the layout run's report (one tie net left free, its wiring unchanged); run r38 (frozen)
    * - M6
      - What a master sees during a fabric reset and in the first two ``fab_clk`` cycles after it was not stated. Release 1.3 behaves the same.
      - low
@@ -276,4 +276,4 @@ EVICT_ERR on the metal layers
      - The metal-only premise was stated but tied to no check.
      - medium
      - The sign-off's frozen check (cells, places, base layers, pins, outline) and the committed record of release 1.3's base layers, compared by its rebuilt check.
-     - release 1.4 sign-off run (frozen, rebuilt)
+     - run r38 (frozen, rebuilt)
