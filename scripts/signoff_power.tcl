@@ -35,17 +35,24 @@ if {$status ne "pass"} {
 }
 
 # The report keeps each input's digest by its path in the checkout, so a figure of another layout is refused.
+# A change's report also names its start layout, so the layout's own path is taken before a name alone.
 set layout ""
+set named {}
 if {[dict exists $report inputs]} {
   dict for {path digest} [dict get $report inputs] {
-    if {[file tail $path] eq [file tail $def_file]} {
+    if {$path eq $def_file} {
       set layout $path
       set layout_digest $digest
+    } elseif {[file tail $path] eq [file tail $def_file]} {
+      lappend named $path $digest
     }
   }
 }
+if {$layout eq "" && [llength $named] == 2} {
+  lassign $named layout layout_digest
+}
 if {$layout eq ""} {
-  fail "$report_file names no layout called [file tail $def_file] among its inputs"
+  fail "$report_file names no layout at $def_file, and not one alone called [file tail $def_file], among its inputs"
 }
 set def_digest [lindex [exec sha256sum $def_file] 0]
 if {$def_digest ne $layout_digest} {
