@@ -117,3 +117,37 @@ Base record
      - 44,143
 
 With the record of the rebuilt base the same check passes. NWell and prBoundary merge into the rows and the die outline, so they do not show such a move, which the four device layers do. ``make evict-masks-cases`` requires an empty mask list for release 1.3 against itself and Activ, Cont, GatPoly, Metal1 and pSD for the moved copy, and got both.
+
+Testbench of release 1.4
+------------------------
+
+The testbench and reference model of release 1.4 are the testbench hunks of ``eco/evict_err.patch`` (merged at 4bac614). The twelve runs stay twelve and take 12.5 s in Verilator (release 1.3's bench: 12.45 s). ``make evict-function`` on the patched copy passed with line coverage 98.5% (1,238 of 1,257) and branch coverage 98.2% (492 of 501), and mutants 26 of 30 caught over all modules and 18 of 20 in the control logic. The survivors are release 1.3's six (r07). The draw held no mutant of the ``EVICT_ERR`` logic, so these were put into a copy of the patched RTL by hand and run in the simulator. The testbench caught each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - mutant
+     - caught by
+   * - ``out_err`` takes the other context's evicted flag
+     - ``aging``, ``collide``
+   * - ``EVICT_ERR`` read live at the output, so a held beat changes
+     - ``aging``
+   * - ``out_err`` on beats that are not the last
+     - ``aging``
+   * - overflow taken as evicted
+     - ``bank_full``
+   * - the bit's effect delayed by 12 cycles
+     - ``aging``
+   * - reset value 1
+     - ``registers``, ``resets``, ``mbist``
+   * - no reset
+     - ``registers``, ``resets``, ``mbist``
+   * - written from write data bit 0
+     - ``collide``, ``aging``, ``registers``, ``mbist``
+   * - missing from the ``CTRL`` read value
+     - ``collide``, ``aging``, ``bank_full``, ``registers``, ``resets``, ``mbist``
+   * - cleared by the self-test
+     - ``mbist``
+
+A delay of 3 cycles in the bit's effect passes, because it still lands inside the window that the interface allows for a ``CTRL`` write. Against release 1.3's RTL the patched testbench fails six runs (``collide``, ``aging``, ``registers``, ``resets``, ``mbist``, ``bank_full``) on the new ``out_err`` and ``CTRL`` read-back checks, and passes the other six.

@@ -4,43 +4,74 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r36, release 1.3: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between.
+The routed design of run r38, release 1.4: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between. Release 1.4's change lies in the metal above 15 of those spare cells.
 
 ## Targets and results
 
-This commit is release 1.3, which lays spare cells into the base layers and restores the wire margin of the output path. Its layout and the figures below come from run r36, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 918be72, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, set the timing ECO's setup margin to the fill's cost measured in r36 (3325c2c), and fold repeated code of the parasitics, the spare cells' stage and the views' read-back into shared procedures (b313f33, c2c67e7, 4a5be74). Rebuilt at 3325c2c and at c2c67e7, the layout's DEF and netlist come out the same as the release's, and its GDS differs only in header dates. The release is built by `make signoff` from this checkout alone, release 1.2 from its own commit, 8a0f057, and release 1.1 from ac6b790.
+This commit is release 1.4, which adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
-The whole sign-off of r36 gives **SIGNOFF PASS**: 29 checks pass, the lock check among them, with the kit's main DRC rules on the filled GDS and the spare cells in the layout. The kit's extra rules ran on the same GDS in a run of their own and found nothing. The sign-off command's release bars (`signoff run --release`) pass with 30 items on the same build, with the record check against `runs/signoff.csv`. The kit's density rules run on the same GDS in the configuration variant `evb-density` (`make signoff-density`), because their global windows and TopMetal2 belong to the chip. Every density rule passes there except the global TopMetal2 density (TM2.c, 25%), which stands open in `signoff/pending` as the chip's: the block draws nothing on TopMetal2, and the chip's trunks and fill must bring that layer to its density. Every own check passes: scan shift, four-state reset, gate-level MBIST, MBIST status, the clock check with its bound on routed utilization, MBIST power, current density, the spare cells' reach, and the views' read-back with 686 checks, the spare-cell list among them. Each own check also failed on its bad input in the same run (`make check-cases`). Release 1.3 is therefore **signed off** at the specification's targets.
+Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 30 checks, the record check against r36's figures among them. Release 1.4's passes S14_COUNT: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The sign-off's release bars (`signoff run --release`) pass for both configurations, the kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.4 | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r36 (testbench `workload`) |
-| fragments dropped at peak load | 0 | 0 | r36 |
-| latency without contention | 14 cycles or fewer | 14 | r36 (testbench `latency`) |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.833 ns (func, mbist), +16.55 ns (shift) | r36 |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r36 |
-| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.245 ns slow, +0.124 ns typical, +0.036 ns fast, in every mode | r36 |
-| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r36 |
-| registers' clock slew at typical | 150 ps at most (sign-off) | 127 ps | r36 |
-| setup with 10% more wire capacitance | at most 0.15 ns lost at slow (release aim) | +0.816 to +0.689 ns, 0.127 ns lost, in the flow's timer | r36 (`make wire-margin`) |
-| setup with the fill's capacitance | at most 0.15 ns lost at slow (release aim) | +0.673 ns with the fill floating and +0.655 ns with it grounded, against +0.809 ns without it (0.136 and 0.154 ns lost), in the flow's timer on the sign-off's extraction | r36 (`make fill-capacitance`) |
-| register skew at slow | under 200 ps (plan) | 173 ps in the sign-off's clock_skew_ns, 169 ps in the own clock check | r36 |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.885 to 0.933 ns | r36 (own clock check) |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r36 |
-| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 52.2% after placement and repair, 53.6% routed (clock check's bound 54%) | r05, r36 |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 38,023 synthesized, 56,894 placed | r36 |
-| spare cells | about 1 to 1.5% of the cell area, every register within about 150 µm of a group (release aim) | 94 groups, 1,598 cells, 19,443 µm² (1.5% of the routed cells); every register within 143.5 µm | r36 (`make check-spare-reach`) |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; no global-route edge short of tracks | r36 |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r36 |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.40% (4.76 mV) at 37.22 mW in the sign-off; 0.58% (7.01 mV) in the own grid report at 46.52 mW, 1.25 times the sign-off's power of the workload | r36 |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 40% of that share and worst via 11% on the sign-off's currents (own check); 30% and 12% in the own grid report | r36 |
-| MBIST power | below the workload's | 24.9 mW at most per macro window against 37.22 mW | r36 |
-| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r36 |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 686 checks | r36 |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r38 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r38 |
+| latency without contention | 14 cycles or fewer | 14 | r38 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | S14_SETUP ns (func, mbist), S14_SHIFT ns (shift) | r38 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r38 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | S14_HOLD, in every mode | r38 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r38 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | S14_SLEW ps | r38 |
+| register skew at slow | under 200 ps (plan) | S14_SKEW ps in the sign-off's clock_skew_ns, S14_OWNSKEW ps in the own clock check | r38 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | S14_ADVANCE ns | r38 (own clock check) |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r38 |
+| outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.6% routed, release 1.3's cells | r05, r36, r38 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 56,894 placed, as in release 1.3; 38,407 in the resynthesized patched RTL | r38 |
+| change on the metal layers | no cell added, removed, resized or moved; base layers as released | 0, 0, 0, 0; 40 nets rerouted (bound 40); base layers equal to the committed record | r38 (frozen, rebuilt) |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; the change stays on Metal2 to Metal5 | r38 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r38 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | S14_IR | r38 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | S14_CURRENT | r38 |
+| MBIST power | below the workload's | S14_MBIST | r38 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r38 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views` for each release, with the spare-cell list; release 1.4's read-back passes S14_VIEWS checks | r38 |
 
-## Changes since release 1.2
+## Release 1.4
 
-Release 1.3 lays spare cells into the base layers for changes on the metal layers alone, and restores the wire margin of the output path. The RTL, the outline, the testbench and the locked limits are unchanged (runs r32 to r36).
+`EVICT_ERR` is a read-write bit of `CTRL`, reset to 0 by `core_rst_n` alone and kept through the self-test like `AGE_ENABLE` (*Event builder interface*, sections Event output and Registers). The output stage takes the evicted flag of the event whose last beat it forms, from the same context as that event's payload error, so a complete event next to an evicted one never takes its flag. A complete event with an overflow fragment keeps `out_err` low, and its overflow stays in the header's overflow mask. A `CTRL` write changes the bit at one `core_clk` edge between the write's address phase and the end of its data phase, and `out_err` never changes while `out_ready` holds a beat.
+
+The change is made as it would be after the base masks: the released RTL, testbench and scripts stay as they are, and release 1.3 is rebuilt exactly.
+
+- `eco/evict_err.patch` holds the RTL and testbench change. `make evict-source` applies it to a copy in `build/evict/src/`, which is synthesized for the equivalence check. The testbench keeps its twelve runs and checks the cases of *Design review*, rows E1 to E4 and M1 to M12.
+- `flow/evict_eco.tcl` makes the change on a copy of release 1.3's routed database (run r37). It finds every base net it uses by query and checks its fan-in, maps the new logic onto the nearest free spare cells whose outputs no wire crosses, puts spare buffers on connections longer than 450 µm, and keeps every net at eight loads or fewer. The new register takes `AGE_ENABLE`'s clock leaf, behind no clock gate, its core reset and scan-enable nets, and follows it in scan chain 0. Only the changed nets are routed again, with every other net near them held, and TopMetal1 is left as it was. The GDS fill is drawn again around the new wires.
+- `signoff/evb-evict.toml` is the change's sign-off: the locked limits, a `[frozen]` table whose start is release 1.3's routed layout, goals of 0 cells added, removed, resized and moved and at most 40 nets rerouted, and the rebuilt check of release 1.3's base layers against `eco/evb_base_layers.txt`, which was shown once to fail on a base with one cell moved by a site (r37).
+- `make evict-masks` compares both releases' GDS layer by layer. The masks to remake are Via1 to Via4 and Metal2 to Metal5, with their fill (*Integration notes*, section Release 1.4).
+
+![the change](runs/evict_change.png)
+
+The change in run r38: wiring that differs from release 1.3 in red over the layout, the 15 spare cells used outlined in blue, the control block's registers at the west (left) and the output stage at the south centre. `runs/evict_change_zoom.png` shows the new register's group.
+
+| figure (r36 → r38) | release 1.3 | release 1.4 |
+|---|---|---|
+| setup slack at slow and fast (sign-off, func) | +0.833, +2.707 ns | S14_SETUP, S14_SETUPFAST ns |
+| hold slack at slow, typical and fast (sign-off, func) | +0.245, +0.124, +0.036 ns | S14_HOLD |
+| worst slack through the change, setup at slow | \- | S14_PATHSETUP ns (read-back of `CTRL`, flow's timer) |
+| worst slack through the change, hold at fast | \- | S14_PATHHOLD ns (flow's timer) |
+| register skew, sign-off | 173 ps | S14_SKEW ps |
+| power, sign-off's engine | 37.22 mW | S14_POWER mW |
+| power, router's engine | 29.68 mW | S14_ROUTERPOWER mW |
+| spare cells used | none of 1,598 | 15, in 9 groups |
+| nets rerouted | \- | 40 (20 of the new logic, 7 repeater outputs, 13 tie nets), bound 40 |
+| cells added, removed, resized, moved | \- | 0, 0, 0, 0 |
+| masks that differ | \- | 8 (Via1 to Via4, Metal2 to Metal5) |
+| DRC markers, main and extra rules | 0 | 0 |
+| scan chain 0 | 886 flip-flops | 887 |
+
+Power figures are the workload's at the typical corner, from `make power-reports` on each release's build.
+
+## Release 1.3, the base
+
+These are release 1.3's changes and figures, of run r36, and remain those of release 1.4's base layers. Release 1.3 lays spare cells into the base layers for changes on the metal layers alone, and restores the wire margin of the output path. The RTL, the outline, the testbench and the locked limits are unchanged (runs r32 to r36).
 
 - 94 groups of spare cells stand on a staggered grid over the logic band, with a further group at the registers of each of 13 units and one beside any register still farther than 145 µm. Each holds a scan flip-flop of the registers' kind, two-input NAND and NOR gates, inverters, an AND-OR and an OR-AND gate, a multiplexer, an XOR gate, two buffers and four tie cells. They are placed fixed and dont_touch before repair, with every input tied low, the flip-flops' clocks included, and every output open (runs r34, r35). `make check-spare-reach` measures the distance from every register to its nearest group on the routed layout, `make views` writes the spare-cell list, and the views' read-back checks it against the layout and against the placement of the repair stage.
 - A metal-only connection of a spare buffer, routed incrementally on a copy of the routed database with the other wires held, passes the sign-off's frozen check of the base layers with no cell added, removed, resized or moved (`make spare-trial`, runs r33 and r36).
@@ -116,7 +147,7 @@ Power figures are the workload's at the typical corner, from `make power-reports
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's and the timing models' read-back, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
+The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's, the timing models' and the spare-cell list's read-back, equivalence of the stitched netlist with the RTL, the early sign-off of the placed design in every mode, and the testbench, coverage and mutant checks of release 1.4 on the patched copy of the RTL (`make evict-function`).
 
 | target | what it does |
 |---|---|
@@ -134,8 +165,15 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make network-report` | area, cells and workload power by class of the clock network and the repair cells, the register tree's levels and leaves, clock slews and utilization, of a routed build with its sign-off run (`NETWORK_BUILD=`, `NETWORK_RUN=`) |
 | `make spare-trial` | a metal-only connection of a spare buffer on a copy of the routed database, in `SPARE_TRIAL_DIR`; no part of the release's layout |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
-| `make signoff-density` | the kit's density rules on the same GDS, in the sign-off variant `evb-density` |
+| `make signoff` | for release 1.3 and then release 1.4: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
+| `make signoff-density` | the kit's density rules on both releases' GDS, in the sign-off variants `evb-density` and `evb-evict-density` |
+| `make evict-source` | release 1.4's patch applied to a copy of the RTL and testbench in `build/evict/src/` |
+| `make evict-bench`, `make evict-function` | the sign-off's testbench checks on the patched copy, and with coverage and mutants |
+| `make evict-layout` | release 1.4: the patched RTL synthesized, the change made on a copy of release 1.3's routed database, its final views, GDS and picture in `build/evict/pnr/` |
+| `make evict-signoff` | release 1.4's views, pictures, base record and mask list, its sign-off run, own checks and read-back |
+| `make evict-base`, `make evict-base-bad` | the record of release 1.3's base layers from the rebuilt GDS, and its failing case with one cell moved by a site |
+| `make evict-masks`, `make evict-masks-cases` | the layers that differ between release 1.3's and release 1.4's GDS, and the comparison's failing cases |
+| `make evict-power-reports`, `make evict-network-report` | the grid, power and network reports of release 1.4's build |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
 
@@ -157,8 +195,11 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
 - Hold at fast is +0.036 ns in the sign-off, because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
-- The spare cells' outputs were open when the block was routed, so other wires may cross their pins. The router had to leave one such net free to reach a spare buffer's output in the trial (runs r33 and r36), and a later change may move a neighbour, which the frozen check counts among the rerouted nets but no check bounds. For 94 spare flip-flops the nearest register-tree leaf with room for one more sink lies 24 µm away in the median and 533 µm at most, but every such nearest leaf is behind a clock gate. The nearest free-running leaf is 104 µm away in the median and 702 µm at most, so a change that needs an ungated clock may need a spare buffer on the way.
-- The review of the spare cells (*Design review*, S1 to S7) changed the procedure for using them, not the layout. The spare-cell list gives each leaf's clock, sinks and distance, but not its arrival in the skew window, nor the reset and scan-enable nets that can take one more load, so a change finds those in its own timing and electrical checks (S1, S2). No GDS has been written for a metal-only change, so the kit's DRC on redrawn metal fill around new wires is untried (S5).
+- The spare cells' outputs were open when the block was routed, so other wires cross some of their pins. Release 1.4 took only spares whose outputs no wire crosses, and left one of their own tie nets free, which kept its wiring (run r37). A later change that needs a spare under another net must let the router move that net, and the frozen check's bound must count it. The spare-cell list gives each spare flip-flop's nearest leaves, but not their arrival in the skew window, nor the reset and scan-enable nets that can take one more load (*Design review*, S1 and S2). Release 1.4 found those by query and by its own timing and electrical checks.
+- Release 1.4's testbench leaves gaps that *Design review* lists (M6, M7, M10, M11): no test reads data during a fabric reset, the bound on a fabric reset during a `CTRL` write is not measured, no case races a completing header against an eviction with `EVICT_ERR` set, and the self-test's entry and exit edges are not checked. At the ports a `CTRL` write takes about 11 `core_clk` edges from its address phase to the end of its data phase and the bit changes about 8 edges in, so a change that delayed the bit by up to about 3 cycles would still fall inside the allowed window and pass the testbench.
+- The sign-off's mutant draw on the patched RTL held no mutant in the `EVICT_ERR` logic (26 of 30 caught, the six survivors of release 1.3). Ten mutants of that logic were put in by hand in the simulator, and the testbench caught each (run r37 lists them).
+- The change's repeaters are the spare buffers that exist, so its long connections are not straight: `EVICT_ERR` runs 1,497 µm from the control block in five buffers, first south then east, and its slack is +3.08 ns at slow (run r37). The bound of 40 rerouted nets is the count of this change on this base; a change on another base counts its own.
+- The frozen check keeps TopVia1 and TopMetal1 and reads a change on Metal1 where new Via1 cuts land on cell pins, although the Metal1 mask itself is unchanged (`make evict-masks`, run r38).
 - The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r36, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
