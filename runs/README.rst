@@ -377,6 +377,26 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0 (TM2.c in the density variant)
      - 1.281 cells, 5.160 core
      - `r36_release.rst`_
+   * - r37
+     - cfdf3c1 to 9bfc84d
+     - release 1.4's change on a copy of r36's routed layout: base nets by query, frozen layers, clear spare outputs, repeaters; base record and its failing case
+     - +0.833
+     - 0
+     - +0.036
+     - \-
+     - 0
+     - 1.281 cells, 5.160 core
+     - `r37_evict_eco.rst`_
+   * - r38
+     - e2e183e
+     - releases 1.3 and 1.4: make signoff from a clean checkout for both, release bars, extra rules and density variant of release 1.4, views, power and network reports of release 1.4
+     - +0.833
+     - 0
+     - +0.036
+     - 0 edges
+     - 0 (TM2.c in the density variants)
+     - 1.281 cells, 5.160 core
+     - `r38_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -414,7 +434,9 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r34_spare_cells.rst: r34_spare_cells.rst
 .. _r35_wire_margin.rst: r35_wire_margin.rst
 .. _r36_release.rst: r36_release.rst
+.. _r37_evict_eco.rst: r37_evict_eco.rst
+.. _r38_release.rst: r38_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r36, release 1.3, drawn by ``make pnr-routed-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r38, release 1.4, drawn by ``make pnr-routed-picture`` on release 1.4's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of r36, written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with it.
+``signoff.csv`` holds the main figures of release 1.3 (``evb``, of r36, which r38 wrote again unchanged) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.

@@ -16,3 +16,20 @@ evb,setup_slack_ns,0.83342
 evb,synth_cells,38023
 evb,timed_endpoints,127770
 evb,wire_length_um,4.61168e+06
+evb-evict,bench_cycles,28784
+evb-evict,bench_latency_cycles,14
+evb-evict,bench_workload_beats_per_kcycle,785
+evb-evict,bench_workload_dropped,0
+evb-evict,cell_area_um2,1.28128e+06
+evb-evict,core_area_um2,5.15955e+06
+evb-evict,die_area_um2,5.2394e+06
+evb-evict,excepted_endpoints,27192
+evb-evict,exceptions,10
+evb-evict,hold_slack_ns,0.036309
+evb-evict,max_delays_ns,72.4995
+evb-evict,period_ns,8.333
+evb-evict,power_mw,37.2285
+evb-evict,setup_slack_ns,0.833318
+evb-evict,synth_cells,38407
+evb-evict,timed_endpoints,127779
+evb-evict,wire_length_um,4.61631e+06
