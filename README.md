@@ -10,31 +10,31 @@ The routed design of run r38, release 1.4: the eight fragment banks in two rows 
 
 This commit is release 1.4, which adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
-Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 30 checks, the record check against r36's figures among them. Release 1.4's passes S14_COUNT: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The sign-off's release bars (`signoff run --release`) pass for both configurations, the kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
+Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its layout equal to r36's, and with its record check against r36's figures the release bars (`signoff run --release`) pass 30. Release 1.4's passes 31: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Its record check had nothing to compare with, because that run wrote release 1.4's first record, and the release bars of the same build then compared with it. In r38's `make signoff` the first run of release 1.4's sign-off was stopped by the machine's memory limit while two other sign-off runs of the same build ran beside it, so `make evict-signoff SIGNOFF_FLAGS=--record` ran it again in the same build, alone, with the own checks after it; the record (*runs/r38_release.rst*) gives both. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
 
 | target | specification | release 1.4 | run, commit |
 |---|---|---|---|
 | sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r38 (testbench `workload`) |
 | fragments dropped at peak load | 0 | 0 | r38 |
 | latency without contention | 14 cycles or fewer | 14 | r38 (testbench `latency`) |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | S14_SETUP ns (func, mbist), S14_SHIFT ns (shift) | r38 |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.833 ns (func, mbist), +16.54 ns (shift) | r38 |
 | fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r38 |
-| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | S14_HOLD, in every mode | r38 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.239 ns slow, +0.124 ns typical, +0.036 ns fast, in every mode | r38 |
 | data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r38 |
-| registers' clock slew at typical | 150 ps at most (sign-off) | S14_SLEW ps | r38 |
-| register skew at slow | under 200 ps (plan) | S14_SKEW ps in the sign-off's clock_skew_ns, S14_OWNSKEW ps in the own clock check | r38 |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | S14_ADVANCE ns | r38 (own clock check) |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 127 ps | r38 |
+| register skew at slow | under 200 ps (plan) | 173 ps in the sign-off's clock_skew_ns, 168 ps in the own clock check | r38 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.885 to 0.933 ns | r38 (own clock check) |
 | port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r38 |
 | outline | 3:1 at 52% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.6% routed, release 1.3's cells | r05, r36, r38 |
 | instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 56,894 placed, as in release 1.3; 38,407 in the resynthesized patched RTL | r38 |
 | change on the metal layers | no cell added, removed, resized or moved; base layers as released | 0, 0, 0, 0; 40 nets rerouted (bound 40); base layers equal to the committed record | r38 (frozen, rebuilt) |
 | routing layers | Metal1 to TopMetal1 | nothing above TopMetal1; the change stays on Metal2 to Metal5 | r38 |
 | supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r38 |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | S14_IR | r38 |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | S14_CURRENT | r38 |
-| MBIST power | below the workload's | S14_MBIST | r38 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.40% (4.76 mV) at 37.23 mW in the sign-off; 0.58% (7.01 mV) in the own grid report at 46.54 mW, 1.25 times the sign-off's power of the workload | r38 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 40% of that share and worst via 11% on the sign-off's currents (own check); 30% and 12% in the own grid report | r38 |
+| MBIST power | below the workload's | 24.9 mW at most per macro window against 37.23 mW | r38 |
 | DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r38 |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views` for each release, with the spare-cell list; release 1.4's read-back passes S14_VIEWS checks | r38 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views` for each release, with the spare-cell list; release 1.4's read-back passes 687 checks | r38 |
 
 ## Release 1.4
 
@@ -53,13 +53,13 @@ The change in run r38: wiring that differs from release 1.3 in red over the layo
 
 | figure (r36 → r38) | release 1.3 | release 1.4 |
 |---|---|---|
-| setup slack at slow and fast (sign-off, func) | +0.833, +2.707 ns | S14_SETUP, S14_SETUPFAST ns |
-| hold slack at slow, typical and fast (sign-off, func) | +0.245, +0.124, +0.036 ns | S14_HOLD |
-| worst slack through the change, setup at slow | \- | S14_PATHSETUP ns (read-back of `CTRL`, flow's timer) |
-| worst slack through the change, hold at fast | \- | S14_PATHHOLD ns (flow's timer) |
-| register skew, sign-off | 173 ps | S14_SKEW ps |
-| power, sign-off's engine | 37.22 mW | S14_POWER mW |
-| power, router's engine | 29.68 mW | S14_ROUTERPOWER mW |
+| setup slack at slow and fast (sign-off, func) | +0.833, +2.707 ns | +0.833, +2.707 ns |
+| hold slack at slow, typical and fast (sign-off, func) | +0.245, +0.124, +0.036 ns | +0.239 ns slow, +0.124 ns typical, +0.036 ns fast |
+| worst slack through the change, setup at slow | \- | +3.08 ns (read-back of `CTRL`, flow's timer) |
+| worst slack through the change, hold at fast | \- | +0.23 ns (flow's timer) |
+| register skew, sign-off | 173 ps | 173 ps |
+| power, sign-off's engine | 37.22 mW | 37.23 mW |
+| power, router's engine | 29.68 mW | 29.69 mW |
 | spare cells used | none of 1,598 | 15, in 9 groups |
 | nets rerouted | \- | 40 (20 of the new logic, 7 repeater outputs, 13 tie nets), bound 40 |
 | cells added, removed, resized, moved | \- | 0, 0, 0, 0 |
