@@ -497,24 +497,10 @@ foreach name $used {
     }
   }
 }
-set freed {}
-set held [hold_nets $windows $frees $changed]
-puts "evict eco: [llength $held] nets held, free over spare outputs: [string map {\\ {}} $freed]"
 
-# route
-# Cells, fill and diodes stay as they are, so antenna faults are reported and not repaired.
-set drc_report $reports_dir/eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-release_nets $held
-set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^violation type:} [read $file]]
-  close $file
-}
+# route, with the other nets held
+lassign [route_held eco $windows $frees $changed] held markers antennas
+puts "evict eco: $held nets held, free over spare outputs: [string map {\\ {}} $freed]"
 check_placement -verbose
 set routed [clock seconds]
 save_stage eco
@@ -603,7 +589,7 @@ foreach span $spans {
 }
 lappend lines "evict eco: spare buffers [join $buffers { }]"
 lappend lines "evict eco: [$evict_reg getName] follows [$ctrl_reg getName] in scan chain $evict_chain"
-lappend lines "evict eco: nets held [llength $held], free over spare outputs [string map {\\ {}} $freed]"
+lappend lines "evict eco: nets held $held, free over spare outputs [string map {\\ {}} $freed]"
 lappend lines "evict eco: router $markers drc markers, $antennas antenna violations"
 lappend lines "evict eco: worst slack through the change: [join $slacks {, }]"
 lappend lines [format "evict eco: %d s to the routed database" [expr {$routed - $started}]]

@@ -78,3 +78,24 @@ proc release_nets {held} {
     $wire attach $net
   }
 }
+
+# Routes the changed nets with the other nets near them held, and gives the held count, the router's markers
+# and the antenna faults. Cells, fill and diodes stay as they are, so antenna faults are reported and not
+# repaired. The nets left free over spare outputs are in ::freed.
+proc route_held {name windows frees skip} {
+  set ::freed {}
+  set held [hold_nets $windows $frees $skip]
+  set drc_report $::reports_dir/${name}_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration \
+    -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer -verbose 1
+  release_nets $held
+  set antennas [check_antennas -report_file $::reports_dir/${name}_antennas.rpt]
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  list [llength $held] $markers $antennas
+}

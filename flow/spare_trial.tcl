@@ -129,24 +129,10 @@ set window [list [expr {[tcl::mathfunc::min {*}[lmap box $window { lindex $box 0
 set pin [$spare_output getBBox]
 set pitch [dbu 0.48]
 set free [list [expr {[$pin xMin] - $pitch}] [$pin yMin] [expr {[$pin xMax] + $pitch}] [$pin yMax]]
-set freed {}
-set held [hold_nets [list $window] [list $free] $touched]
-puts "spare trial: [llength $held] nets held within [lmap value $window { microns $value }], free: $freed"
 
-# route
-# Cells, fill and diodes stay as they are, so antenna faults are reported and not repaired.
-set drc_report $reports_dir/spare_trial_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-release_nets $held
-set antennas [check_antennas -report_file $reports_dir/spare_trial_antennas.rpt]
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^violation type:} [read $file]]
-  close $file
-}
+# route, with the other nets held
+lassign [route_held spare_trial [list $window] [list $free] $touched] held markers antennas
+puts "spare trial: $held nets held within [lmap value $window { microns $value }], free: $freed"
 check_placement -verbose
 set routed [clock seconds]
 
@@ -193,7 +179,7 @@ lappend lines [format "other nets with changed wiring: %d, %.2f um before, %.2f 
 foreach name [lrange $rerouted 0 19] {
   lappend lines "  rerouted [string map {\\ {}} $name]"
 }
-lappend lines [format "nets held for the route: %d, left free over the spare's output: %s" [llength $held] \
+lappend lines [format "nets held for the route: %d, left free over the spare's output: %s" $held \
   [string map {\\ {}} $freed]]
 lappend lines "router: $markers drc markers, $antennas antenna violations"
 set slacks_after [pin_slacks $load_name/$load_pin]
