@@ -13,12 +13,17 @@ layer_record = $(PYTHON_EXE) $(LAYER_RECORD) --layer-names $(pnr_layer_names) --
 $(STAMPS)/evict_layer_record.sha: FORCE
 	@scripts/stamp $@ $(LAYER_RECORD) $(pnr_layer_names)
 
+# base layers of a GDS into the target
+define base_record
+@mkdir -p $(@D)
+@echo "evict: base layers of $(1)"
+@$(layer_record) --base --title "$(evict_base_title)" $(1) $@ 2> $(@D)/layer_record.log || \
+  { tail -n 20 $(@D)/layer_record.log; rm -f $@; exit 1; }
+endef
+
 # base layers of the rebuilt release 1.3
 $(EVICT_BASE_DIR)/evb_base_layers.txt: $(STAMPS)/evict_layer_record.sha $(PNR_DIR)/final.gds
-	@mkdir -p $(@D)
-	@echo "evict: base layers of $(PNR_DIR)/final.gds"
-	@$(layer_record) --base --title "$(evict_base_title)" $(PNR_DIR)/final.gds $@ 2> $(@D)/layer_record.log || \
-	  { tail -n 20 $(@D)/layer_record.log; rm -f $@; exit 1; }
+	$(call base_record,$(PNR_DIR)/final.gds)
 
 # Only for a new base. A normal run compares the committed record with the built one and never rewrites it.
 evict-base-commit: $(EVICT_BASE_DIR)/evb_base_layers.txt
@@ -38,9 +43,7 @@ $(evict_bad_dir)/moved.gds: $(STAMPS)/evict_move_cell.sha $(PNR_DIR)/final.gds
 	$(PYTHON_EXE) scripts/move_cell.py $(PNR_DIR)/final.gds $@
 
 $(evict_bad_dir)/evb_base_layers.txt: $(STAMPS)/evict_layer_record.sha $(evict_bad_dir)/moved.gds
-	@echo "evict: base layers of $(evict_bad_dir)/moved.gds"
-	@$(layer_record) --base --title "$(evict_base_title)" $(evict_bad_dir)/moved.gds $@ 2> $(@D)/layer_record.log || \
-	  { tail -n 20 $(@D)/layer_record.log; rm -f $@; exit 1; }
+	$(call base_record,$(evict_bad_dir)/moved.gds)
 
 evict-base-bad: $(evict_bad_dir)/evb_base_layers.txt
 	@if $(PYTHON_EXE) scripts/layer_diff.py --same $(EVICT_BASE_RECORD) $< $(evict_bad_dir)/base_layers.rpt; then \
