@@ -60,8 +60,9 @@ layers.sort()
 
 
 # Shapes are taken without their properties (the DEF's net names on the wires), so that touching wires of
-# two nets merge as they do on the mask. Layers are flattened before the merge. A deep region's merge can leave touching pieces of one polygon
-# apart in different cells, so the count and digest would follow the hierarchy and not the mask.
+# two nets merge as they do on the mask. Layers are flattened before the merge, because a deep region's merge
+# can leave touching pieces of one polygon apart in different cells, and the count and digest would then
+# follow the hierarchy and not the mask.
 # A polygon is taken as klayout writes it, hull and holes normalized, so its text depends on its shape
 # alone. The merge gives polygons in no defined order, so they are sorted by that text.
 def record(job):
