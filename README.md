@@ -8,7 +8,7 @@ The routed design of run r38, release 1.4: the eight fragment banks in two rows 
 
 ## Targets and results
 
-This commit is release 1.4, which adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), and fold the held-wire routing of the change and the spare trial into one procedure (2612e7e); rerun there, the change's DEF and report equal r38's and the spare trial's report equals r36's. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
+This commit is release 1.4, which adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
 Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its layout equal to r36's, and with its record check against r36's figures the release bars (`signoff run --release`) pass 30. Release 1.4's passes 31: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Its record check had nothing to compare with, because that run wrote release 1.4's first record, and the release bars of the same build then compared with it. In r38's `make signoff` the first run of release 1.4's sign-off was stopped by the machine's memory limit while two other sign-off runs of the same build ran beside it, so `make evict-signoff SIGNOFF_FLAGS=--record` ran it again in the same build, alone, with the own checks after it; the record (*runs/r38_release.rst*) gives both. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
 
