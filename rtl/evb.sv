@@ -192,6 +192,7 @@ module evb
 
   // configuration and counter events
   logic              age_enable;
+  logic              evict_err;
   logic [15:0]       age_tick;
   logic [AGE_W-1:0]  age_limit;
   logic [LINKS-1:0]  cnt_fragment;
@@ -509,6 +510,7 @@ module evb
     .out_err      (out_err),
     .out_link     (out_link),
     .out_ready    (out_ready),
+    .evict_err    (evict_err),
     .cnt_event_out(cnt_event_out)
   );
 
@@ -550,6 +552,7 @@ module evb
     .hs_ack         (hs_ack),
     .hs_rdata       (hs_rdata),
     .age_enable     (age_enable),
+    .evict_err      (evict_err),
     .age_tick       (age_tick),
     .age_limit      (age_limit),
     .cnt_fragment   (cnt_fragment),

@@ -15,6 +15,7 @@ module evb_control
 
   // configuration
   output logic              age_enable,
+  output logic              evict_err,
   output logic [15:0]       age_tick,
   output logic [AGE_W-1:0]  age_limit,
 
@@ -231,6 +232,14 @@ module evb_control
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_err <= 1'b0;
+    end else if (write_ctrl) begin
+      evict_err <= access_wdata[1];
+    end
+  end
+
   evb_clock_gate u_age_tick_gate (
     .clk        (clk),
     .enable     (write_age_tick || in_reset),
@@ -340,7 +349,7 @@ module evb_control
   always_comb begin
     read_value = '0;
     case (access_addr)
-      CTRL_WORD: read_value = 32'(age_enable);
+      CTRL_WORD: read_value = {30'd0, evict_err, age_enable};
       AGE_TICK_WORD: read_value = 32'(age_tick);
       AGE_LIMIT_WORD: read_value = 32'(age_limit);
       MBIST_WORD: read_value = {13'd0, mbist_running, mbist_fail, mbist_done, 4'd0, bist_fail};

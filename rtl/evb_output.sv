@@ -38,6 +38,9 @@ module evb_output
   output logic [2:0]                   out_link,
   input  logic                         out_ready,
 
+  // configuration
+  input  logic                         evict_err,
+
   output logic                         cnt_event_out
 );
 
@@ -632,7 +635,7 @@ module evb_output
       out_data <= beat_header ? header_beat : store_data;
       out_link <= beat_header ? 3'd0 : beat_link;
       out_last <= final_beat;
-      out_err <= final_beat & context_err[beat_sel];
+      out_err <= final_beat & (context_err[beat_sel] | (evict_err & context_evicted[beat_sel]));
       final_index <= context_index[beat_sel];
     end
   end

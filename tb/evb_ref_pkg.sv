@@ -232,12 +232,23 @@ package evb_ref_pkg;
     endfunction
   endclass
 
+  // edge n of core_clk is the rising edge before the falling edge that ends bench cycle n
   class ref_observed;
     logic [63:0] beats[$];
     logic [2:0] links[$];
     bit err_last;
     longint header_cycle;
     longint last_cycle;
+    longint last_edge;
+  endclass
+
+  // A CTRL write that changes EVICT_ERR. A last beat loaded at or before edge old_through takes the old value,
+  // one loaded at or after new_from the new value, and one between may take either.
+  class ref_evict_change;
+    bit old_value;
+    bit new_value;
+    longint old_through;
+    longint new_from;
   endclass
 
   class ref_entry;
@@ -291,6 +302,9 @@ package evb_ref_pkg;
     int age_tick;
     int age_limit;
     longint disabled_since;
+    bit evict_err;
+    ref_evict_change evict_changes[$];
+    longint judged_edge;
 
     bit verbose;
 
@@ -306,6 +320,8 @@ package evb_ref_pkg;
     int header_errors;
     int payload_errors;
     int overflows;
+    int evict_err_events;
+    int evict_err_either;
 
     function new();
       foreach (entries[i]) entries[i] = new();
@@ -332,6 +348,10 @@ package evb_ref_pkg;
       header_errors = 0;
       payload_errors = 0;
       overflows = 0;
+      evict_err_events = 0;
+      evict_err_either = 0;
+      evict_err = 0;
+      judged_edge = -1;
       foreach (verdict_count[i]) verdict_count[i] = 0;
       reset_config();
     endfunction
@@ -356,6 +376,36 @@ package evb_ref_pkg;
       age_enable = enable;
       age_tick = tick;
       age_limit = limit;
+    endfunction
+
+    function void write_evict_err(bit value, longint old_through, longint new_from);
+      ref_evict_change change;
+      if (value == evict_err) return;
+      if (old_through < judged_edge)
+        fail(old_through, $sformatf("bench: EVICT_ERR changed after edge %0d, but a last beat of edge %0d was judged",
+                                    old_through, judged_edge));
+      change = new();
+      change.old_value = evict_err;
+      change.new_value = value;
+      change.old_through = old_through;
+      change.new_from = new_from;
+      evict_changes.push_back(change);
+      evict_err = value;
+    endfunction
+
+    // EVICT_ERR at the edge that loaded a last beat, and whether a write in flight lets it take either value
+    function bit evict_err_at(longint loaded, output bit either);
+      bit value = 0;
+      either = 0;
+      foreach (evict_changes[i]) begin
+        if (loaded >= evict_changes[i].new_from) begin
+          value = evict_changes[i].new_value;
+        end else begin
+          either = loaded > evict_changes[i].old_through;
+          break;
+        end
+      end
+      return value;
     endfunction
 
     // earliest eviction after allocation, in cycles
@@ -804,6 +854,7 @@ package evb_ref_pkg;
       logic [63:0] expect_beats[$];
       logic [2:0] expect_links[$];
       longint t = o.last_cycle;
+      bit either_err = 0;
 
       // an observed event settles a race on its entry
       if (slot.unresolved) begin
@@ -959,7 +1010,21 @@ package evb_ref_pkg;
           break;
         end
       end
-      if (o.err_last !== expect_err) begin
+      // EVICT_ERR flags an evicted event's last beat on top of its payload errors
+      if (o.last_edge > judged_edge) judged_edge = o.last_edge;
+      if (evicted && !expect_err) begin
+        bit either;
+        if (evict_err_at(o.last_edge, either)) begin
+          expect_err = 1;
+          err_source = $sformatf("evicted, last beat loaded at edge %0d with EVICT_ERR set", o.last_edge);
+        end
+        if (either) begin
+          either_err = 1;
+          evict_err_either++;
+        end
+      end
+      if (evicted && o.err_last === 1'b1) evict_err_events++;
+      if (o.err_last !== expect_err && !either_err) begin
         fail(t, $sformatf("event %06h out_err %0b on the last beat, expected %0b (%s)", id, o.err_last, expect_err,
                           err_source));
       end
@@ -1018,6 +1083,7 @@ package evb_ref_pkg;
       datapath_reset(start, finish);
       clear_counters(start, finish);
       reset_config();
+      write_evict_err(0, start, start + 1);
     endfunction
 
     function bit check_counter(int n, logic [31:0] value, longint r0, longint r1);
