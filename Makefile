@@ -56,11 +56,9 @@ $(SYNTH_DIR)/evb_pkg.sv: $(SYNTH_STAMP)
 	sed -E 's/(localparam int FRAG_BLOCKS = )[0-9]+;/\1$(FRAG_BLOCKS);/' $(RTL_PACKAGE) > $@
 	grep -q 'localparam int FRAG_BLOCKS = $(FRAG_BLOCKS);' $@
 
-include flow/evict.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
-include flow/masks.mk
 include scripts/checks.mk
 
 # function: lock, design description and the testbench on the RTL
@@ -81,20 +79,19 @@ model:
 	$(MAKE) -C model
 
 # the whole sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off command, then
-# the own checks, their failing cases and the views' read-back, for release 1.3 and then for release 1.4
+# the own checks, their failing cases and the views' read-back
 signoff: pnr-route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-cases views-check || status=1; \
-	$(MAKE) evict-signoff || status=1; \
 	exit $$status
 
 # The kit's density rules on the same GDS, in a variant of their own: their windows and TopMetal2 are the chip's.
-signoff-density: pnr-gds evict-density
+signoff-density: pnr-gds
 	signoff run signoff/evb-density.toml --only lock,drc --out $(BUILD)/signoff/evb-density
 
 # the test command of the README
-ci: ci-function ci-layout evict-function
+ci: ci-function ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function

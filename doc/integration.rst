@@ -260,7 +260,7 @@ Spare cells
 
 The base layers carry 94 groups of spare cells for changes on the metal layers alone (*Event builder specification*, section Spare cells). Each group has a scan flip-flop, two-input NAND and NOR gates, inverters, an AND-OR and an OR-AND gate, a two-input multiplexer, an XOR gate, two buffers and its tie cells. The groups stand on a grid over the logic band between the bank rows, with more at the registers of the control block, the directory, the output stage and each link's ingress, and every register of the routed layout lies within 150 µm of a group in a straight line (143.5 µm in run r36). The hand-off's ``evb_spare_cells.csv`` lists every spare cell with its cell, location, orientation and group, read from the final database. For each spare flip-flop it also gives the nearest register-tree leaf with fewer than eight sinks and the nearest such leaf behind no clock gate, each with its clock, its sinks and its distance.
 
-A change after the base is frozen is an ECO of its own. The released RTL and scripts stay as they are, so that make rebuilds the base database. The RTL and testbench change is a patch in ``eco/`` that make applies to a copy, the ECO is a script on the routed database, and its sign-off configuration holds the same limits with a ``[frozen]`` table that keeps the base layers, the pins and the outline. Within it, the spare cells are used as follows:
+A change after the base is frozen is an ECO of its own. The released RTL and scripts stay as they are, so that make rebuilds the base database. In release 1.4 (commit e2e183e, whose make targets this section names) the RTL and testbench change was a patch in ``eco/`` that make applied to a copy, the ECO is a script on the routed database, and its sign-off configuration holds the same limits with a ``[frozen]`` table that keeps the base layers, the pins and the outline. Within it, the spare cells are used as follows:
 
 1. Take the spare cells from the list, as near the logic they join as possible. A new bit goes into an existing register where it can, because a register at a new address needs about seven gates of decode, two or three groups.
 2. On a copy of the routed database, move each spare input from its tie net to its new net and connect the outputs. A spare flip-flop takes a clock leaf, a reset net and a scan chain of its own register's clock domain and reset class. Its clock comes from the listed leaf behind no gate, or from the gated one where the new register shares that gate's enable, and only from a leaf whose arrival leaves room in the 200 ps skew window. Its reset comes from the reset tree of its class, so a configuration bit takes the one of ``core_rst_n`` and not the datapath reset, which the self-test asserts. Its scan enable comes from the scan-enable tree, and its scan data joins the chain of its nearest chained register of the same clock. Every net that gains a load must keep eight loads at most, so the sinks are counted again for each spare used, and a spare buffer can start a branch of its own.

@@ -1,7 +1,7 @@
 Event builder interface
 =======================
 
-The event builder ``evb`` receives fragments on eight links, one byte per link per ``core_clk`` cycle, and sends every event as a header beat followed by the payload words of links 0 to 7 in order. This document gives what is seen at the ports and in the registers, with the outcome wherever two requests can meet on one resource. Timing budgets are those of the constraints and are repeated here for integration. It describes release 1.4. Release 1.3 lacks ``EVICT_ERR`` (bit 1 of ``CTRL``) and is otherwise the same.
+The event builder ``evb`` receives fragments on eight links, one byte per link per ``core_clk`` cycle, and sends every event as a header beat followed by the payload words of links 0 to 7 in order. This document gives what is seen at the ports and in the registers, with the outcome wherever two requests can meet on one resource. Timing budgets are those of the constraints and are repeated here for integration. It describes the block from release 1.4 on, whose RTL carries ``EVICT_ERR`` (bit 1 of ``CTRL``) from the base of release 1.5 on. Release 1.3 lacks that bit and is otherwise the same.
 
 Ports
 -----

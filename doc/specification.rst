@@ -406,7 +406,7 @@ Every input is tied low through the group's tie cells and every output is left o
 EVICT_ERR on the metal layers
 -----------------------------
 
-Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``) on release 1.3's base layers. The readout firmware reads only ``out_err`` of each event, and an event closed by the aging scan, with links missing, was marked only in bit 48 of its header beat. With the bit set, the last beat of an evicted event carries ``out_err`` as well (*Event builder interface*, section Event output). The RTL change is a patch to ``evb_control``, ``evb_output`` and ``evb``, applied to a copy of the release's RTL. The layout change is a script on a copy of release 1.3's routed database, which maps the new logic onto 15 spare cells of that layout. No cell is added, removed, resized or moved, and the ports, outline, pins and base layers stay as they are.
+Release 1.4 adds ``EVICT_ERR`` (bit 1 of ``CTRL``) on release 1.3's base layers. The readout firmware reads only ``out_err`` of each event, and an event closed by the aging scan, with links missing, was marked only in bit 48 of its header beat. With the bit set, the last beat of an evicted event carries ``out_err`` as well (*Event builder interface*, section Event output). The RTL change is a patch to ``evb_control``, ``evb_output`` and ``evb``, applied to a copy of the release's RTL. The layout change is a script on a copy of release 1.3's routed database, which maps the new logic onto 15 spare cells of that layout. No cell is added, removed, resized or moved, and the ports, outline, pins and base layers stay as they are. From the base of release 1.5 on, the change is part of the RTL and testbench themselves, and the patch, the layout script and the base-layer record described here are built from release 1.4's commit (e2e183e).
 
 That premise is checked in two ways. The sign-off's frozen check compares the cells and their places, the base layers, the pins and the outline of release 1.4 with release 1.3 rebuilt from its commit. A rebuild could itself differ from the released masks, so a record of release 1.3's base layers, a digest of each base layer of its GDS written by a make target, is committed with the change, and the sign-off's rebuilt check compares the rebuild with that record.
 

@@ -6,9 +6,17 @@
 
 The routed design of run r38, release 1.4: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between. Release 1.4's change lies in the metal above 15 of those spare cells.
 
+## This commit: the base of release 1.5
+
+This commit is not a release. It starts release 1.5, a new base whose RTL and testbench carry release 1.4's function, `EVICT_ERR` included, and which is to recover power in the RTL. Release 1.4's change, which was made as a patch to a copy of the RTL and on the metal layers of release 1.3's routed database, is now part of `rtl/` and `tb/`, and the testbench equals the one that the sign-off's lock item now compares with. The files that served only that change on release 1.3's base have left this branch: the patch and its base-layer record (`eco/`), its make include, database script and picture script (`flow/evict.mk`, `flow/evict_eco.tcl`, `flow/evict_picture.py`), the mask comparison (`flow/masks.mk`, `scripts/layer_record.py`, `scripts/layer_diff.py`, `scripts/move_cell.py`) and its two sign-off variants. The spare cells, the held-wire routing and the spare trial stay. `make signoff` on this commit builds and signs off the folded RTL alone, and it has not yet been run here, so no figure below belongs to it.
+
+Earlier releases are built from their own commits, each with `make signoff` in a clean checkout: release 1.4 (and release 1.3 with it) from e2e183e, release 1.3 alone from 918be72, release 1.2 from 8a0f057 and release 1.1 from ac6b790. At those commits the sign-off's lock item compares their `tb/` with the testbench locked now, which is release 1.4's, so it fails there: their testbench is release 1.3's, and release 1.4 applied its own hunks to a copy. Every other check runs as it did in the release's own run.
+
+The work that release 1.5 still needs is listed under Open items. The figures below are release 1.4's, of run r38, and remain the previous release's.
+
 ## Targets and results
 
-This commit is release 1.4, which adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
+Release 1.4 adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
 Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its layout equal to r36's, and with its record check against r36's figures the release bars (`signoff run --release`) pass 30. Release 1.4's passes 31: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Its record check had nothing to compare with, because that run wrote release 1.4's first record, and the release bars of the same build then compared with it. In r38's `make signoff` the first run of release 1.4's sign-off was stopped by the machine's memory limit while two other sign-off runs of the same build ran beside it, so `make evict-signoff SIGNOFF_FLAGS=--record` ran it again in the same build, alone, with the own checks after it; the record (*runs/r38_release.rst*) gives both. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
 
@@ -147,7 +155,7 @@ Power figures are the workload's at the typical corner, from `make power-reports
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's, the timing models' and the spare-cell list's read-back, equivalence of the stitched netlist with the RTL, the early sign-off of the placed design in every mode, and the testbench, coverage and mutant checks of release 1.4 on the patched copy of the RTL (`make evict-function`).
+The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's, the timing models' and the spare-cell list's read-back, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
 
 | target | what it does |
 |---|---|
@@ -165,15 +173,8 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make network-report` | area, cells and workload power by class of the clock network and the repair cells, the register tree's levels and leaves, clock slews and utilization, of a routed build with its sign-off run (`NETWORK_BUILD=`, `NETWORK_RUN=`) |
 | `make spare-trial` | a metal-only connection of a spare buffer on a copy of the routed database, in `SPARE_TRIAL_DIR`; no part of the release's layout |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | for release 1.3 and then release 1.4: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about two more hours |
-| `make signoff-density` | the kit's density rules on both releases' GDS, in the sign-off variants `evb-density` and `evb-evict-density` |
-| `make evict-source` | release 1.4's patch applied to a copy of the RTL and testbench in `build/evict/src/` |
-| `make evict-bench`, `make evict-function` | the sign-off's testbench checks on the patched copy, and with coverage and mutants |
-| `make evict-layout` | release 1.4: the patched RTL synthesized, the change made on a copy of release 1.3's routed database, its final views, GDS and picture in `build/evict/pnr/` |
-| `make evict-signoff` | release 1.4's views, pictures, base record and mask list, its sign-off run, own checks and read-back |
-| `make evict-base`, `make evict-base-bad` | the record of release 1.3's base layers from the rebuilt GDS, and its failing case with one cell moved by a site |
-| `make evict-masks`, `make evict-masks-cases` | the layers that differ between release 1.3's and release 1.4's GDS, and the comparison's failing cases |
-| `make evict-power-reports`, `make evict-network-report` | the grid, power and network reports of release 1.4's build |
+| `make signoff` | release 1.5 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
+| `make signoff-density` | the kit's density rules on the GDS, in the sign-off variant `evb-density` |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
 
@@ -191,6 +192,8 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
+- Release 1.5 is not built or signed off on this commit. Its RTL carries release 1.4's function with no power change yet. What it still needs, in order: the workload's power at the typical corner by unit and class in both engines on the reference placement and routed build (release 1.4's folded RTL synthesized, placed and routed by the flow), each register group's clock against output toggles and data toggles against captures, and the macros' accesses; the RTL's clock enables and gates, with their break-even from the library, the output store's write data and tag held per group of entries after the bank-select register, and macro enables on used accesses only, each with its assertion and judged at placement against the reference; equivalence with this commit's RTL with the gates taken as holds; the layout, the whole sign-off, the release bars and the extra DRC rules of the new base. The aim is the workload's power at least 10% below release 1.4's in both engines (33.51 mW in the sign-off's and 26.72 mW in the router's).
+- The reference layout of the folded RTL has been routed to GDS by `make pnr-route` at 8 layout threads and the workload simulated on its final netlist (the bench passed, 28,785 cycles), but no power or timing figure of it has been read, so none is given.
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
@@ -199,7 +202,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - Release 1.4's testbench leaves gaps that *Design review* lists (M6, M7, M10, M11): no test reads data during a fabric reset, the bound on a fabric reset during a `CTRL` write is not measured, no case races a completing header against an eviction with `EVICT_ERR` set, and the self-test's entry and exit edges are not checked. At the ports a `CTRL` write takes about 11 `core_clk` edges from its address phase to the end of its data phase and the bit changes about 8 edges in, so a change that delayed the bit by up to about 3 cycles would still fall inside the allowed window and pass the testbench.
 - The sign-off's mutant draw on the patched RTL held no mutant in the `EVICT_ERR` logic (26 of 30 caught, the six survivors of release 1.3). Ten mutants of that logic were put in by hand in the simulator, and the testbench caught each (run r37 lists them).
 - The change's repeaters are the spare buffers that exist, so its long connections are not straight: `EVICT_ERR` runs 1,497 µm from the control block in five buffers, first south then east, and its slack is +3.08 ns at slow (run r37). The bound of 40 rerouted nets is the count of this change on this base; a change on another base counts its own.
-- The frozen check keeps TopVia1 and TopMetal1 and reads a change on Metal1 where new Via1 cuts land on cell pins, although the Metal1 mask itself is unchanged (`make evict-masks`, run r38).
+- The frozen check keeps TopVia1 and TopMetal1 and reads a change on Metal1 where new Via1 cuts land on cell pins, although the Metal1 mask itself is unchanged (release 1.4's mask comparison at e2e183e, run r38).
 - The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r36, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
