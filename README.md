@@ -193,7 +193,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 ## Open
 
 - Release 1.5 is not built or signed off on this commit. Its RTL carries release 1.4's function with no power change yet. What it still needs, in order: the workload's power at the typical corner by unit and class in both engines on the reference placement and routed build (release 1.4's folded RTL synthesized, placed and routed by the flow), each register group's clock against output toggles and data toggles against captures, and the macros' accesses; the RTL's clock enables and gates, with their break-even from the library, the output store's write data and tag held per group of entries after the bank-select register, and macro enables on used accesses only, each with its assertion and judged at placement against the reference; equivalence with this commit's RTL with the gates taken as holds; the layout, the whole sign-off, the release bars and the extra DRC rules of the new base. The aim is the workload's power at least 10% below release 1.4's in both engines (33.51 mW in the sign-off's and 26.72 mW in the router's).
-- The reference layout of the folded RTL has been routed to GDS by `make pnr-route` at 8 layout threads and the workload simulated on its final netlist (the bench passed, 28,785 cycles), but no power or timing figure of it has been read, so none is given.
+- The reference layout of the folded RTL (commit 6b7537c) is routed to GDS by `make pnr-route` at 8 layout threads, 56,632 instances at 53.6% utilization, and the workload passes on its final netlist. The router's engine reads 30.00 mW on it, 1.0% above release 1.4's 29.69 mW (run r39). Its sign-off run, the sign-off engine's figure and the split by class, pin and register group are not yet made.
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
