@@ -397,6 +397,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0 (TM2.c in the density variants)
      - 1.281 cells, 5.160 core
      - `r38_release.rst`_
+   * - r39
+     - 6b7537c
+     - reference for release 1.5: the folded RTL routed to GDS by the flow, the workload on its final netlist and its power in the router's engine (30.00 mW); not signed off, timing not read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.279 cells
+     - `r39_reference_build.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -436,7 +446,8 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r36_release.rst: r36_release.rst
 .. _r37_evict_eco.rst: r37_evict_eco.rst
 .. _r38_release.rst: r38_release.rst
+.. _r39_reference_build.rst: r39_reference_build.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r38, release 1.4, drawn by ``make pnr-routed-picture`` on release 1.4's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture``. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r38, release 1.4, drawn by ``make pnr-routed-picture`` on release 1.4's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
 ``signoff.csv`` holds the main figures of release 1.3 (``evb``, of r36, which r38 wrote again unchanged) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.

@@ -16,7 +16,7 @@ The work that release 1.5 still needs is listed under Open items. The figures be
 
 ## Targets and results
 
-Release 1.4 adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 is built from this checkout with r36's layout, and from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
+Release 1.4 adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 was built from that checkout with r36's layout, and is built from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
 Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its layout equal to r36's, and with its record check against r36's figures the release bars (`signoff run --release`) pass 30. Release 1.4's passes 31: its testbench, coverage and mutants on the patched RTL, gate-level runs of the resynthesized and the final netlist, equivalence with the resynthesized netlist, the frozen check (no cell added, removed, resized or moved, 40 nets rerouted against a bound of 40, TopMetal1 and TopVia1 unchanged), the rebuilt check of release 1.3's base layers against their committed record, timing in every mode and corner, electrical, grid, IR drop, DRC with the kit's main rules on the GDS with its fill drawn again, and LVS. Its record check had nothing to compare with, because that run wrote release 1.4's first record, and the release bars of the same build then compared with it. In r38's `make signoff` the first run of release 1.4's sign-off was stopped by the machine's memory limit while two other sign-off runs of the same build ran beside it, so `make evict-signoff SIGNOFF_FLAGS=--record` ran it again in the same build, alone, with the own checks after it; the record (*runs/r38_release.rst*) gives both. Every own check passes on both releases' layouts and fails on its bad input (`make check-cases`), and the views' read-back of both passes, release 1.4's spare-cell list naming the 15 spare cells it uses. The kit's extra DRC rules pass on release 1.4's GDS, and the density rules pass in `evb-evict-density` but for TM2.c, the chip's, as in release 1.3. Release 1.4 is therefore **signed off** at the specification's targets.
 
@@ -48,7 +48,7 @@ Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its
 
 `EVICT_ERR` is a read-write bit of `CTRL`, reset to 0 by `core_rst_n` alone and kept through the self-test like `AGE_ENABLE` (*Event builder interface*, sections Event output and Registers). The output stage takes the evicted flag of the event whose last beat it forms, from the same context as that event's payload error, so a complete event next to an evicted one never takes its flag. A complete event with an overflow fragment keeps `out_err` low, and its overflow stays in the header's overflow mask. A `CTRL` write changes the bit at one `core_clk` edge between the write's address phase and the end of its data phase, and `out_err` never changes while `out_ready` holds a beat.
 
-The change is made as it would be after the base masks: the released RTL, testbench and scripts stay as they are, and release 1.3 is rebuilt exactly.
+The files and make targets named in this section are those of commit e2e183e, and have left this branch. The change is made as it would be after the base masks: the released RTL, testbench and scripts stay as they are, and release 1.3 is rebuilt exactly.
 
 - `eco/evict_err.patch` holds the RTL and testbench change. `make evict-source` applies it to a copy in `build/evict/src/`, which is synthesized for the equivalence check. The testbench keeps its twelve runs and checks the cases of *Design review*, rows E1 to E4 and M1 to M12.
 - `flow/evict_eco.tcl` makes the change on a copy of release 1.3's routed database (run r37). It finds every base net it uses by query and checks its fan-in, maps the new logic onto the nearest free spare cells whose outputs no wire crosses, puts spare buffers on connections longer than 450 µm, and keeps every net at eight loads or fewer. The new register takes `AGE_ENABLE`'s clock leaf, behind no clock gate, its core reset and scan-enable nets, and follows it in scan chain 0. Only the changed nets are routed again, with every other net near them held, and TopMetal1 is left as it was. The GDS fill is drawn again around the new wires.
