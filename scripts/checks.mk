@@ -163,13 +163,22 @@ $(power_dir)/macro_%.saif: $(mbist_dir)/pass.log
 	$(call sim_run,$(mbist_dir)/pass.f,evb_mbist_tb,$(power_dir)/macro_$*.log,$(SIM_NETLIST_FLAGS) +power_macro=$* \
 	  $(call sim_activity,$@,evb_mbist_tb.dut,$$start)) || { tail -n 20 $(power_dir)/macro_$*.log; exit 1; }
 
-$(power_dir)/workload.saif: $(CHECK_NETLIST) tb/evb_tb.sv tb/evb_ref_pkg.sv tb/evb_stim_pkg.sv
-	$(check_sim_tools)
-	@$(call check_list,$(power_dir)/workload.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_ref_pkg.sv \
-	  tb/evb_stim_pkg.sv tb/evb_tb.sv)
-	@$(call sim_run,$(power_dir)/workload.f,evb_tb,$(power_dir)/workload.log,$(SIM_NETLIST_FLAGS) +test=workload \
-	  $(call sim_activity,$@,evb_tb.dut,0)) || { tail -n 20 $(power_dir)/workload.log; exit 1; }
-	@grep -q '^BENCH PASS' $(power_dir)/workload.log || { tail -n 20 $(power_dir)/workload.log; exit 1; }
+# The workload's activity on a netlist, with the file list and log beside the SAIF. A run that fails removes its
+# SAIF, so that make does not take it for done.
+check_workload_bench := tb/evb_ref_pkg.sv tb/evb_stim_pkg.sv tb/evb_tb.sv
+
+# netlist, SAIF
+define check_workload
+$(check_sim_tools)
+@mkdir -p $(dir $(2))
+@$(call check_list,$(basename $(2)).f,$(check_netlist_models) $(1) $(check_workload_bench))
+@$(call sim_run,$(basename $(2)).f,evb_tb,$(basename $(2)).log,$(SIM_NETLIST_FLAGS) +test=workload \
+  $(call sim_activity,$(2),evb_tb.dut,0)) || { rm -f $(2); tail -n 20 $(basename $(2)).log; exit 1; }
+@grep -q '^BENCH PASS' $(basename $(2)).log || { rm -f $(2); tail -n 20 $(basename $(2)).log; exit 1; }
+endef
+
+$(power_dir)/workload.saif: $(CHECK_NETLIST) $(check_workload_bench)
+	$(call check_workload,$(CHECK_NETLIST),$@)
 
 # The workload runs in the functional mode and the macros in the mbist mode. The first run extracts the
 # routed wires and the others read its SPEF.
