@@ -4,14 +4,15 @@ source [file join [file dirname [info script]] report_common.tcl]
 set_thread_count $::env(THREADS)
 set network_dir $::env(NETWORK_DIR)
 set saif_file $::env(SAIF_FILE)
-set signoff_table $::env(SIGNOFF_TABLE)
-set spef_file $::env(NETWORK_SPEF)
+# A placed build has no SPEF, and may have no sign-off table.
+set signoff_table [expr {[info exists ::env(SIGNOFF_TABLE)] ? $::env(SIGNOFF_TABLE) : ""}]
+set spef_file [expr {[info exists ::env(NETWORK_SPEF)] ? $::env(NETWORK_SPEF) : ""}]
 set scan_enable_port scan_en
 set ratio_limit 3.0
 set listed_registers 20
 
 # typical corner with the Liberty that the sign-off's power step reads
-read_network_view $spef_file $::env(NETWORK_LIBS) [list $saif_file $signoff_table]
+set wires [read_network_view $spef_file $::env(NETWORK_LIBS) [list $saif_file {*}$signoff_table]]
 lassign [read_net_activity $saif_file] span_ns matched drivers
 if {$matched < $drivers} {
   error "$saif_file sets [expr {$drivers - $matched}] of $drivers drivers no activity: it is not of this netlist"
@@ -539,22 +540,27 @@ foreach items [list $output_pins $clock_pins $data_pins $other_pins] {
 }
 
 # sign-off's table
+set engines router
 set signoff {}
-set file [open $signoff_table]
-gets $file
-while {[gets $file line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] == 6} {
+if {$signoff_table ne ""} {
+  lappend engines signoff
+  set file [open $signoff_table]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "$signoff_table has a line of [llength $fields] fields, not 6: $line"
+    }
     dict set signoff [lindex $fields 0] [lrange $fields 2 end]
   }
-}
-close $file
-if {[dict size $signoff] == 0} {
-  error "$signoff_table holds no instance"
+  close $file
+  if {[dict size $signoff] == 0} {
+    error "$signoff_table holds no instance"
+  }
 }
 
 set sums {}
-foreach engine {router signoff} {
+foreach engine $engines {
   dict for {name powers} [set $engine] {
     set class [expr {[dict exists $class_of $name] ? [dict get $class_of $name] : "not in the layout"}]
     set key [list $engine $class]
@@ -564,25 +570,31 @@ foreach engine {router signoff} {
     }]]
   }
 }
-set only_router [llength [lmap name [dict keys $router] {expr {[dict exists $signoff $name] ? [continue] : 1}}]]
 
 # The antenna diodes' internal power is a few negative picowatts.
 proc milliwatts {watts} {
   string map {-0.000 { 0.000}} [format " %8.3f" [expr {1e3 * $watts}]]
 }
 set lines {}
-lappend lines "5. Workload power by class, typical corner (mW)" ""
-set header [format "%-28s %7s %8s %8s %8s %8s   %8s %8s %8s %8s" class cells internal switching leakage total \
-  internal switching leakage total]
-lappend lines [format "%-28s %7s %-35s   %s" "" "" "router" "sign-off"] $header
+lappend lines "5. Workload power by class, typical corner (mW), wires $wires" ""
+if {"signoff" ni $engines} {
+  lappend lines "The sign-off's columns are left out, because no sign-off table was given for this layout." ""
+}
+set header [format "%-28s %7s" class cells]
+set engine_names [format "%-28s %7s" "" ""]
+foreach engine $engines {
+  append header [format "   %8s %8s %8s %8s" internal switching leakage total]
+  append engine_names [format "   %-35s" [dict get {router router signoff sign-off} $engine]]
+}
+lappend lines [string trimright $engine_names] $header
 set totals {}
 foreach class $classes {
   set row [format "%-28s" $class]
-  foreach engine {router signoff} {
+  foreach engine $engines {
     set key [list $engine $class]
     set values [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0 0 0 0 0}}]
     if {$engine eq "router"} {
-      append row [format " %7d" [lindex $values 0]]
+      append row [format " %7d  " [lindex $values 0]]
     } else {
       append row "  "
     }
@@ -594,29 +606,34 @@ foreach class $classes {
   }
   lappend lines $row
 }
-set row [format "%-28s %7d" total [lindex [dict get $totals router] 0]]
-foreach engine {router signoff} {
-  append row [expr {$engine eq "router" ? "" : "  "}]
+set row [format "%-28s %7d  " total [lindex [dict get $totals router] 0]]
+foreach engine $engines {
+  if {$engine ne "router"} {
+    append row "  "
+  }
   foreach value [lrange [dict get $totals $engine] 1 end] {
     append row [milliwatts $value]
   }
 }
 lappend lines $row
 if {[dict exists $sums {router {spare cells}}]} {
-  set spare_power [lmap engine {router signoff} {
+  set spare_power [lmap engine $engines {
     set key [list $engine "spare cells"]
-    expr {[dict exists $sums $key] ? 1e6 * [lindex [dict get $sums $key] 4] : 0.0}
+    format "%.2f uW in the %s" [expr {[dict exists $sums $key] ? 1e6 * [lindex [dict get $sums $key] 4] : 0.0}] \
+      [dict get {router router signoff sign-off} $engine]
   }]
-  lappend lines [format "spare cells in all: %.2f uW in the router, %.2f uW in the sign-off" {*}$spare_power]
+  lappend lines "spare cells in all: [join $spare_power {, }]"
 }
-if {[dict exists $sums {signoff {not in the layout}}] || $only_router} {
-  set only_signoff [expr {[dict exists $sums {signoff {not in the layout}}] ? \
-    [lindex [dict get $sums {signoff {not in the layout}}] 0] : 0}]
-  lappend lines "instances in one table only: $only_router in the router's, $only_signoff in the sign-off's"
+if {"signoff" in $engines} {
+  set only_router [llength [lmap name [dict keys $router] {expr {[dict exists $signoff $name] ? [continue] : 1}}]]
+  if {[dict exists $sums {signoff {not in the layout}}] || $only_router} {
+    set only_signoff [expr {[dict exists $sums {signoff {not in the layout}}] ? \
+      [lindex [dict get $sums {signoff {not in the layout}}] 0] : 0}]
+    lappend lines "instances in one table only: $only_router in the router's, $only_signoff in the sign-off's"
+  }
 }
 
 lassign $flop_steps clocked all without_output without_clock without_data without_inputs
-set signoff_flops [lindex [dict get $sums [list signoff flip-flops]] 1]
 lappend lines "" "flip-flop internal power by pin, each pin group silenced in turn in the router (mW)"
 lappend lines [format "  %-44s %8.3f" "output (Q)" [expr {1e3 * ($all - $without_output)}]]
 lappend lines [format "  %-44s %8.3f" "clock pin (CLK)" [expr {1e3 * ($without_output - $without_clock)}]]
@@ -626,9 +643,12 @@ lappend lines [format "  %-44s %8.3f" "other inputs (SCD, SCE, RESET_B)" \
 lappend lines [format "  %-44s %8.3f" "left with every pin silent" [expr {1e3 * $without_inputs}]]
 lappend lines [format "  %-44s %8.3f" "router, all pins, clocks deleted" [expr {1e3 * $all}]]
 lappend lines [format "  %-44s %8.3f" "router, all pins, as in the table above" [expr {1e3 * $clocked}]]
-lappend lines [format "  %-44s %8.3f" "sign-off, all pins" [expr {1e3 * $signoff_flops}]]
-lappend lines "the sign-off's figure is not split by pin: its power step writes one internal power per instance\
-  ([file tail $signoff_table]) and no figure per pin or Liberty group"
+if {"signoff" in $engines} {
+  set signoff_flops [lindex [dict get $sums [list signoff flip-flops]] 1]
+  lappend lines [format "  %-44s %8.3f" "sign-off, all pins" [expr {1e3 * $signoff_flops}]]
+  lappend lines "the sign-off's figure is not split by pin: its power step writes one internal power per instance\
+    ([file tail $signoff_table]) and no figure per pin or Liberty group"
+}
 set file [open $network_dir/5_power.txt w]
 puts $file [join $lines \n]
 close $file
@@ -707,6 +727,7 @@ set file [open $network_dir/inputs.txt w]
 puts $file "activity $saif_file"
 puts $file [format "window_ns %.0f" $span_ns]
 puts $file "annotated $matched $drivers"
-puts $file "parasitics $spef_file"
+puts $file "parasitics [expr {$spef_file eq "" ? "estimated from placement" : $spef_file}]"
+puts $file "sign-off table [expr {$signoff_table eq "" ? "none" : $signoff_table}]"
 puts $file "liberty $::env(NETWORK_LIBS)"
 close $file

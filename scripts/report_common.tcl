@@ -16,10 +16,13 @@ proc cell_areas {block} {
   list $cell_area $macro_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 }
 
-# one corner's views of a routed build for the network report: Liberty, database, constraints and SPEF,
-# after every input has been found
+set network_wire_values [file join [file dirname [info script]] .. flow wire_values.tcl]
+
+# one corner's views of a build for the network report: Liberty, database, constraints and parasitics, after
+# every input has been found. A routed database reads its SPEF. An unrouted one takes no SPEF and estimates its
+# wires from placement with the flow's wire table, whose nominal values are those of the typical corner.
 proc read_network_view {spef_file libs more_inputs} {
-  foreach path [list $::env(NETWORK_DB) $::env(NETWORK_SDC) $spef_file {*}$libs {*}$more_inputs] {
+  foreach path [list $::env(NETWORK_DB) $::env(NETWORK_SDC) {*}$spef_file {*}$libs {*}$more_inputs] {
     if {![file readable $path]} {
       error "no input at $path"
     }
@@ -30,5 +33,23 @@ proc read_network_view {spef_file libs more_inputs} {
   read_db $::env(NETWORK_DB)
   set ::clock_tree_built 1
   read_sdc $::env(NETWORK_SDC)
-  read_spef $spef_file
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed && $spef_file eq ""} {
+    error "$::env(NETWORK_DB) is routed, but no SPEF is named for it"
+  } elseif {!$routed && $spef_file ne ""} {
+    error "$::env(NETWORK_DB) has no routed wire, so $spef_file is not of it"
+  }
+  if {$routed} {
+    read_spef $spef_file
+    return "extracted ($spef_file)"
+  }
+  source $::network_wire_values
+  estimate_parasitics -placement
+  return "estimated from placement"
 }
