@@ -17,6 +17,12 @@ lassign [read_net_activity $saif_file] span_ns matched drivers
 if {$matched < $drivers} {
   error "$saif_file sets [expr {$drivers - $matched}] of $drivers drivers no activity: it is not of this netlist"
 }
+set core_clock [get_clocks -quiet core_clk]
+if {[llength $core_clock] == 0} {
+  error "$::env(NETWORK_SDC) defines no core_clk, whose period the register and macro rates are counted in"
+}
+set cycle_ns [get_property $core_clock period]
+set cycles [expr {$span_ns / $cycle_ns}]
 
 set block [ord::get_db_block]
 proc plain {name} {
@@ -720,6 +726,223 @@ foreach item [lrange $ranked 0 [expr {$listed_registers - 1}]] {
     [expr {[dict get $entry data_sum] / [dict get $entry bits]}] [dict get $entry ratio]]
 }
 set file [open $network_dir/6_toggles.txt w]
+puts $file [join $lines \n]
+close $file
+
+# register groups, in events per core_clk cycle
+# A group is a register with its indices and synthesis suffix taken off. Clock edges are rising edges of the
+# clock pin's net, so an ungated register reads 1.
+proc per_cycle {net} {
+  if {![dict exists $::saif_values $net]} {
+    error "$::saif_file holds no activity of net $net"
+  }
+  expr {[lindex [dict get $::saif_values $net] 0] * $::cycle_ns}
+}
+proc family_of {name} {
+  regsub -all {\[[0-9]+\]} [register_of $name] {[]}
+}
+set leaf_of {}
+foreach pin $register_pins {
+  dict set leaf_of [lindex $pin 0] [lindex $pin 2]
+}
+proc behind_gate {name} {
+  if {![dict exists $::leaf_of $name]} {
+    return 0
+  }
+  for {set cell [dict get $::leaf_of $name]} {$cell ne "port"} {set cell [dict get $::tree $cell parent]} {
+    if {[dict get $::tree $cell kind] eq "gate"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The data net of a bus is taken back through repeaters to its logic driver, so that a buffered bus counts
+# every flip-flop it reaches.
+set root_of {}
+proc root_net {net} {
+  set start [$net getName]
+  if {[dict exists $::root_of $start]} {
+    return [dict get $::root_of $start]
+  }
+  set seen {}
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver] || [dict exists $seen [$net getName]]} {
+      break
+    }
+    dict set seen [$net getName] 1
+    set input [lindex [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }] 0]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set ::root_of $start $net
+  return $net
+}
+
+set groups {}
+set untraced 0
+set bus_loads {}
+foreach inst $flops {
+  set name [plain [$inst getName]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] && ![dict exists $nets output]} {
+      dict set nets output [plain [[$iterm getNet] getName]]
+    } elseif {[$iterm isInputSignal] && [role $iterm] eq "clock"} {
+      dict set nets clock [plain [[$iterm getNet] getName]]
+    } elseif {$pin_name eq "D"} {
+      dict set nets data [plain [[$iterm getNet] getName]]
+      set data_root [root_net [$iterm getNet]]
+    }
+  }
+  foreach role {clock data output} {
+    if {![dict exists $nets $role]} {
+      error "flip-flop $name has no $role net"
+    }
+  }
+  set edges [expr {[per_cycle [dict get $nets clock]] / 2.0}]
+  set gated [behind_gate [$inst getName]]
+  if {![dict exists $leaf_of [$inst getName]]} {
+    incr untraced
+  }
+  set family [family_of $name]
+  if {![dict exists $groups $family]} {
+    dict set groups $family [dict create bits 0 gated 0 edges 0.0 output 0.0 data 0.0 idle_bits 0 idle_output 0.0]
+  }
+  set group [dict get $groups $family]
+  dict incr group bits
+  dict incr group gated $gated
+  set output [per_cycle [dict get $nets output]]
+  dict set group edges [expr {[dict get $group edges] + $edges}]
+  dict set group output [expr {[dict get $group output] + $output}]
+  dict set group data [expr {[dict get $group data] + [per_cycle [dict get $nets data]]}]
+  if {$edges >= 0.99 && $output < 0.1 * $edges} {
+    dict incr group idle_bits
+    dict set group idle_output [expr {[dict get $group idle_output] + $output}]
+  }
+  dict set groups $family $group
+  dict lappend bus_loads [plain [$data_root getName]] [list $family [expr {min($edges, 1.0)}]]
+}
+
+set lines {}
+lappend lines "7. Register groups, workload, per core_clk cycle" ""
+lappend lines [format "%.0f cycles of %.3f ns in the activity's %.0f ns" $cycles $cycle_ns $span_ns]
+lappend lines [format "%d flip-flops in %d groups, %d behind a clock gate, %d on no traced clock leaf" \
+  [llength $flops] [dict size $groups] [tcl::mathop::+ {*}[lmap {family group} $groups {dict get $group gated}]] \
+  $untraced]
+lappend lines "" [format "%-56s %6s %6s %8s %8s %8s" group bits gated "CLK edge" "Q toggle" "D toggle"]
+set by_bits [lsort -integer -decreasing -stride 2 -index {1 1} $groups]
+foreach {family group} $by_bits {
+  set bits [dict get $group bits]
+  lappend lines [format "%-56s %6d %6d %8.3f %8.3f %8.3f" $family $bits [dict get $group gated] \
+    [expr {[dict get $group edges] / $bits}] [expr {[dict get $group output] / $bits}] \
+    [expr {[dict get $group data] / $bits}]]
+}
+
+lappend lines "" "flip-flops clocked every cycle whose output toggles in under a tenth of their clock edges, by group"
+lappend lines [format "%-56s %6s %6s %8s" group bits "of all" "Q toggle"]
+set idle_total 0
+foreach {family group} [lsort -integer -decreasing -stride 2 -index {1 11} $by_bits] {
+  set bits [dict get $group idle_bits]
+  if {$bits == 0} {
+    continue
+  }
+  incr idle_total $bits
+  lappend lines [format "%-56s %6d %6d %8.3f" $family $bits [dict get $group bits] \
+    [expr {[dict get $group idle_output] / $bits}]]
+}
+lappend lines "$idle_total flip-flops in all"
+
+# buses whose flip-flops mostly hold
+# A bus is named like a register group. Nets that synthesis named go by the group of most of their loads.
+set buses {}
+foreach {root loads} $bus_loads {
+  set shares [lmap load $loads {lindex $load 1}]
+  if {[regexp {^_[0-9]+_$} $root]} {
+    set counts {}
+    foreach load $loads {
+      dict incr counts [lindex $load 0]
+    }
+    set bus "unnamed, into [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]"
+  } else {
+    set bus [regsub -all {\[[0-9]+\]} $root {[]}]
+  }
+  if {![dict exists $buses $bus]} {
+    dict set buses $bus [dict create nets 0 loads 0 clocked 0.0 toggles 0.0]
+  }
+  set entry [dict get $buses $bus]
+  dict incr entry nets
+  dict incr entry loads [llength $shares]
+  dict set entry clocked [expr {[dict get $entry clocked] + [tcl::mathop::+ {*}$shares]}]
+  dict set entry toggles [expr {[dict get $entry toggles] + [per_cycle $root]}]
+  dict set buses $bus $entry
+}
+set bus_fanout 4
+set bus_share 0.25
+set listed {}
+foreach {bus entry} $buses {
+  set share [expr {[dict get $entry clocked] / [dict get $entry loads]}]
+  set fanout [expr {double([dict get $entry loads]) / [dict get $entry nets]}]
+  if {$fanout >= $bus_fanout && $share < $bus_share} {
+    lappend listed [list $bus [dict get $entry nets] [dict get $entry loads] $fanout $share \
+      [expr {[dict get $entry toggles] / [dict get $entry nets]}]]
+  }
+}
+lappend lines "" [format "data buses into %d or more flip-flop D pins a net (through repeaters), of which under %g\
+  are clocked in a cycle, by D pins" $bus_fanout $bus_share]
+lappend lines [format "%-56s %6s %7s %7s %8s %8s" bus nets "D pins" "a net" clocked "toggles"]
+foreach item [lrange [lsort -integer -decreasing -index 2 $listed] 0 [expr {$listed_registers - 1}]] {
+  lappend lines [format "%-56s %6d %7d %7.1f %8.3f %8.3f" {*}$item]
+}
+if {[llength $listed] > $listed_registers} {
+  lappend lines "[expr {[llength $listed] - $listed_registers}] more buses"
+}
+set file [open $network_dir/7_registers.txt w]
+puts $file [join $lines \n]
+close $file
+
+# macro enables, share of cycles high
+set lines {}
+lappend lines "8. Macro enables, workload, share of time high (cycles with the pin asserted)" ""
+lappend lines [format "%-44s %-34s %7s %7s %7s" macro cell A_MEN A_REN A_WEN]
+set macros 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[kind $inst] ne "macro"} {
+    continue
+  }
+  incr macros
+  set row [format "%-44s %-34s" [plain [$inst getName]] [[$inst getMaster] getName]]
+  foreach pin {A_MEN A_REN A_WEN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "macro [plain [$inst getName]] has no net on $pin"
+    }
+    set net [plain [[$iterm getNet] getName]]
+    if {![dict exists $saif_values $net]} {
+      error "$saif_file holds no activity of net $net on [plain [$inst getName]]/$pin"
+    }
+    append row [format " %7.3f" [lindex [dict get $saif_values $net] 1]]
+  }
+  lappend lines $row
+}
+if {$macros == 0} {
+  error "the database holds no macro"
+}
+set file [open $network_dir/8_macros.txt w]
 puts $file [join $lines \n]
 close $file
 

@@ -89,7 +89,9 @@ lappend lines ""
 
 lappend lines {*}[read_lines $network_dir/5_power.txt]
 lappend lines [format "sign-off report: %.3f mW in all" [dict get $signoff power_mw]] ""
-lappend lines {*}[read_lines $network_dir/6_toggles.txt]
+lappend lines {*}[read_lines $network_dir/6_toggles.txt] ""
+lappend lines {*}[read_lines $network_dir/7_registers.txt] ""
+lappend lines {*}[read_lines $network_dir/8_macros.txt]
 
 set file [open $report_file w]
 puts $file [join $lines \n]
