@@ -60,6 +60,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/placed.mk
 
 # function: lock, design description and the testbench on the RTL
 bench:
