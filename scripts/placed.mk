@@ -59,6 +59,7 @@ placed_signoff_table = $(if $(filter yes,$(PLACED_SIGNOFF_POWER)),$(PLACED_SIGNO
 
 placed-power: $(PLACED_SAIF) $(placed_db) $(placed_signoff_table)
 	$(pnr_tools)
+	@mkdir -p $(placed_dir)
 	@rm -f $(placed_dir)/[0-9]_*.txt $(placed_dir)/classes.tsv $(placed_dir)/inputs.txt
 	@THREADS=$(THREADS) NETWORK_SDC=constraints/evb_func.sdc NETWORK_DIR=$(placed_dir) NETWORK_DB=$(placed_db) \
 	  NETWORK_LIBS="$(network_power_libs)" SAIF_FILE=$(PLACED_SAIF) SIGNOFF_TABLE=$(placed_signoff_table) \
