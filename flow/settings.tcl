@@ -139,7 +139,7 @@ set place_density 0.60
 # The read-ahead store, its lookup, write and output registers and the logic between them are held at the
 # south centre during global placement, in a region sized for this density. Left free, the store spread
 # 2 mm east of the output register and every tag match crossed that distance twice (run r32).
-set store_instances {u_output.u_store.* u_output.out_* u_output.beat_* u_output.select_data* u_output.stage_*}
+set store_instances {u_output.u_store.* u_output.out_* u_output.beat_* u_output.stage_*}
 set store_density 0.68
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp

@@ -407,8 +407,8 @@ module evb_output
   // request tags, in step with the returning words
   logic [TAG_BITS-1:0]                    issue_tag;
   logic [READ_STAGES-1:0]                 stage_valid;
-  logic [READ_STAGES-1:0][TAG_BITS-1:0]   stage_tag;
-  logic [63:0]                            select_data;
+  logic [READ_STAGES-2:0][TAG_BITS-1:0]   stage_tag;
+  logic [63:0]                            return_data;
 
   always_comb begin
     issue_tag = '0;
@@ -425,19 +425,13 @@ module evb_output
     end else begin
       rd_req <= issue_bank;
       stage_valid <= {stage_valid[READ_STAGES-2:0], issue};
-      stage_tag <= {stage_tag[READ_STAGES-2:0], issue_tag};
+      stage_tag <= {stage_tag[READ_STAGES-3:0], issue_tag};
     end
   end
 
-  // nothing but the OR of the eight buses sits before this register, since
+  // nothing but the OR of the eight buses sits before the store's group copies, since
   // the banks are spread over the whole length of the block
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_data <= '0;
-    end else begin
-      select_data <= rd_data[0] | rd_data[1] | rd_data[2] | rd_data[3] | rd_data[4] | rd_data[5] | rd_data[6] | rd_data[7];
-    end
-  end
+  assign return_data = rd_data[0] | rd_data[1] | rd_data[2] | rd_data[3] | rd_data[4] | rd_data[5] | rd_data[6] | rd_data[7];
 
   // read-ahead store
   logic                 beat_header;
@@ -454,16 +448,17 @@ module evb_output
   evb_output_store #(
     .TAG_BITS(TAG_BITS)
   ) u_store (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write_valid(stage_valid[READ_STAGES-1]),
-    .write_tag  (stage_tag[READ_STAGES-1]),
-    .write_data (select_data),
-    .lookup_tag ({beat_sel, beat_link, beat_word}),
-    .consume    (consume),
-    .hit        (store_hit),
-    .hit_data   (store_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .arrive_valid(stage_valid[READ_STAGES-2]),
+    .arrive_tag  (stage_tag[READ_STAGES-2]),
+    .arrive_data (return_data),
+    .write_valid (stage_valid[READ_STAGES-1]),
+    .lookup_tag  ({beat_sel, beat_link, beat_word}),
+    .consume     (consume),
+    .hit         (store_hit),
+    .hit_data    (store_data)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
