@@ -48,3 +48,54 @@ SIM_NETLIST_FLAGS := -nospecify
 sim_run = $(SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1
 # SAIF of one scope's nets from a start time in simulator ticks (ps here) to the end of the run
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
+# Equivalence of this checkout's RTL with the RTL of an earlier commit, register by register, with every clock
+# gate taken as the enable of its registers. Each side is written as a reference and as generic gates, each
+# reference is proved against its gates, and the two gate files are paired by register name. The points that
+# differ by design are listed in equiv_base_points.txt with their reasons.
+EQUIV_BASE ?= 6b7537c
+EQUIV_BASE_DIR ?= $(BUILD)/equiv/base
+EQUIV_BASE_RTL ?= rtl
+EQUIV_BASE_POINTS := tools/equiv_base_points.txt
+equiv_base_job = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' -e "s|@THREADS@|$(THREADS)|"
+
+.PHONY: equiv-base equiv-base-bad
+
+equiv-base:
+	rm -rf $(EQUIV_BASE_DIR)
+	mkdir -p $(EQUIV_BASE_DIR)/in
+	git archive $(EQUIV_BASE) rtl | tar -x -C $(EQUIV_BASE_DIR) --transform 's|^rtl|base|'
+	for side in base rtl; do \
+	  folder=$$(if [ $$side = base ]; then echo $(EQUIV_BASE_DIR)/base; else echo $(EQUIV_BASE_RTL); fi); \
+	  sources="$$folder/evb_pkg.sv $$(ls $$folder/*.sv | grep -v /evb_pkg.sv$$)"; \
+	  gatesyn ref --top evb $(addprefix --lib ,$(SLOW_LIBERTY)) --findings $(EQUIV_BASE_DIR)/in/$$side.findings \
+	    -o $(EQUIV_BASE_DIR)/in/$$side.v $$sources 2> $(EQUIV_BASE_DIR)/$$side.ref.log \
+	    || { tail -20 $(EQUIV_BASE_DIR)/$$side.ref.log; exit 1; }; \
+	  THREADS=$(THREADS) gatesyn tools/rtl_gates.tcl $(EQUIV_BASE_DIR)/in/$$side.gates.v $$sources \
+	    2> $(EQUIV_BASE_DIR)/$$side.gates.log || { tail -20 $(EQUIV_BASE_DIR)/$$side.gates.log; exit 1; }; \
+	  golden_x=free; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_BASE_DIR)/in/$$side.findings; then golden_x=dont_care; fi; \
+	  $(equiv_base_job) -e "s|@SIDE@|$$side|g" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_gates.yaml \
+	    > $(EQUIV_BASE_DIR)/$$side.yaml || exit 1; \
+	done
+	$(equiv_base_job) tools/eqcheck_base.yaml > $(EQUIV_BASE_DIR)/pair.yaml
+	cd $$(realpath $(EQUIV_BASE_DIR)) && for side in base rtl; do \
+	  eqcheck --config $$side.yaml > $$side.out 2>&1; \
+	  status=$$?; grep -h "Verdict" $$side.out || tail -20 $$side.out; \
+	  [ $$status -eq 0 ] || { echo "the reference of $$side and its gates differ"; exit 1; }; \
+	done
+	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config pair.yaml > pair.out 2>&1; echo $$? > pair.status; \
+	  grep -h "Verdict" pair.out || tail -20 pair.out; }
+	python3 tools/equiv_points.py $(EQUIV_BASE_DIR)/pair.json $$(cat $(EQUIV_BASE_DIR)/pair.status) $(EQUIV_BASE_POINTS) \
+	  > $(EQUIV_BASE_DIR)/points.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/points.rpt; exit $$status
+
+# u_output.select_data[0] inverted, which the comparison must name
+equiv-base-bad: tests/cases/equiv_base_bad.patch
+	rm -rf $(BUILD)/equiv/base-bad $(BUILD)/equiv/base-bad-rtl
+	cp -r rtl $(BUILD)/equiv/base-bad-rtl
+	patch -s -p1 -d $(BUILD)/equiv/base-bad-rtl < $<
+	if $(MAKE) --no-print-directory equiv-base EQUIV_BASE_DIR=$(BUILD)/equiv/base-bad \
+	  EQUIV_BASE_RTL=$(BUILD)/equiv/base-bad-rtl; then \
+	  echo "the comparison with the base passed the inverted bit"; exit 1; fi
+	grep -qx 'differs: u_output.select_data\[0\]:data' $(BUILD)/equiv/base-bad/points.rpt
+	@echo "the comparison with the base rejects the inverted bit as expected"
