@@ -295,10 +295,32 @@ module evb_bank_port
   logic                 bist_ren;
   logic [BANK_AW-1:0]   bist_addr;
   logic                 bist_data;
+  logic                 bist_read;
+  logic                 bist_check;
+  logic                 bist_expect_read;
+  logic                 bist_expect_check;
 
   assign macro_active = mbist_cmd.run && mbist_cmd.macro == MACRO_W'(LINK);
 
-  always_ff @(posedge clk or negedge bist_rst_n) begin
+  // self-test registers, clocked during a test and while they still change after it
+  logic test_load;
+  logic test_clock;
+
+  assign test_load = mbist_cmd.run || test_running || bist_enable || bist_read || bist_check
+    || bist_expect_read != bist_data || bist_expect_check != bist_expect_read;
+
+  evb_clock_gate u_test_gate (
+    .clk        (clk),
+    .enable     (test_load || !bist_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (test_clock)
+  );
+
+  a_test_gate : assert property (@(posedge clk) disable iff (!bist_rst_n)
+    test_load && !mbist_cmd.run && !test_running
+    |=> $changed({bist_enable, bist_read, bist_check, bist_expect_read, bist_expect_check}));
+
+  always_ff @(posedge test_clock or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_enable <= 1'b0;
       test_running <= 1'b0;
@@ -340,10 +362,6 @@ module evb_bank_port
 
   // read register, shared with the self-test and reset only with it so that it still captures
   // while the datapath is held
-  logic        bist_read;
-  logic        bist_check;
-  logic        bist_expect_read;
-  logic        bist_expect_check;
   logic        read_clock;
   logic [63:0] read_word;
 
@@ -365,7 +383,7 @@ module evb_bank_port
   assign rd_data = read_word & {64{data_valid}};
 
   // mbist compare two cycles after the read
-  always_ff @(posedge clk or negedge bist_rst_n) begin
+  always_ff @(posedge test_clock or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_read <= 1'b0;
       bist_check <= 1'b0;

@@ -197,8 +197,24 @@ module evb_completion
   logic       bist_expect_d1;
   logic       bist_read_d2;
   logic       bist_expect_d2;
+  logic       bist_load;
+  logic       bist_clk;
 
-  always_ff @(posedge clk or negedge bist_rst_n) begin
+  // clocked only when a register of the port changes, as the command is still outside a test
+  assign bist_load = {mbist_cmd, bist_cmd.run, bist_access && bist_cmd.ren, bist_cmd.data, bist_read_d1,
+    bist_expect_d1} != {bist_cmd, bist_started, bist_read_d1, bist_expect_d1, bist_read_d2, bist_expect_d2};
+
+  evb_clock_gate u_bist_gate (
+    .clk        (clk),
+    .enable     (bist_load || !bist_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (bist_clk)
+  );
+
+  a_bist_gate : assert property (@(posedge clk) disable iff (!bist_rst_n)
+    bist_load |=> $changed({bist_cmd, bist_started, bist_read_d1, bist_expect_d1, bist_read_d2, bist_expect_d2}));
+
+  always_ff @(posedge bist_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_cmd <= '0;
       bist_started <= 1'b0;

@@ -102,6 +102,14 @@ module evb_control
   logic [3:0]  increment [COUNTERS];
   logic [31:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_clk;
+  logic        events_in;
+  logic        events_held;
+  logic        event_load;
+  logic        event_clk;
+  logic        drops_held;
+  logic        sums_held;
+  logic        sum_load;
+  logic        sum_clk;
 
   // no core register takes more than 16 bits of write data, and the fabric side sends no more
   logic unused;
@@ -271,7 +279,25 @@ module evb_control
   end
 
   // counter events, registered where their wires arrive
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers are clocked only while an event arrives or one is still held, since every
+  // one of them is zero between events.
+  assign events_in = |{cnt_fragment, cnt_overflow, cnt_payload_err, cnt_header_err, cnt_collision, cnt_late,
+    cnt_duplicate, cnt_evicted, cnt_event_out};
+  assign events_held = |{arrived_fragment, arrived_overflow, arrived_payload_err, arrived_header_err,
+    arrived_collision, arrived_late, arrived_duplicate, arrived_evicted, arrived_event_out};
+  assign event_load = events_in || events_held;
+
+  evb_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (event_load || in_reset),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
+  // the gate opens only for an event to take or one to clear
+  a_event_gate : assert property (@(posedge clk) disable iff (!rst_n) event_load |=> events_held || $past(events_held));
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived_fragment <= '0;
       arrived_overflow <= '0;
@@ -295,8 +321,23 @@ module evb_control
     end
   end
 
-  // per-link pulses summed a cycle ahead of the counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // per-link pulses summed a cycle ahead of the counters, clocked while a drop or error is summed
+  assign drops_held = |{arrived_collision, arrived_late, arrived_duplicate, arrived_overflow, arrived_payload_err,
+    arrived_header_err};
+  assign sums_held = sum[DROP_COLLISION] != '0 || sum[DROP_LATE] != '0 || sum[DROP_DUPLICATE] != '0
+    || sum[OVERFLOW] != '0 || sum[PAYLOAD_ERROR] != '0 || sum[HEADER_ERROR] != '0;
+  assign sum_load = drops_held || sums_held;
+
+  evb_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (sum_load || in_reset),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  a_sum_gate : assert property (@(posedge clk) disable iff (!rst_n) sum_load |=> sums_held || $past(sums_held));
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = DROP_COLLISION; index <= HEADER_ERROR; index++) begin
         sum[index] <= '0;
