@@ -45,9 +45,10 @@ $(PNR_DIR)/7_scan_stitch.v: $(PNR_DIR)/7_scan_stitch.odb ;
 .PHONY: checks check-cases check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
 .PHONY: check-mbist check-mbist-bad check-mbist-status check-clock check-clock-bad check-power check-power-bad
 .PHONY: check-current check-current-good check-current-bad check-spare-reach check-spare-reach-bad
+.PHONY: check-assertions-bad
 
 checks: check-scan check-reset check-mbist check-mbist-status check-clock check-power check-current check-spare-reach
-check-cases: check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
+check-cases: check-assertions-bad check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
   check-current-bad check-spare-reach-bad
 
 # scan shift through every chain
@@ -430,3 +431,31 @@ network-report: $(if $(network_own),$(NETWORK_SAIF))
 	@tclsh scripts/network_report.tcl $(network_dir) $(NETWORK_BUILD) "$(NETWORK_RUN)" $(network_dir)/report.txt \
 	  $(network_corners)
 	@cat $(network_dir)/report.txt
+
+# Each clock gate and hold of the power recovery forced wrong in turn on the RTL, with the assertion beside it that
+# must fire: case, file and label.
+force_dir := $(CHECKS_DIR)/force
+force_cases := group_open:evb_output_store.sv:a_group_load group_open:evb_output_store.sv:a_group_held \
+  group_shut:evb_output_store.sv:a_group_word event_open:evb_control.sv:a_event_gate \
+  sum_open:evb_control.sv:a_sum_gate directory_bist_open:evb_directory.sv:a_bist_gate \
+  completion_bist_open:evb_completion.sv:a_bist_gate bank_test_open:evb_bank_port.sv:a_test_gate
+
+check-assertions-bad:
+	$(check_sim_tools)
+	@rm -rf $(force_dir)
+	@$(call check_list,$(force_dir)/files.f,$(check_rtl_models) tb/evb_ref_pkg.sv tb/evb_stim_pkg.sv tb/evb_tb.sv \
+	  tests/force/evb_force_tb.sv)
+	@for item in $(force_cases); do \
+	  name=$${item%%:*}; rest=$${item#*:}; file=$${rest%%:*}; label=$${rest#*:}; \
+	  line=$$(grep -n "^ *$$label :" rtl/$$file | cut -d: -f1); \
+	  test -n "$$line" || { echo "no assertion $$label in rtl/$$file"; exit 1; }; \
+	  log=$(force_dir)/$$name.log; \
+	  if [ ! -f $$log ]; then \
+	    if $(call sim_run,$(force_dir)/files.f,evb_force_tb,$$log,+test=workload +force=$$name); then \
+	      tail -n 5 $$log; echo "$$name: the run passed with its enable forced wrong"; exit 1; fi; \
+	    grep -q "^FORCE $$name$$" $$log || { tail -n 5 $$log; echo "$$name: nothing was forced"; exit 1; }; \
+	  fi; \
+	  count=$$(grep -c "rtl/$$file:$$line:" $$log); \
+	  test "$$count" -gt 0 || { tail -n 5 $$log; echo "$$name: $$label did not fire"; exit 1; }; \
+	  echo "$$name: $$label fires $$count times, $$(grep -E '^BENCH (PASS|FAIL)' $$log)"; \
+	done
