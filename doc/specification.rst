@@ -593,6 +593,100 @@ No other net is rerouted, and the frozen check allows at most these 40. A layout
 
 The worst setup path through the change runs from the access address into ``hs_rdata[1]`` through the read-back term, and the worst hold path from ``EVICT_ERR`` into the scan data of ``u_control.age_limit[0]``.
 
+Power
+-----
+
+The workload's power is given at the typical corner (1.20 V, 25 °C) on the locked testbench's ``workload`` run, 28,788 cycles of ``core_clk``, simulated on the netlist of the layout stage that is judged. Two engines read it. The router's engine gives each cell's internal, switching and leakage power and can silence one group of flip-flop pins at a time. The sign-off's engine gives one internal figure per instance and runs only on a routed layout, since its power step extracts the routed wires and stops with no routed net. A change is therefore judged at placement (the repaired clock tree, before global routing) in the router's engine, by class and by flip-flop pin, and the routed layout gives the release's figure in both engines.
+
+Release 1.4's function, routed (run r40)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Workload power of the base by class (mW)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - class
+     - router, placed
+     - router, routed
+     - sign-off, routed
+   * - register clock tree
+     - 7.814
+     - 7.793
+     - 7.792
+   * - SRAM branch
+     - 0.410
+     - 0.413
+     - 0.413
+   * - clock gates (610)
+     - 1.241
+     - 1.241
+     - 1.285
+   * - flip-flops (13,357)
+     - 10.569
+     - 10.541
+     - 18.214
+   * - other buffers and inverters
+     - 3.215
+     - 3.240
+     - 3.243
+   * - hold buffers
+     - 0.081
+     - 0.129
+     - 0.129
+   * - logic
+     - 1.078
+     - 1.042
+     - 1.069
+   * - macros
+     - 5.140
+     - 5.137
+     - 5.143
+   * - total
+     - 29.551
+     - 29.538
+     - 37.289
+
+Flip-flops draw the largest share. In the router's engine their clock pins draw 4.39 mW and their data pins 4.43 mW, the outputs 0.39 mW and the scan and reset pins 0.70 mW. The sign-off's engine reads 18.21 mW for the same cells and does not split it by pin. Wire switching of the register tree is 4.42 mW of its 7.79 mW.
+
+Of the 13,357 flip-flops, 12,206 sit behind a clock gate. The waste is in two places:
+
+- The read-ahead store's 3,072 data bits are clocked in 1.6% of cycles, but their D pins toggle 0.383 times a cycle, because every returned word reaches all 48 entries. With the tag's 624 bits they take 1,257 of the 1,830 D-pin toggles a cycle of the whole block.
+- 893 flip-flops are clocked every cycle while their outputs toggle in fewer than a tenth of the cycles. The larger groups are the store's ``entry_valid`` and ``free_next`` (96 bits, rewritten on three writes in four cycles), the control block's arriving counter events and their sums (82 bits, 0.047 toggles a cycle or none), the self-test pipelines of the directory, the completion queue and the bank ports (106 bits, none in function), and per-link status bits of one to eight bits each.
+
+Other buses into many flip-flops carry little: the ingress block tables' word and chain entries see 0.009 and 0.018 toggles a cycle at 1,824 D pins, and the completion engine's write entry 1.1 toggles a cycle in all. ``rx_byte`` reaches the seven lanes of its link at 0.457 toggles a cycle, but every lane is written in turn, so a copy per lane would be the lane register itself.
+
+Every macro is enabled only for an access. A bank's ``A_MEN`` is high in 18.7% of cycles, its reads and writes 9.3% each, and every word read leaves as a beat. The tag macro is enabled in 64.0% of cycles: reads 51.7%, of which 70% are the aging scan's checks, and writes 12.3%. Of its reads, 10 in the run (0.07%) are compared against the forwarded result instead. The pointer macros are enabled in 10% of cycles and the queue macro in 0.6%. The macros therefore keep their enables.
+
+Power recovery in the RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.5 keeps the function, the ports and the cycle timing of release 1.4 and takes two levers.
+
+.. list-table:: Levers, at placement in the router's engine (mW, run r40)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change
+     - waste it reaches
+     - workload power after it
+   * - none (release 1.4's function)
+     -
+     - 29.551
+   * - store write data and tag held per group of 12 entries
+     - the store's D pins and the write bus's wires
+     - 26.442 (two groups: 27.189)
+   * - clock gates on the counter events, their sums and the self-test pipelines
+     - clock pins and register tree of 188 always-clocked bits
+     - 25.291
+
+The store's entries take their write data and tag from one of four group copies, each a register of 77 bits behind its own clock gate. A copy loads the returned word only in the cycle before one of its group's entries is written, so an entry's D pins change only with writes to its own group. The group of the next write is that of the lowest free entry, which ``free_next`` takes at the same edge, so the copies take the place of the register after the bank-select OR and no cycle is added to a bank read's return. The OR alone stays before them. Four groups cost 231 flip-flops and four clock gates and gave 0.75 mW more than two groups at 0.1% more utilization.
+
+The control block registers each counter event where its wire arrives and sums the drop and error pulses a cycle ahead. Both groups are zero between events, so each is clocked only while an event arrives or one is still held. The self-test pipelines of the directory and the completion queue copy the command every cycle. Their gate opens only when one of their registers would change, which is never in function, and each bank port's self-test registers are clocked during a test and while they still change after it.
+
+Each new gate has ``scan_en`` as its test enable and is enabled during reset, like the gates of release 1.0. Each gate and hold has an assertion beside it in the RTL that runs in every testbench run: a copy loads only for a write to its own group, stays still otherwise and holds the returned word when one of its entries is written, and every other new gate opens only when a register behind it changes. The testbench's ports cannot show an enable that is too wide, so each assertion is shown firing with its enable forced wrong (``make check-assertions-bad``).
+
+The store's ``entry_valid`` and ``free_next`` stay clocked every cycle, because they change on three writes in four cycles. Single status bits of the links and the directory would each need a gate of their own, which draws about as much as it saves.
+
 Power grid
 ----------
 
