@@ -459,3 +459,19 @@ check-assertions-bad:
 	  test "$$count" -gt 0 || { tail -n 5 $$log; echo "$$name: $$label did not fire"; exit 1; }; \
 	  echo "$$name: $$label fires $$count times, $$(grep -E '^BENCH (PASS|FAIL)' $$log)"; \
 	done
+
+# Clock gates of a routed build at slow: each enable's setup slack, the worst enable path and the register tree's
+# leaves behind a gate. The gates that release 1.5 adds are listed by name.
+gate_dir := $(CHECKS_DIR)/gates
+gate_new := u_output.u_store.g_group* u_control.u_event_gate* u_control.u_sum_gate* u_directory.u_bist_gate* \
+  u_completion.u_bist_gate* g_link*.u_bank_port.u_test_gate*
+
+.PHONY: gate-report
+
+gate-report: $(PNR_DIR)/final.odb
+	$(pnr_tools)
+	@mkdir -p $(gate_dir)
+	@THREADS=$(THREADS) GATE_DB=$(PNR_DIR)/final.odb GATE_SPEF=$(PNR_DIR)/parasitics/slow.spef \
+	  GATE_SDC=constraints/evb_func.sdc GATE_REPORT=$(gate_dir)/report.txt GATE_NEW="$(gate_new)" \
+	  $(PNR) scripts/gate_report.tcl > $(gate_dir)/report.log 2>&1 || { tail -n 20 $(gate_dir)/report.log; exit 1; }
+	@sed -n '/^clock gates/,/^worst enable path/p' $(gate_dir)/report.txt
