@@ -186,7 +186,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 EVICT_ERR on the metal layers
 -----------------------------
 
-``EVICT_ERR`` of release 1.4 is the first change made on the metal layers alone. A review given only the requirements and the change's plan added E1 to E4, and a review given only the requirements and the specification's first text of the change added M1 to M12. The fix is the one now in *Event builder specification*, section EVICT_ERR on the metal layers, and in *Event builder interface*. The last column names the testbench run on the patched RTL (``+test=NAME``) and its check, or the layout run that covers the row.
+``EVICT_ERR`` of release 1.4 is the first change made on the metal layers alone. A review given only the requirements and the change's plan added E1 to E4, and a review given only the requirements and the specification's first text of the change added M1 to M12. The fix is the one now in *Event builder specification*, section EVICT_ERR on the metal layers, and in *Event builder interface*. The last column names the testbench run on the patched RTL (``+test=NAME``) and its check, or the layout run that covers the row. The make targets, the patch and the sign-off configurations that the rows name are release 1.4's and build from its commit, e2e183e.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,83 @@ EVICT_ERR on the metal layers
      - medium
      - The sign-off's frozen check (cells, places, base layers, pins, outline) and the committed record of release 1.3's base layers, compared by its rebuilt check.
      - run r38 (frozen, rebuilt)
+
+Power recovery in the RTL
+-------------------------
+
+Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's function. One review of the plan found W1 to W5. A review given only the requirements and the specification's power section found L1 to L8. The fix is the one now in *Event builder specification*, section Power, and the last column names the run or check that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The locked testbench alone judged function. ``CTRL`` holds its value in every workload cycle, so it could go behind a gate, and a gate enable registered to meet the gate's early clock would move the write from C6 to C7 while the testbench, which allows about three cycles in the bit's effect, and the netlist-to-RTL equivalence both pass.
+     - high
+     - Release 1.5's RTL is proved equivalent to release 1.4's RTL with each new gate taken as a hold, and the points that differ by design are listed with their reason. ``CTRL`` is not gated.
+     - ``make equiv-base`` (run r41)
+   * - W2
+     - A hold or registered enable on the header path makes ``latency_cycles`` 15 against 14, and the plan's latency table left no spare cycle.
+     - medium
+     - No change adds a cycle to the header path, a bank read's return or a ``CTRL`` write's effect. The store's group copies take the place of the register after the bank-select OR, and their enables come from registers.
+     - ``latency`` (14 cycles) and ``long`` case ``store_pace``, equal to the base's in every figure (run r40)
+   * - W3
+     - Holding the store's write bus in idle cycles saves almost nothing, because an entry is written in about 76% of cycles and every entry sees every write.
+     - medium
+     - The write data and tag reach each group of 12 entries through a copy that loads only before a write to its group.
+     - run r40: entry D-pin toggles 0.383 to 0.093 a data bit per cycle, flip-flop data pins 4.426 to 2.319 mW at placement
+   * - W4
+     - A change worth about 1% can't be judged on a routed layout, whose power moves by about 2% with layout and clock-ECO differences alone, and the sign-off's engine can't split clock from data pins.
+     - medium
+     - Each change is judged at placement against the base synthesized and placed by the same flow, by class and by flip-flop pin in the router's engine. The sign-off's engine stops at extraction on a placed stage, so it judges the routed release alone.
+     - ``make placed-power``, run r40; routed release in both engines, run r41
+   * - W5
+     - An enable or hold that closes only when the value would not change anyway is invisible at the ports, so a mutant that holds it open survives every stimulus.
+     - medium
+     - Each new gate and hold has an assertion beside it in the RTL, checked in every testbench run.
+     - ``make check-assertions-bad``: each of the eight assertions fires with its enable forced wrong, in seven runs of which six still pass the testbench
+   * - L1
+     - The two engines disagree on the flip-flops (10.541 against 18.214 mW) while every other class agrees within 4%, the levers were measured in one engine only, and the pin split leaves 0.63 mW of the flip-flops unnamed.
+     - high
+     - The router's engine judges at placement and the sign-off's gives the release's figure, both given by class for the routed release. The 0.63 mW is the flip-flops' switching and leakage power. The difference lies inside the sign-off's per-instance internal figure, which has no pin split.
+     - run r41, both engines by class on the routed release
+   * - L2
+     - The store's copies load the bank-select OR four times, and their enable needs the group of the next free entry before the edge, which would start at ``out_ready`` if a beat's free counted.
+     - high
+     - The enable is the lowest group with an entry neither valid nor being written, from registers alone (``entry_valid``, ``free_next`` and the read pipeline's valid bits), and a beat's free counts a cycle later, as before.
+     - ``make gate-report`` (run r41): the copies' enables +2.185 ns or more at slow; sign-off timing at every corner
+   * - L3
+     - The counter-event gate's enable rides on the long event wires, and the self-test gates' enables compare the broadcast command, so both meet the gate's early clock with no figure given.
+     - medium
+     - Both are timed as clock-gating checks with the same margin as any register path.
+     - ``make gate-report``: event gate +3.846 ns, self-test gates +2.596 ns or more at slow in func; the sign-off's timing in mbist
+   * - L4
+     - Gates are open during reset, so during MBIST's hold every datapath gate is open, and the levers save nothing in the mbist and shift modes.
+     - medium
+     - None in the RTL: the rule is release 1.0's. MBIST power per macro window is checked against the workload's.
+     - ``make check-power`` (run r41)
+   * - L5
+     - Nothing shows that the workload is the peak load, and the grid's margin at 1.25 times the workload is thin.
+     - medium
+     - The workload run stays the power workload of every release. The grid reports scale it by 1.25 as before.
+     - ``make power-reports`` (run r41); the peak-load question is not taken further
+   * - L6
+     - Keeping the function and cycle timing can't be checked by a self-checking testbench that allows slack in a counter's latency.
+     - medium
+     - Equivalence with the base's RTL, and the twelve testbench runs compared with the base's figure for figure. The MBIST and scan-shift runs on the final netlist run as before.
+     - ``make equiv-base``; run r40; ``make check-mbist`` and ``make check-scan`` (run r41)
+   * - L7
+     - Cost figures are missing: gates, flip-flops, area, utilization against the outline and chain balance.
+     - low
+     - The release's before-and-after table gives them.
+     - README, release 1.5; run r41
+   * - L8
+     - "Tag" names both the store entries' tags and the directory's tag macro, "hold" is undefined, and the levers table is credited to the base's run.
+     - low
+     - The specification says store entry tag, defines the group copy as the hold, and names run r40 for the changes at placement.
+     - none (document)

@@ -646,11 +646,11 @@ Release 1.4's function, routed (run r40)
      - 29.538
      - 37.289
 
-Flip-flops draw the largest share. In the router's engine their clock pins draw 4.39 mW and their data pins 4.43 mW, the outputs 0.39 mW and the scan and reset pins 0.70 mW. The sign-off's engine reads 18.21 mW for the same cells and does not split it by pin. Wire switching of the register tree is 4.42 mW of its 7.79 mW.
+Flip-flops draw the largest share. In the router's engine their internal power is 9.91 mW, of which the clock pins draw 4.39 mW, the data pins 4.43 mW, the outputs 0.39 mW and the scan and reset pins 0.70 mW, and their output switching and leakage add 0.63 mW. The sign-off's engine reads 18.21 mW for the same cells, 7.7 mW more, all of it in its one internal figure per instance, which it does not split by pin. Every other class agrees within 4% between the engines. Wire switching of the register tree is 4.42 mW of its 7.79 mW.
 
 Of the 13,357 flip-flops, 12,206 sit behind a clock gate. The waste is in two places:
 
-- The read-ahead store's 3,072 data bits are clocked in 1.6% of cycles, but their D pins toggle 0.383 times a cycle, because every returned word reaches all 48 entries. With the tag's 624 bits they take 1,257 of the 1,830 D-pin toggles a cycle of the whole block.
+- The read-ahead store's 3,072 data bits are clocked in 1.6% of cycles, but their D pins toggle 0.383 times a cycle, because every returned word reaches all 48 entries. With the 624 bits of the store entry tags they take 1,257 of the 1,830 D-pin toggles a cycle of the whole block.
 - 893 flip-flops are clocked every cycle while their outputs toggle in fewer than a tenth of the cycles. The larger groups are the store's ``entry_valid`` and ``free_next`` (96 bits, rewritten on three writes in four cycles), the control block's arriving counter events and their sums (82 bits, 0.047 toggles a cycle or none), the self-test pipelines of the directory, the completion queue and the bank ports (106 bits, none in function), and per-link status bits of one to eight bits each.
 
 Other buses into many flip-flops carry little: the ingress block tables' word and chain entries see 0.009 and 0.018 toggles a cycle at 1,824 D pins, and the completion engine's write entry 1.1 toggles a cycle in all. ``rx_byte`` reaches the seven lanes of its link at 0.457 toggles a cycle, but every lane is written in turn, so a copy per lane would be the lane register itself.
@@ -662,7 +662,7 @@ Power recovery in the RTL
 
 Release 1.5 keeps the function, the ports and the cycle timing of release 1.4 and takes two levers.
 
-.. list-table:: Levers, at placement in the router's engine (mW, run r40)
+.. list-table:: Levers, at placement in the router's engine (mW, run r40 on the changed RTL)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -679,7 +679,7 @@ Release 1.5 keeps the function, the ports and the cycle timing of release 1.4 an
      - clock pins and register tree of 188 always-clocked bits
      - 25.291
 
-The store's entries take their write data and tag from one of four group copies, each a register of 77 bits behind its own clock gate. A copy loads the returned word only in the cycle before one of its group's entries is written, so an entry's D pins change only with writes to its own group. The group of the next write is that of the lowest free entry, which ``free_next`` takes at the same edge, so the copies take the place of the register after the bank-select OR and no cycle is added to a bank read's return. The OR alone stays before them. Four groups cost 231 flip-flops and four clock gates and gave 0.75 mW more than two groups at 0.1% more utilization.
+The store's entries take their write data and tag from one of four group copies, each a register of 77 bits behind its own clock gate, which holds the last word written into its group. A copy loads the returned word only in the cycle before one of its group's entries is written, so an entry's D pins change only with writes to its own group. The group of the next write is that of the lowest entry neither valid nor being written, which ``free_next`` takes at the same edge. The copy's enable is that group and the read pipeline's valid bit of the returning word, both from registers, and a beat's free counts a cycle later, as before. The copies take the place of the 77-bit register after the bank-select OR, so no cycle is added to a bank read's return, and the OR alone stays before them. Nothing else reads the copies. Four groups cost 231 flip-flops and four clock gates and gave 0.75 mW more than two groups at 0.1% more utilization.
 
 The control block registers each counter event where its wire arrives and sums the drop and error pulses a cycle ahead. Both groups are zero between events, so each is clocked only while an event arrives or one is still held. The self-test pipelines of the directory and the completion queue copy the command every cycle. Their gate opens only when one of their registers would change, which is never in function, and each bank port's self-test registers are clocked during a test and while they still change after it.
 
