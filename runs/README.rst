@@ -407,6 +407,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - \-
      - 1.279 cells
      - `r39_reference_build.rst`_
+   * - r40
+     - 6b7537c, 786f716, 05b67ee
+     - power of the base by class in both engines (sign-off run of r39's layout: 37.289 mW) and the two RTL changes at placement in the router's engine (29.551, 26.442, 25.291 mW); testbench runs equal to the base's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.279 cells (base)
+     - `r40_power_measurement.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -447,6 +457,7 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r37_evict_eco.rst: r37_evict_eco.rst
 .. _r38_release.rst: r38_release.rst
 .. _r39_reference_build.rst: r39_reference_build.rst
+.. _r40_power_measurement.rst: r40_power_measurement.rst
 
 ``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r38, release 1.4, drawn by ``make pnr-routed-picture`` on release 1.4's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
