@@ -317,8 +317,7 @@ module evb_bank_port
   );
 
   a_test_gate : assert property (@(posedge clk) disable iff (!bist_rst_n)
-    test_load && !mbist_cmd.run && !test_running
-    |=> $changed({bist_enable, bist_read, bist_check, bist_expect_read, bist_expect_check}));
+    $past(test_load && !mbist_cmd.run && !test_running) |-> $changed({bist_enable, bist_read, bist_check, bist_expect_read, bist_expect_check}));
 
   always_ff @(posedge test_clock or negedge bist_rst_n) begin
     if (!bist_rst_n) begin

@@ -295,7 +295,7 @@ module evb_control
   );
 
   // the gate opens only for an event to take or one to clear
-  a_event_gate : assert property (@(posedge clk) disable iff (!rst_n) event_load |=> events_held || $past(events_held));
+  a_event_gate : assert property (@(posedge clk) disable iff (!rst_n) $past(event_load) |-> events_held || $past(events_held));
 
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,7 +335,7 @@ module evb_control
     .gated_clk  (sum_clk)
   );
 
-  a_sum_gate : assert property (@(posedge clk) disable iff (!rst_n) sum_load |=> sums_held || $past(sums_held));
+  a_sum_gate : assert property (@(posedge clk) disable iff (!rst_n) $past(sum_load) |-> sums_held || $past(sums_held));
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -678,7 +678,7 @@ module evb_directory
   );
 
   a_bist_gate : assert property (@(posedge clk) disable iff (!bist_rst_n)
-    bist_load |=> $changed({bist_cmd, bist_started, bist_macro_read_d1, bist_expect_d1, bist_read_d2, bist_expect_d2}));
+    $past(bist_load) |-> $changed({bist_cmd, bist_started, bist_macro_read_d1, bist_expect_d1, bist_read_d2, bist_expect_d2}));
 
   always_ff @(posedge bist_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin

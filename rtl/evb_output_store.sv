@@ -32,6 +32,7 @@ module evb_output_store
   logic [ENTRIES-1:0]               available;
   logic [GROUPS-1:0]                group_available;
   logic [GROUPS-1:0]                group_next;
+  logic [GROUPS-1:0]                group_load;
   logic [GROUPS-1:0]                group_written;
   logic [GROUPS-1:0][TAG_BITS-1:0]  group_tag;
   logic [GROUPS-1:0][63:0]          group_data;
@@ -87,15 +88,14 @@ module evb_output_store
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic group_clk;
-    logic load;
 
     assign group_available[g] = |available[g*GROUP_ENTRIES +: GROUP_ENTRIES];
     assign group_written[g] = |write_select[g*GROUP_ENTRIES +: GROUP_ENTRIES];
-    assign load = arrive_valid && group_next[g];
+    assign group_load[g] = arrive_valid && group_next[g];
 
     evb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load || !rst_n),
+      .enable     (group_load[g] || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (group_clk)
     );
@@ -110,8 +110,6 @@ module evb_output_store
       end
     end
 
-    // the gate opens only for a word that one of the group's entries takes next
-    a_group_load : assert property (@(posedge clk) disable iff (!rst_n) load && !scan_en |=> group_written[g]);
     // the copy stays still unless one of its entries is written
     a_group_held : assert property (@(posedge clk) disable iff (!rst_n)
       !group_written[g] |-> $stable(group_data[g]) && $stable(group_tag[g]));
@@ -145,6 +143,9 @@ module evb_output_store
     assign entry_tag[k] = tag;
     assign entry_data[k] = data;
   end
+
+  // a copy's gate opens only for a word that one of its entries takes next
+  a_group_load : assert property (@(posedge clk) disable iff (!rst_n) ($past(group_load) & ~group_written) == '0);
 
   // the read engine never issues more reads than there are entries
   a_room : assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (free_next & ~entry_valid) != '0);

@@ -13,8 +13,8 @@ module evb_force_tb;
     end
     $display("FORCE %s", name);
     case (name)
-      "group_open": force u_tb.dut.u_output.u_store.g_group[1].load = 1'b1;
-      "group_shut": force u_tb.dut.u_output.u_store.g_group[0].load = 1'b0;
+      "group_open": force u_tb.dut.u_output.u_store.group_load[1] = 1'b1;
+      "group_shut": force u_tb.dut.u_output.u_store.group_load[0] = 1'b0;
       "event_open": force u_tb.dut.u_control.event_load = 1'b1;
       "sum_open": force u_tb.dut.u_control.sum_load = 1'b1;
       "directory_bist_open": force u_tb.dut.u_directory.bist_load = 1'b1;
