@@ -49,24 +49,32 @@ sim_run = $(SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1
 # SAIF of one scope's nets from a start time in simulator ticks (ps here) to the end of the run
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
-# Equivalence of this checkout's RTL with the RTL of an earlier commit, register by register, with every clock
-# gate taken as the enable of its registers. Each side is written as a reference and as generic gates, each
-# reference is proved against its gates, and the two gate files are paired by register name. The points that
-# differ by design are listed in equiv_base_points.txt with their reasons.
+# Equivalence of this checkout's RTL with release 1.4's, in two steps. The pair step proves the checkout equal
+# to the RTL of EQUIV_STORE register by register, with every clock gate taken as the enable of its registers.
+# The store step proves the RTL of EQUIV_STORE equal to EQUIV_BASE from reset at the ports and the macros' pins,
+# because the store's group copies have no partner in the base. Each side is written as a reference and as
+# generic gates, and each reference is proved against its gates first.
 EQUIV_BASE ?= 6b7537c
+EQUIV_STORE ?= 786f716
 EQUIV_BASE_DIR ?= $(BUILD)/equiv/base
 EQUIV_BASE_RTL ?= rtl
+EQUIV_STORE_RTL ?=
+EQUIV_STORE_WALL ?= 1200
 EQUIV_BASE_POINTS := tools/equiv_base_points.txt
 equiv_base_job = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' -e "s|@THREADS@|$(THREADS)|"
 
-.PHONY: equiv-base equiv-base-bad
+.PHONY: equiv-base equiv-base-sides equiv-base-pair equiv-base-store equiv-base-bad
 
-equiv-base:
+equiv-base: equiv-base-pair equiv-base-store
+
+equiv-base-sides:
 	rm -rf $(EQUIV_BASE_DIR)
 	mkdir -p $(EQUIV_BASE_DIR)/in
 	git archive $(EQUIV_BASE) rtl | tar -x -C $(EQUIV_BASE_DIR) --transform 's|^rtl|base|'
-	for side in base rtl; do \
-	  folder=$$(if [ $$side = base ]; then echo $(EQUIV_BASE_DIR)/base; else echo $(EQUIV_BASE_RTL); fi); \
+	$(if $(EQUIV_STORE_RTL),cp -r $(EQUIV_STORE_RTL) $(EQUIV_BASE_DIR)/store,\
+	  git archive $(EQUIV_STORE) rtl | tar -x -C $(EQUIV_BASE_DIR) --transform 's|^rtl|store|')
+	for side in base store rtl; do \
+	  folder=$$(if [ $$side = rtl ]; then echo $(EQUIV_BASE_RTL); else echo $(EQUIV_BASE_DIR)/$$side; fi); \
 	  sources="$$folder/evb_pkg.sv $$(ls $$folder/*.sv | grep -v /evb_pkg.sv$$)"; \
 	  gatesyn ref --top evb $(addprefix --lib ,$(SLOW_LIBERTY)) --findings $(EQUIV_BASE_DIR)/in/$$side.findings \
 	    -o $(EQUIV_BASE_DIR)/in/$$side.v $$sources 2> $(EQUIV_BASE_DIR)/$$side.ref.log \
@@ -78,24 +86,42 @@ equiv-base:
 	  $(equiv_base_job) -e "s|@SIDE@|$$side|g" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_gates.yaml \
 	    > $(EQUIV_BASE_DIR)/$$side.yaml || exit 1; \
 	done
-	$(equiv_base_job) tools/eqcheck_base.yaml > $(EQUIV_BASE_DIR)/pair.yaml
-	cd $$(realpath $(EQUIV_BASE_DIR)) && for side in base rtl; do \
+	cd $$(realpath $(EQUIV_BASE_DIR)) && for side in base store rtl; do \
 	  eqcheck --config $$side.yaml > $$side.out 2>&1; \
 	  status=$$?; grep -h "Verdict" $$side.out || tail -20 $$side.out; \
 	  [ $$status -eq 0 ] || { echo "the reference of $$side and its gates differ"; exit 1; }; \
 	done
+
+# step 1: the store commit against this checkout, register by register
+equiv-base-pair: equiv-base-sides
+	@$(equiv_base_job) -e "s|@GOLDEN@|store|g" -e "s|@CANDIDATE@|rtl|g" -e "s|@JOB@|pair|g" tools/eqcheck_base.yaml \
+	  > $(EQUIV_BASE_DIR)/pair.yaml
 	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config pair.yaml > pair.out 2>&1; echo $$? > pair.status; \
 	  grep -h "Verdict" pair.out || tail -20 pair.out; }
-	python3 tools/equiv_points.py $(EQUIV_BASE_DIR)/pair.json $$(cat $(EQUIV_BASE_DIR)/pair.status) $(EQUIV_BASE_POINTS) \
-	  > $(EQUIV_BASE_DIR)/points.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/points.rpt; exit $$status
+	python3 tools/equiv_points.py pair $(EQUIV_BASE_DIR)/pair.json $$(cat $(EQUIV_BASE_DIR)/pair.status) \
+	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/pair.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/pair.rpt; exit $$status
 
-# u_output.select_data[0] inverted, which the comparison must name
+# step 2: the base against the store commit from reset, after the pairing has named the registers it leaves out
+equiv-base-store: equiv-base-sides
+	@$(equiv_base_job) -e "s|@GOLDEN@|base|g" -e "s|@CANDIDATE@|store|g" -e "s|@JOB@|unpaired|g" tools/eqcheck_base.yaml \
+	  > $(EQUIV_BASE_DIR)/unpaired.yaml
+	@$(equiv_base_job) -e "s|@WALL@|$(EQUIV_STORE_WALL)|" tools/eqcheck_store.yaml > $(EQUIV_BASE_DIR)/store_reset.yaml
+	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config unpaired.yaml > unpaired.out 2>&1; echo $$? > unpaired.status; \
+	  grep -h "Verdict" unpaired.out || tail -20 unpaired.out; }
+	python3 tools/equiv_points.py unpaired $(EQUIV_BASE_DIR)/unpaired.json $$(cat $(EQUIV_BASE_DIR)/unpaired.status) \
+	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/unpaired.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/unpaired.rpt; exit $$status
+	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config store_reset.yaml > store_reset.out 2>&1; \
+	  echo $$? > store_reset.status; grep -h "Verdict" store_reset.out || tail -20 store_reset.out; }
+	python3 tools/equiv_points.py reset $(EQUIV_BASE_DIR)/store_reset.json $$(cat $(EQUIV_BASE_DIR)/store_reset.status) \
+	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/store_reset.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/store_reset.rpt; exit $$status
+
+# late events of link 0 dropped in the control block, which the pair step must name
 equiv-base-bad: tests/cases/equiv_base_bad.patch
 	rm -rf $(BUILD)/equiv/base-bad $(BUILD)/equiv/base-bad-rtl
 	cp -r rtl $(BUILD)/equiv/base-bad-rtl
 	patch -s -p1 -d $(BUILD)/equiv/base-bad-rtl < $<
-	if $(MAKE) --no-print-directory equiv-base EQUIV_BASE_DIR=$(BUILD)/equiv/base-bad \
+	if $(MAKE) --no-print-directory equiv-base-pair EQUIV_BASE_DIR=$(BUILD)/equiv/base-bad \
 	  EQUIV_BASE_RTL=$(BUILD)/equiv/base-bad-rtl; then \
-	  echo "the comparison with the base passed the inverted bit"; exit 1; fi
-	grep -qx 'differs: u_output.select_data\[0\]:data' $(BUILD)/equiv/base-bad/points.rpt
-	@echo "the comparison with the base rejects the inverted bit as expected"
+	  echo "the comparison with the store commit passed the dropped event"; exit 1; fi
+	grep -qx 'differs: u_control.arrived_late\[0\]:data' $(BUILD)/equiv/base-bad/pair.rpt
+	@echo "the comparison with the store commit rejects the dropped event as expected"
