@@ -162,7 +162,7 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make bench` | sign-off lock, design and testbench checks on the RTL |
 | `make synth` | synthesized netlist in `build/synth/` (`FRAG_BLOCKS=16`, `32` or `64` for a trial) |
 | `make equiv` | equivalence of a netlist with the RTL |
-| `make equiv-base` | equivalence of the RTL with the RTL of commit 6b7537c (`EQUIV_BASE=`), register by register with every clock gate taken as an enable, but for the points listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)); `make equiv-base-bad` is its failing case |
+| `make equiv-base` | equivalence of the RTL with the RTL of commit 6b7537c (`EQUIV_BASE=`) in two steps: register by register with every clock gate taken as an enable against commit 786f716 (`EQUIV_STORE=`), which changed the output store alone, and that commit against 6b7537c from reset at the ports and the macros' pins; the points and registers left out are listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)), and `make equiv-base-bad` is its failing case |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
