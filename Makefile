@@ -94,7 +94,7 @@ signoff-density: pnr-gds
 # the test command of the README
 ci: ci-function ci-layout
 
-ci-function:
+ci-function: check-assertions-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-layout: pnr-ci check-floorplan-bad views-check-bad equiv-stitched early
