@@ -320,7 +320,7 @@ Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's 
    * - L1
      - The two engines disagree on the flip-flops (10.541 against 18.214 mW) while every other class agrees within 4%, the levers were measured in one engine only, and the pin split leaves 0.63 mW of the flip-flops unnamed.
      - high
-     - The router's engine judges at placement and the sign-off's gives the release's figure, both given by class for the routed release. The 0.63 mW is the flip-flops' switching and leakage power. The difference lies inside the sign-off's per-instance internal figure, which has no pin split.
+     - The router's engine judges at placement and the sign-off's gives the release's figure, both given by class for the routed release. The 0.63 mW is the flip-flops' switching and leakage power. The difference is the sign-off's engine adding the flip-flops' unconditional internal-power groups on top of their conditional ones, which counts a D pin about twice and a clock pin 1.5 times (*Integration notes*, section Power, run r19), so a saving on the D pins shows more in the sign-off's figure.
      - run r41, both engines by class on the routed release
    * - L2
      - The store's copies load the bank-select OR four times, and their enable needs the group of the next free entry before the edge, which would start at ``out_ready`` if a beat's free counted.
