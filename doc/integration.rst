@@ -51,11 +51,11 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.3 at 1.25 times the peak-load power (run r36). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.5 at 1.25 times the peak-load power (run r41). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
-The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 29.68 mW and the sign-off's gives 37.22 mW. The grid carries 1.25 times the larger figure, 46.52 mW, with every cell's power in the router scaled by 1.57, so 8.05 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 25.77 mW and the sign-off's gives 30.75 mW, against 29.68 and 37.22 mW for release 1.3 and 1.4, whose figures the chip's grid was first planned with. The grid carries 1.25 times the larger figure, 38.44 mW, with every cell's power in the router scaled by 1.49, so 7.66 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
 
-.. list-table:: Taps and their currents at 46.52 mW
+.. list-table:: Taps and their currents at 38.44 mW
    :header-rows: 1
 
    * - rail
@@ -67,56 +67,56 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
      - TopMetal1
      - 387.90
      - 663.39
-     - 5.33
+     - 4.55
    * - VDD
      - TopMetal1
      - 1177.70
      - 663.39
-     - 9.33
+     - 7.82
    * - VDD
      - TopMetal1
      - 1967.50
      - 663.39
-     - 10.70
+     - 8.49
    * - VDD
      - TopMetal1
      - 2757.30
      - 663.39
-     - 8.73
+     - 6.92
    * - VDD
      - TopMetal1
      - 3547.10
      - 663.39
-     - 4.69
+     - 4.24
    * - VSS
      - TopMetal1
      - 401.90
      - 663.39
-     - 5.38
+     - 4.60
    * - VSS
      - TopMetal1
      - 1191.70
      - 663.39
-     - 9.37
+     - 7.86
    * - VSS
      - TopMetal1
      - 1981.50
      - 663.39
-     - 10.81
+     - 8.57
    * - VSS
      - TopMetal1
      - 2771.30
      - 663.39
-     - 8.67
+     - 6.89
    * - VSS
      - TopMetal1
      - 3561.10
      - 663.39
-     - 4.55
+     - 4.12
 
-Each rail carries 38.77 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
+Each rail carries 32.04 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
 
-.. list-table:: Static IR drop at 46.52 mW, limit 2% (24 mV)
+.. list-table:: Static IR drop at 38.44 mW, limit 2% (24 mV)
    :header-rows: 1
 
    * - rail
@@ -125,19 +125,19 @@ Each rail carries 38.77 mA in all. The worst drop of both rails is at the output
      - mean drop (mV)
      - place (x, y in µm, Metal1)
    * - VDD
-     - 6.88
-     - 0.57
-     - 2.19
-     - 2045.23, 18.41
+     - 6.21
+     - 0.52
+     - 1.80
+     - 2044.85, 19.39
    * - VSS
-     - 7.01
-     - 0.58
-     - 2.16
-     - 1902.66, 22.98
+     - 6.03
+     - 0.50
+     - 1.78
+     - 1902.66, 22.38
 
 The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
 
-.. list-table:: Worst DC current density at 46.52 mW
+.. list-table:: Worst DC current density at 38.44 mW
    :header-rows: 1
 
    * - layer
@@ -148,40 +148,40 @@ The current density of every strap and via layer is judged against 70% of the te
      - LEF limit
      - share of 70%
    * - Metal1
-     - 1763.28, 601.02 (VDD)
-     - 0.092
+     - 1965.60, 797.58 (VDD)
+     - 0.110
      - 0.44 µm
-     - 0.210 mA/µm
+     - 0.249 mA/µm
      - 1.0 mA/µm
-     - 30%
+     - 36%
    * - Metal5
      - 1973.67, 576.16 (VSS)
-     - 0.418
+     - 0.332
      - 2.0 µm
-     - 0.209 mA/µm
+     - 0.166 mA/µm
      - 2.0 mA/µm
-     - 15%
+     - 12%
    * - TopMetal1
      - 1981.50, 657.72 (VSS)
-     - 6.80
+     - 5.20
      - 10.0 µm
-     - 0.680 mA/µm
+     - 0.520 mA/µm
      - 15 mA/µm
-     - 6%
+     - 5%
    * - Via1 to Via4
-     - 1981.50, 22.68 (VSS)
-     - 0.129
+     - 1967.50, 797.58 (VDD)
+     - 0.142
      - 4 cuts
-     - 0.032 mA/cut
+     - 0.036 mA/cut
      - 0.4 mA/cut
-     - 12%
+     - 13%
    * - TopVia1
-     - 1981.08, 22.68 (VSS)
-     - 0.096
+     - 1967.08, 797.58 (VDD)
+     - 0.106
      - 4 cuts
-     - 0.024 mA/cut
+     - 0.027 mA/cut
      - 1.4 mA/cut
-     - 2%
+     - 3%
 
 Every figure in this section is an estimate, because the SRAMs' Liberty gives their power at the typical corner only. The two engines differ in the scan flip-flops alone (run r19). Most input pins of the kit's flip-flops have a state-dependent internal-power group and a copy of it without a condition. The sign-off's engine adds the copy at full weight on top of the conditional groups, which counts the D pin about twice and the clock pin 1.5 times, while the router's engine applies it only to the states that no condition covers. A circuit simulation of one flip-flop supports the router's reading, so the grid figures above are the higher of the two estimates. On the release 1.0 layout, the grid loaded with the sign-off's own power of each cell gave a lower drop and Metal1 share than the uniform scaling (run r19), because the scaling also raises the clock buffers and the SRAMs.
 
@@ -253,7 +253,7 @@ The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 3. Read ``mbist_fail``, and over AHB-Lite ``MBIST_STATUS`` for the failing macro (*Event builder interface*, section Registers). The result stays there after ``mbist_en`` falls, until the next test starts or ``core_rst_n`` is asserted.
 4. Lower ``mbist_en``. The datapath leaves reset as after ``core_rst_n``, and configuration registers and counters keep their values.
 
-Because one macro runs at a time, the self-test draws less than the peak load (26.0 mW while a bank is tested, against 38.4 mW for the workload, run r08).
+Because one macro runs at a time, the self-test draws less than the peak load (25.3 mW at most while a bank is tested, against 30.75 mW for the workload, in the sign-off's engine, run r41).
 
 Spare cells
 -----------
@@ -490,4 +490,4 @@ Open items
    * - removal at the reset pins
      - The removal arcs of the reset pins are the early side of the block's bound, not a check that the block times. The block takes no hold relation from the reset pins, in scan shift too, where ``test_mode`` takes them to every register.
    * - power engines
-     - The sign-off's engine reads the workload at 37.22 mW and the router's at 29.68 mW (run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
+     - The sign-off's engine reads the workload at 30.75 mW and the router's at 25.77 mW (release 1.5, run r41; 37.22 and 29.68 mW for release 1.3, run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
