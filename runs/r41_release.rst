@@ -11,6 +11,8 @@ The sign-off gives **SIGNOFF PASS** with 29 checks. The record check was not app
    SIGNOFF PASS evb: 30 passed; not applicable: frozen, rebuilt, levels, faults        (--release)
    figures: power_mw=30.754 setup_slack_ns=0.96592 hold_slack_ns=0.031742 utilisation_pct=53.967 cell_area_um2=1.2983e+06
 
+The extra rules passed in 3,379 s (``PASS  drc  3 of 3 items passed``), and the density variant left only TM2.c open, the chip's global TopMetal2 density, as for releases 1.3 and 1.4 (``OPEN  drc  3 of 4 items passed``).
+
 Own checks
 ----------
 

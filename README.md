@@ -4,17 +4,79 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r38, release 1.4: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between. Release 1.4's change lies in the metal above 15 of those spare cells.
+The routed design of run r41, release 1.5: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between, and the read-ahead store, its group copies included, in its region by the south edge.
 
-## This commit: the base of release 1.5
+## Release 1.5
 
-This commit is not a release. It starts release 1.5, a new base whose RTL and testbench carry release 1.4's function, `EVICT_ERR` included, and which is to recover power in the RTL. Release 1.4's change, which was made as a patch to a copy of the RTL and on the metal layers of release 1.3's routed database, is now part of `rtl/` and `tb/`, and the testbench equals the one that the sign-off's lock item now compares with. The files that served only that change on release 1.3's base have left this branch: the patch and its base-layer record (`eco/`), its make include, database script and picture script (`flow/evict.mk`, `flow/evict_eco.tcl`, `flow/evict_picture.py`), the mask comparison (`flow/masks.mk`, `scripts/layer_record.py`, `scripts/layer_diff.py`, `scripts/move_cell.py`) and its two sign-off variants. The spare cells, the held-wire routing and the spare trial stay. `make signoff` on this commit builds and signs off the folded RTL alone, and it has not yet been run here, so no figure below belongs to it.
+Release 1.5 is a new base that carries release 1.4's function, `EVICT_ERR` included, in its RTL and testbench, and recovers power in the RTL. Its ports, outline, pin order, floorplan, grid, spare cells, full scan and MBIST are release 1.4's, and so are its throughput and latency. Two RTL changes make the saving (*Event builder specification*, section Power):
+
+- The read-ahead store's write data and tag reach each quarter of its 48 entries through a copy of their own, which loads only in the cycle before one of that quarter's entries is written. It takes the place of the register after the bank-select OR, so a returned word no longer reaches all 3,696 entry data and tag pins.
+- Clock gates on registers that were clocked every cycle but hold their value in most: the control block's counter events and their sums, and the self-test pipelines of the directory, the completion queue and the bank ports.
+
+Each new gate has `scan_en` as its test enable and is enabled during reset, and each gate and hold has an assertion beside it in the RTL, shown firing with its enable forced wrong (`make check-assertions-bad`). The RTL is proved equivalent to release 1.4's (commit 6b7537c) by `make equiv-base`, register by register for the gates and from reset for the store's copies, which have no partner (*Design review*, W1). Each change was judged at placement against release 1.4's RTL placed by the same flow (run r40).
+
+The figures below come from run r41, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 95067f4, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. The sign-off gives **SIGNOFF PASS** with 29 checks (the record renewed by that run), and the release bars (`signoff run --release`) on the same build pass 30 with that record. Every own check and its failing case passes but one: the views' read-back fails on the timing model of `out_data[0]` at the slow corner, whose clock-to-output the model gives 10.3 ps (late) and 10.6 ps (early) below the flat block's, against the check's tolerance of 10 ps; 681 of its 687 checks pass. The kit's extra DRC rules pass on the same GDS in a run of their own (56 minutes), and the density variant leaves only TM2.c, the chip's TopMetal2, open, as in release 1.4. Setup at slow loses 0.152 ns with 10% more wire capacitance, 2 ps over the aim of 0.15 ns. The workload's power is 30.75 mW in the sign-off's engine, 17.4% below release 1.4's 37.23 mW, and 25.77 mW in the router's (`make power-reports`), 13.2% below 29.69 mW, so the aim of 10% in both engines is met. Release 1.5 is signed off by the sign-off command, with the views' model of one port and the wire margin open (see Open).
+
+### Before and after
+
+Release 1.4's figures are those of run r38 on its own layout. Its power by class, flip-flop pins and registers are those of its function rebuilt on the flow of this branch (commit 6b7537c, runs r39 and r40), since r38's network report gives no per-pin or per-group figures. Power is the workload's at the typical corner, in the sign-off's engine unless named.
+
+| figure | release 1.4 | release 1.5 (r41) |
+|---|---|---|
+| power, sign-off's engine | 37.23 mW (r38; 37.29 rebuilt, r40) | 30.75 mW (−17.4%) |
+| power, router's engine (`make power-reports`) | 29.69 mW (r38) | 25.77 mW (−13.2%) |
+| register tree: cells, power | 3,861 cells, 7.79 mW | 4,216 cells, 6.96 mW |
+| flip-flops | 18.21 mW | 13.08 mW |
+| flip-flops' clock pins and data pins, router's engine | 4.39 and 4.43 mW | 3.87 and 2.32 mW |
+| clock gates: count, power | 610, 1.29 mW | 626, 1.31 mW |
+| macros | 5.14 mW | 5.14 mW |
+| logic, and other buffers and inverters | 1.07 and 3.24 mW | 1.15 and 2.64 mW |
+| registers, behind a clock gate | 13,357, 12,206 (91.4%) | 13,588, 12,702 (93.5%) |
+| register clock pins on ungated leaves (`make gate-report`) | 1,665 | 1,460 |
+| cells after synthesis; placed instances | 38,407; 56,894 | 38,875; 57,410 |
+| cell area routed, utilization | 1,281,280 µm², 53.6% | 1,298,303 µm², 53.97% |
+| setup slack at slow, func and mbist; fast; shift at slow | +0.833, +2.707, +16.537 ns | +0.966, +2.878, +16.695 ns |
+| hold slack at slow, typical, fast | +0.239, +0.124, +0.036 ns | +0.180, +0.112, +0.032 ns |
+| setup at slow with 10% more wire capacitance (`make wire-margin`) | +0.816 to +0.689 ns (0.127 ns, r36) | +1.003 to +0.851 ns (0.152 ns) |
+| fill's cost to setup at slow (`make fill-capacitance`) | 0.136 ns floating, 0.154 ns grounded (r36) | none floating (+0.964 to +0.967 ns), 0.022 ns grounded; the fill adds 8.6 to 9.7% to the wire capacitance |
+| register skew, sign-off and own check | 173, 168 ps | 175, 176 ps |
+| SRAM clock advance at slow | 0.885 to 0.933 ns | 0.884 to 0.931 ns |
+| clock slew at typical | 127 ps | 119 ps |
+| static IR drop, sign-off and own grid report | 4.76, 7.01 mV | 4.02, 6.21 mV |
+| DC current density, worst Metal1 and via share (own check) | 40%, 11% | 42%, 13% |
+| MBIST power, worst macro window | 24.9 mW | 25.3 mW |
+| throughput, latency | 785 beats per kcycle, 14 cycles | 785 beats per kcycle, 14 cycles |
+| new clock gates' worst enable slack at slow | \- | +2.185 ns (`make gate-report`) |
+
+## Release 1.5: targets and results
+
+| target | specification | release 1.5 | run, commit |
+|---|---|---|---|
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r41 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r41 |
+| latency without contention | 14 cycles or fewer | 14 | r41 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.966 ns (func, mbist), +16.70 ns (shift) | r41 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r41 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.180 ns slow, +0.112 ns typical, +0.032 ns fast, in every mode | r41 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r41 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 119 ps | r41 |
+| register skew at slow | under 200 ps (plan) | 175 ps in the sign-off's clock_skew_ns, 176 ps in the own clock check | r41 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.884 to 0.931 ns | r41 (own clock check) |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r41 |
+| outline | 3:1 at 52 ± 2% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.97% routed | r05, r41 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 57,410 placed, 38,875 after synthesis | r41 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r41 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r41 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.33% (4.02 mV) at 30.75 mW in the sign-off; 0.52% (6.21 mV) in the own grid report at 38.44 mW, 1.25 times the sign-off's power of the workload | r41 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 42% of that share and worst via 13% on the sign-off's currents (own check); 36% and 13% in the own grid report | r41 |
+| MBIST power | below the workload's | 25.3 mW at most per macro window against 30.75 mW | r41 |
+| workload power, typical corner | at least 10% below release 1.4's (aim of release 1.5) | 30.75 mW in the sign-off's engine (−17.4%), 25.77 mW in the router's (−13.2%) | r41 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r41 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 681 of 687 checks and fails on `out_data[0]`'s model at slow | r41 |
 
 Earlier releases are built from their own commits, each with `make signoff` in a clean checkout: release 1.4 (and release 1.3 with it) from e2e183e, release 1.3 alone from 918be72, release 1.2 from 8a0f057 and release 1.1 from ac6b790. At those commits the sign-off's lock item compares their `tb/` with the testbench locked now, which is release 1.4's, so it fails there: their testbench is release 1.3's, and release 1.4 applied its own hunks to a copy. Every other check runs as it did in the release's own run.
 
-The work that release 1.5 still needs is listed under Open items. The figures below are release 1.4's, of run r38, and remain the previous release's.
-
-## Targets and results
+## Release 1.4: targets and results
 
 Release 1.4 adds `EVICT_ERR` (bit 1 of `CTRL`) on the metal layers alone, on release 1.3's base layers. While the bit is set, the last beat of an evicted event carries `out_err`, so a readout board that reads only `out_err` sees every event that the aging scan evicted. The figures below come from run r38, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e2e183e, unless a row names another run. That run builds release 1.3 from this checkout and signs it off, then applies the change's patch to a copy of the RTL and testbench, makes the change on a copy of release 1.3's routed database and signs off release 1.4 (`signoff/evb-evict.toml`). Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, let the grid and network reports take a change's sign-off figure by the layout's path (8434223, which `make signoff` does not run), fold the held-wire routing of the change and the spare trial into one procedure (2612e7e), and the two recipes of the base-layer record into one macro (7b2adc9). Rerun there, the change's DEF and report equal r38's, the spare trial's report equals r36's, and the rebuilt base's record equals the committed one. Release 1.3 was built from that checkout with r36's layout, and is built from its own commit, 918be72; release 1.2 from 8a0f057 and release 1.1 from ac6b790.
 
@@ -44,7 +106,7 @@ Both sign-offs of r38 give **SIGNOFF PASS**. Release 1.3's passes 29 checks, its
 | DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r38 |
 | hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views` for each release, with the spare-cell list; release 1.4's read-back passes 687 checks | r38 |
 
-## Release 1.4
+## Release 1.4: the change
 
 `EVICT_ERR` is a read-write bit of `CTRL`, reset to 0 by `core_rst_n` alone and kept through the self-test like `AGE_ENABLE` (*Event builder interface*, sections Event output and Registers). The output stage takes the evicted flag of the event whose last beat it forms, from the same context as that event's payload error, so a complete event next to an evicted one never takes its flag. A complete event with an overflow fragment keeps `out_err` low, and its overflow stays in the header's overflow mask. A `CTRL` write changes the bit at one `core_clk` edge between the write's address phase and the end of its data phase, and `out_err` never changes while `out_ready` holds a beat.
 
@@ -155,7 +217,7 @@ Power figures are the workload's at the typical corner, from `make power-reports
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`. It runs the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's, the timing models' and the spare-cell list's read-back, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
+The test command, which CI runs, is `make ci`. It runs the forced-wrong assertions of the new clock gates and holds, the sign-off's lock, design, testbench and mutant checks on the RTL, the flow from synthesis through global placement and scan stitching, the floorplan check and its failing case, the failing cases of the abstract's, the timing models' and the spare-cell list's read-back, equivalence of the stitched netlist with the RTL, and the early sign-off of the placed design in every mode.
 
 | target | what it does |
 |---|---|
@@ -167,12 +229,15 @@ The test command, which CI runs, is `make ci`. It runs the sign-off's lock, desi
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
 | `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
-| `make checks` | the project's own checks: scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, the spare cells' reach, and `make check-cases` for their failing cases |
+| `make checks` | the project's own checks: the equivalence with release 1.4's RTL (`make equiv-base`), scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, the spare cells' reach, and `make check-cases` for their failing cases |
 | `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, the fill's measured effect |
 | `make wire-fit` | the layers' wire values fitted to the sign-off's extraction of a built layout (`WIRE_FIT_BUILD=` a build with `pnr/` and `signoff/evb/`), with the slack of the sign-off's worst endpoints on each extraction and estimate |
 | `make fill-capacitance` | the fill's capacitance on a built layout (`FILL_CAP_BUILD=` a build with `pnr/` and `signoff/evb/`), with the setup and slew slack it leaves |
 | `make network-report` | area, cells and workload power by class of the clock network and the repair cells, the register tree's levels and leaves, clock slews and utilization, of a routed build with its sign-off run (`NETWORK_BUILD=`, `NETWORK_RUN=`) |
 | `make spare-trial` | a metal-only connection of a spare buffer on a copy of the routed database, in `SPARE_TRIAL_DIR`; no part of the release's layout |
+| `make placed-power` | workload power of a placed stage (`PLACED_STAGE`, default `11_tree_repair`) of this or another build (`PLACED_BUILD=`, `PLACED_NAME=`) in the router's engine by class, flip-flop pin, register group and macro, from that stage's own netlist simulated on the workload; the sign-off's power step needs a routed layout and stops at extraction on a placed one (`make placed-signoff` shows it) |
+| `make gate-report` | every clock gate's enable slack at slow on the routed database, the worst enable path and the register tree's leaves behind a gate |
+| `make check-assertions-bad` | each clock gate and hold of release 1.5 forced wrong in turn under the locked testbench, with the assertion beside it seen to fire |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
 | `make signoff` | release 1.5 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
 | `make signoff-density` | the kit's density rules on the GDS, in the sign-off variant `evb-density` |
@@ -193,8 +258,12 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Release 1.5 is not built or signed off on this commit. Its RTL carries release 1.4's function with no power change yet. What it still needs, in order: the workload's power at the typical corner by unit and class in both engines on the reference placement and routed build (release 1.4's folded RTL synthesized, placed and routed by the flow), each register group's clock against output toggles and data toggles against captures, and the macros' accesses; the RTL's clock enables and gates, with their break-even from the library, the output store's write data and tag held per group of entries after the bank-select register, and macro enables on used accesses only, each with its assertion and judged at placement against the reference; equivalence with this commit's RTL with the gates taken as holds; the layout, the whole sign-off, the release bars and the extra DRC rules of the new base. The aim is the workload's power at least 10% below release 1.4's in both engines (33.51 mW in the sign-off's and 26.72 mW in the router's).
-- The reference layout of the folded RTL (commit 6b7537c) is routed to GDS by `make pnr-route` at 8 layout threads, 56,632 instances at 53.6% utilization, and the workload passes on its final netlist. The router's engine reads 30.00 mW on it, 1.0% above release 1.4's 29.69 mW (run r39). Its sign-off run, the sign-off engine's figure and the split by class, pin and register group are not yet made.
+- The views' read-back of release 1.5 fails on one port: at the slow corner the timing model gives `out_data[0]`'s clock-to-output 10.3 ps (late) and 10.6 ps (early) below the flat block, against the check's tolerance of 10 ps, in each of the three modes; 681 of 687 checks pass (run r41). The port is driven by an `sg13g2_buf_1` output buffer with no hold buffer after it in this layout, and the model reads its tables linearly between load points. The model is not yet mended, and the check's tolerance was not changed.
+- Setup at slow loses 0.152 ns with every wire 10% more capacitive (`make wire-margin`, +1.003 to +0.851 ns), 2 ps over the aim of 0.15 ns. The worst path at 1.10 is the output stage's beat select into `u_output.out_data[36]`, while at 1.00 it is a bank read. The flow's own wire-margin round read 0.098 ns on its extraction and repaired nothing more, so the timing ECO's aim of 0.12 ns did not catch it on the sign-off's nominal extraction.
+- Utilization is 53.97% routed, against the bound of 54%: the store's four copies and the new gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39). A later change must recover area before it adds any.
+- The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner, and that step has no failing case: a store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s) instead of naming a difference. It still fails the target. The register-by-register step has its failing case (`make equiv-base-bad`).
+- The sign-off's power step needs routed wires, so the RTL changes were judged at placement in the router's engine only, and the sign-off's engine judged the routed release alone (run r40). The register tree's power moved by 0.9 mW between two placements of nearly the same RTL, so the clock gates' saving in the tree (0.83 mW at placement) is not attributed to them; their flip-flop clock-pin saving (0.46 mW) is.
+- The store's `entry_valid` and `free_next` (96 bits) stay clocked every cycle, since they change on three writes in four cycles, and with them 697 flip-flops clocked every cycle change their output in under a tenth of the cycles, mostly single status bits (run r41, `make network-report`); `rx_byte` still reaches the seven lanes of its link (512 D pins, 0.457 toggles a cycle). A gate per status bit draws about as much as it saves (*Event builder specification*, section Power).
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
@@ -204,7 +273,6 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The sign-off's mutant draw on the patched RTL held no mutant in the `EVICT_ERR` logic (26 of 30 caught, the six survivors of release 1.3). Ten mutants of that logic were put in by hand in the simulator, and the testbench caught each (run r37 lists them).
 - The change's repeaters are the spare buffers that exist, so its long connections are not straight: `EVICT_ERR` runs 1,497 µm from the control block in five buffers, first south then east, and its slack is +3.08 ns at slow (run r37). The bound of 40 rerouted nets is the count of this change on this base; a change on another base counts its own.
 - The frozen check keeps TopVia1 and TopMetal1 and reads a change on Metal1 where new Via1 cuts land on cell pins, although the Metal1 mask itself is unchanged (release 1.4's mask comparison at e2e183e, run r38).
-- The registers whose data pins toggle far more often than their clocks are the candidates for a later RTL power job (workload, r36, `make network-report`): `u_output.u_store.g_entry[].data`, 1,792 flip-flops, up to 46.6 data toggles per µs against 0.70 on the clock of entries 26 and 27; `u_output.u_store.g_entry[].tag`, 112, up to 70.7 against 0.70; `u_completion.write_entry`, 8, 49.0 against 0.70; `g_link[].u_ingress.g_block[].words_entry`, 131. In all, 2,043 flip-flops toggle their data pin more than three times as often as their clock, and 2,065 more toggle it while their clock stays still. The flip-flops' data pins draw 4.43 mW of internal power in the router's engine, as much as their clock pins (4.38 mW).
 - The kit's global TopMetal2 density rule (TM2.c) reads 0% on the block and stands open in the density variant as the chip's. The chip's trunks and fill must bring TopMetal2 over the block to 25%.
 - The tag macro's address drivers still stand north of the pointer macros. Their net is buffered, not shortened (run r23).
 - The clock ECO's result varied with the layout: layouts of runs r26, r29 and r34 ended with 212 to 268 ps of register skew, because the routing of its last round went unmeasured or a late leaf could not be sped up. It now goes on until a routed result keeps the skew within 0.18 ns, up to five rounds (run r35), and the release layout settled after three at 169 ps. A layout whose late leaf no round can speed up would still end above the aim.
