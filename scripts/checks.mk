@@ -466,12 +466,16 @@ gate_dir := $(CHECKS_DIR)/gates
 gate_new := u_output.u_store.g_group* u_control.u_event_gate* u_control.u_sum_gate* u_directory.u_bist_gate* \
   u_completion.u_bist_gate* g_link*.u_bank_port.u_test_gate*
 
+# slow corner, with the platform's cell views as the sign-off reads them
+gate_libs = $(pnr_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(pnr_macros),$(pnr_kit)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
 .PHONY: gate-report
 
 gate-report: $(PNR_DIR)/final.odb
 	$(pnr_tools)
 	@mkdir -p $(gate_dir)
-	@THREADS=$(THREADS) GATE_DB=$(PNR_DIR)/final.odb GATE_SPEF=$(PNR_DIR)/parasitics/slow.spef \
-	  GATE_SDC=constraints/evb_func.sdc GATE_REPORT=$(gate_dir)/report.txt GATE_NEW="$(gate_new)" \
-	  $(PNR) scripts/gate_report.tcl > $(gate_dir)/report.log 2>&1 || { tail -n 20 $(gate_dir)/report.log; exit 1; }
+	@THREADS=$(THREADS) NETWORK_DB=$(PNR_DIR)/final.odb NETWORK_SPEF=$(PNR_DIR)/parasitics/slow.spef \
+	  NETWORK_SDC=constraints/evb_func.sdc NETWORK_LIBS="$(gate_libs)" GATE_REPORT=$(gate_dir)/report.txt \
+	  GATE_NEW="$(gate_new)" $(PNR) scripts/gate_report.tcl > $(gate_dir)/report.log 2>&1 || { tail -n 20 $(gate_dir)/report.log; exit 1; }
 	@sed -n '/^clock gates/,/^worst enable path/p' $(gate_dir)/report.txt

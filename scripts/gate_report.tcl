@@ -1,29 +1,14 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] report_common.tcl]
+
 set_thread_count $::env(THREADS)
-set database $::env(GATE_DB)
-set spef_file $::env(GATE_SPEF)
 set output $::env(GATE_REPORT)
 set new_gates $::env(GATE_NEW)
-foreach path [list $database $spef_file $::env(GATE_SDC)] {
-  if {![file readable $path]} {
-    error "no input at $path"
-  }
-}
+set spef_file $::env(NETWORK_SPEF)
+set database $::env(NETWORK_DB)
 
-# slow corner, with the platform's cell views as the sign-off reads them
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {512x64 256x48 256x64 256x16} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc $::env(GATE_SDC)
-read_spef $spef_file
+read_network_view $spef_file $::env(NETWORK_LIBS) {}
 
 set block [ord::get_db_block]
-proc plain {name} {
-  string map {\\ {}} $name
-}
 
 # clock gates and the setup slack of their enables
 set gates {}
@@ -61,14 +46,6 @@ proc clock_loads {net} {
     }
   }
   return $loads
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 set leaf_gate {}
 set registers_behind {}
@@ -125,7 +102,7 @@ foreach net [$block getNets] {
   }
 }
 
-set lines [list "database $database" "parasitics $spef_file" "slow corner, [file tail $::env(GATE_SDC)]" ""]
+set lines [list "database $database" "parasitics $spef_file" "slow corner, [file tail $::env(NETWORK_SDC)]" ""]
 lappend lines [format "clock gates %d, worst enable slack %+.3f ns at %s" [llength $gates] [lindex $slacks 0 1] \
   [lindex $slacks 0 0]]
 lappend lines [format "register clock leaves %d, %d behind a clock gate, %d register clock pins on ungated leaves" \

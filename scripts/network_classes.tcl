@@ -25,9 +25,6 @@ set cycle_ns [get_property $core_clock period]
 set cycles [expr {$span_ns / $cycle_ns}]
 
 set block [ord::get_db_block]
-proc plain {name} {
-  string map {\\ {}} $name
-}
 proc area_of {master} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
@@ -104,10 +101,6 @@ proc loads {net} {
     if {![$iterm isInputSignal]} continue
     set iterm
   }
-}
-proc output_net {inst} {
-  set iterm [$inst getFirstOutput]
-  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
 }
 proc is_repeater {inst} {
   expr {[kind $inst] in {buffer inverter}}

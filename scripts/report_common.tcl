@@ -1,5 +1,16 @@
 # cell and macro area of a block, and its core area, in um2, as the specification measures utilization:
 # cells with scan flops, repair and tree buffers, without fill and decap cells
+# a database name without its escapes
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+# the net on a cell's first output, or NULL
+proc output_net {inst} {
+  set iterm [$inst getFirstOutput]
+  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
 proc cell_areas {block} {
   set cell_area 0.0
   set macro_area 0.0
