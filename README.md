@@ -258,7 +258,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- The views' read-back of release 1.5 fails on one port: at the slow corner the timing model gives `out_data[0]`'s clock-to-output 10.3 ps (late) and 10.6 ps (early) below the flat block, against the check's tolerance of 10 ps, in each of the three modes; 681 of 687 checks pass (run r41). The port is driven by an `sg13g2_buf_1` output buffer with no hold buffer after it in this layout, and the model reads its tables linearly between load points. The model is not yet mended, and the check's tolerance was not changed.
+- The views' read-back of release 1.5 fails on one port: at the slow corner the timing model gives `out_data[0]`'s clock-to-output 10.3 ps (late) and 10.6 ps (early) below the flat block, against the check's tolerance of 10 ps, in each of the three modes; 681 of 687 checks pass (run r41). The port is driven by an `sg13g2_buf_1` output buffer with no hold buffer after it in this layout, and the model reads its tables linearly between load points. The model is not yet mended, and the check's tolerance was not changed. This miss and the wire margin's below stand as the project's own rows in `signoff/pending`.
 - Setup at slow loses 0.152 ns with every wire 10% more capacitive (`make wire-margin`, +1.003 to +0.851 ns), 2 ps over the aim of 0.15 ns. The worst path at 1.10 is the output stage's beat select into `u_output.out_data[36]`, while at 1.00 it is a bank read. The flow's own wire-margin round read 0.098 ns on its extraction and repaired nothing more, so the timing ECO's aim of 0.12 ns did not catch it on the sign-off's nominal extraction.
 - Utilization is 53.97% routed, against the bound of 54%: the store's four copies and the new gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39). A later change must recover area before it adds any.
 - The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner, and that step has no failing case: a store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s) instead of naming a difference. It still fails the target. The register-by-register step has its failing case (`make equiv-base-bad`).
