@@ -62,6 +62,11 @@ EQUIV_STORE_RTL ?=
 EQUIV_STORE_WALL ?= 1200
 EQUIV_BASE_POINTS := tools/equiv_base_points.txt
 equiv_base_job = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' -e "s|@THREADS@|$(THREADS)|"
+# one job of the folder, by name, and its report judged against the listed points in one of the checker's modes
+equiv_base_run = cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config $(1).yaml > $(1).out 2>&1; echo $$? > $(1).status; \
+  grep -h "Verdict" $(1).out || tail -20 $(1).out; }
+equiv_base_judge = python3 tools/equiv_points.py $(2) $(EQUIV_BASE_DIR)/$(1).json $$(cat $(EQUIV_BASE_DIR)/$(1).status) \
+  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/$(1).rpt; status=$$?; cat $(EQUIV_BASE_DIR)/$(1).rpt; exit $$status
 
 .PHONY: equiv-base equiv-base-sides equiv-base-pair equiv-base-store equiv-base-bad
 
@@ -96,24 +101,18 @@ equiv-base-sides:
 equiv-base-pair: equiv-base-sides
 	@$(equiv_base_job) -e "s|@GOLDEN@|store|g" -e "s|@CANDIDATE@|rtl|g" -e "s|@JOB@|pair|g" tools/eqcheck_base.yaml \
 	  > $(EQUIV_BASE_DIR)/pair.yaml
-	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config pair.yaml > pair.out 2>&1; echo $$? > pair.status; \
-	  grep -h "Verdict" pair.out || tail -20 pair.out; }
-	python3 tools/equiv_points.py pair $(EQUIV_BASE_DIR)/pair.json $$(cat $(EQUIV_BASE_DIR)/pair.status) \
-	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/pair.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/pair.rpt; exit $$status
+	$(call equiv_base_run,pair)
+	$(call equiv_base_judge,pair,pair)
 
 # step 2: the base against the store commit from reset, after the pairing has named the registers it leaves out
 equiv-base-store: equiv-base-sides
 	@$(equiv_base_job) -e "s|@GOLDEN@|base|g" -e "s|@CANDIDATE@|store|g" -e "s|@JOB@|unpaired|g" tools/eqcheck_base.yaml \
 	  > $(EQUIV_BASE_DIR)/unpaired.yaml
 	@$(equiv_base_job) -e "s|@WALL@|$(EQUIV_STORE_WALL)|" tools/eqcheck_store.yaml > $(EQUIV_BASE_DIR)/store_reset.yaml
-	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config unpaired.yaml > unpaired.out 2>&1; echo $$? > unpaired.status; \
-	  grep -h "Verdict" unpaired.out || tail -20 unpaired.out; }
-	python3 tools/equiv_points.py unpaired $(EQUIV_BASE_DIR)/unpaired.json $$(cat $(EQUIV_BASE_DIR)/unpaired.status) \
-	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/unpaired.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/unpaired.rpt; exit $$status
-	cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config store_reset.yaml > store_reset.out 2>&1; \
-	  echo $$? > store_reset.status; grep -h "Verdict" store_reset.out || tail -20 store_reset.out; }
-	python3 tools/equiv_points.py reset $(EQUIV_BASE_DIR)/store_reset.json $$(cat $(EQUIV_BASE_DIR)/store_reset.status) \
-	  $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/store_reset.rpt; status=$$?; cat $(EQUIV_BASE_DIR)/store_reset.rpt; exit $$status
+	$(call equiv_base_run,unpaired)
+	$(call equiv_base_judge,unpaired,unpaired)
+	$(call equiv_base_run,store_reset)
+	$(call equiv_base_judge,store_reset,reset)
 
 # late events of link 0 dropped in the control block, which the pair step must name
 equiv-base-bad: tests/cases/equiv_base_bad.patch
