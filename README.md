@@ -278,5 +278,5 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The clock ECO's result varied with the layout: layouts of runs r26, r29 and r34 ended with 212 to 268 ps of register skew, because the routing of its last round went unmeasured or a late leaf could not be sped up. It now goes on until a routed result keeps the skew within 0.18 ns, up to five rounds (run r35), and the release layout settled after three at 169 ps. A layout whose late leaf no round can speed up would still end above the aim.
 - The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
 - Six mutants survive the bench (r07): three registers without reset that are loaded before any use, a clock pin inverted on one pointer macro, which a zero-delay simulation cannot see, and two ingress conditions that the ports cannot reach. The mutant check passes with 26 of 30 and 18 of 20.
-- The sign-off's power engine reads the workload 25% above the router's, because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
+- The sign-off's power engine reads the workload 19% above the router's in release 1.5 (30.75 against 25.77 mW, run r41) and 25% above it in release 1.4 (r38), because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
 - The timing models' removal arcs on the reset pins are the early side of the block's bound, not a check that the block times (run r22).
