@@ -22,7 +22,11 @@ set checked_outputs {
 }
 # the pins that constraints/asynchronous.sdc bounds, with the edges that their first stages take
 set bounded_pins {core_rst_n rise fab_rst_n rise mbist_en {rise fall}}
-# the flat session's own conditions at the ports, as the model's tables index them
+# the flat session's own conditions at the ports, as the model's tables index them. An output's tables are
+# indexed by the capacitance of the whole net that the model's pin drives, which at a top holds the pin's own
+# capacitance (the block's wire to the port) as well as the top's load. The flat block has the same wire and
+# the port's load of 10 fF, so each output's tables are read at the sum, as a top's timer reads them.
+set output_load 0.010
 set port_conditions {
   related_pin_transition 0.0 constrained_pin_transition 0.0 input_net_transition 0.0
   total_output_net_capacitance 0.010
@@ -152,7 +156,7 @@ proc arc_value {pin type clock table} {
 
 load_model $model_file
 puts "$model_file against the flat block at the $corner corner in $mode mode, ports at zero slew, outputs at\
-  10 fF (ns)"
+  10 fF, each output's tables read at 10 fF and its pin's own capacitance (ns)"
 puts "Checks are compared with the flat block's derated timing, delays with its plain timing."
 foreach port $checked_inputs {
   set arcs [model_arcs $port]
@@ -164,6 +168,7 @@ foreach port $checked_inputs {
   compare $port hold [largest $arcs hold_rising late {rise_constraint fall_constraint}] $derated
 }
 foreach port $checked_outputs {
+  dict set port_conditions total_output_net_capacitance [expr {$output_load + [model_pin_capacitance $port]}]
   set arcs [model_arcs $port]
   if {![dict exists $arcs rising_edge late] || ![dict exists $arcs rising_edge early]} {
     result 0 "$port has no clock-to-output arc in the model"

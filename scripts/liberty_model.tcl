@@ -70,6 +70,21 @@ proc table_value {template rows} {
   between [lindex $indexes 0] $column $first
 }
 
+# the capacitance of one pin, its rise capacitance where the model gives one, as a timer reads it for a
+# rising and a falling output alike when both are equal
+proc model_pin_capacitance {pin} {
+  set start [string first "\n    pin(\"$pin\") \{" $::liberty]
+  if {$start < 0} {
+    error "the model has no pin $pin"
+  }
+  set body [string range $::liberty $start [string first "\n    \}" $::liberty $start]]
+  if {[regexp {\n      rise_capacitance : ([0-9.eE+-]+);} $body -> value] ||
+      [regexp {\n      capacitance : ([0-9.eE+-]+);} $body -> value]} {
+    return $value
+  }
+  error "the model gives pin $pin no capacitance"
+}
+
 # the timing groups of one pin, each a dict of type, related (pin), side (early with an sdf_cond, late
 # otherwise), values (table name to its value at the port conditions) and rows (table name to its rows)
 proc pin_timings {pin} {
