@@ -70,17 +70,43 @@ eco_round eco_1 {
 # Setup at slow may lose at most wire_margin_loss when every wire has 10% more capacitance. Each round
 # times the extracted wires raised by that margin and repairs setup there up to the worst slack on the
 # plain wires less the allowed loss. Its buffers and sizes are kept on the plain wires too.
+# The aim is judged in the sign-off's modes, where case analysis holds test_mode and scan_en. The layout's
+# constraints leave them free and bound them, the reset pins and mbist_en by set_max_delay, and those paths
+# can set the worst slack here without being timed so in any mode: in release 1.5 the reset pins' paths did,
+# at 0.879 ns against the functional mode's 1.003 ns, and the round aimed 0.12 ns too low. The rounds
+# therefore measure the worst slack of every other path, in a path group of their own for the bounded pins.
+set bounded_inputs {core_rst_n fab_rst_n mbist_en scan_en test_mode}
+group_path -name bounded_inputs -from [get_ports $bounded_inputs]
+proc margin_slack {} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_full_name $start] in $::bounded_inputs} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "the wire margin found no timed path outside the bounded inputs"
+  }
+  return $worst
+}
 for {set round 1} {$round <= $wire_margin_rounds} {incr round} {
-  set plain [worst_slack -max -corner slow]
+  set plain [margin_slack]
   read_raised_parasitics $results_dir/parasitics_eco/nominal.spef $corners $wire_margin $results_dir/parasitics_eco
-  set raised [worst_slack -max -corner slow]
+  set raised [margin_slack]
   puts [format "wire margin %d: setup %.3f ns, %.3f ns with wires at %.2f" $round $plain $raised $wire_margin]
   if {$plain - $raised <= $wire_margin_loss} {
     read_corner_parasitics $results_dir/parasitics_eco $corners
     break
   }
+  # Sizing alone: the loss comes from small drivers on long nets, and buffers would cost area that the
+  # utilization bound doesn't leave.
   eco_round wire_margin_$round {
-    repair_timing -setup -setup_margin [expr {$plain - $wire_margin_loss}]
+    repair_timing -setup -setup_margin [expr {$plain - $wire_margin_loss}] -sequence size
   }
 }
 
