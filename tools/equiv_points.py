@@ -151,6 +151,11 @@ def check_unpaired(report, unpaired):
 
 
 def check_reset(report, comparison):
+    if report.get('exit_code') == 1 and report.get('verdict') == 'NOT-EQUIVALENT':
+        print(report.get('why', ''))
+        for item in comparison.get('differences', []):
+            print(f"differs: {point_name(item['golden'])}")
+        sys.exit('the designs part after reset')
     if report.get('exit_code') != 0 or report.get('verdict') != 'EQUIVALENT':
         print(report.get('why', ''))
         sys.exit('no proof from reset')

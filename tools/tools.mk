@@ -68,7 +68,7 @@ equiv_base_run = cd $$(realpath $(EQUIV_BASE_DIR)) && { eqcheck --config $(1).ya
 equiv_base_judge = python3 tools/equiv_points.py $(2) $(EQUIV_BASE_DIR)/$(1).json $$(cat $(EQUIV_BASE_DIR)/$(1).status) \
   $(EQUIV_BASE_POINTS) > $(EQUIV_BASE_DIR)/$(1).rpt; status=$$?; cat $(EQUIV_BASE_DIR)/$(1).rpt; exit $$status
 
-.PHONY: equiv-base equiv-base-sides equiv-base-pair equiv-base-store equiv-base-bad
+.PHONY: equiv-base equiv-base-sides equiv-base-pair equiv-base-store equiv-base-bad equiv-base-store-bad
 
 equiv-base: equiv-base-pair equiv-base-store
 
@@ -124,3 +124,22 @@ equiv-base-bad: tests/cases/equiv_base_bad.patch
 	  echo "the comparison with the store commit passed the dropped event"; exit 1; fi
 	grep -qx 'differs: u_control.arrived_late\[0\]:data' $(BUILD)/equiv/base-bad/pair.rpt
 	@echo "the comparison with the store commit rejects the dropped event as expected"
+
+# the event output's valid set from reset on the store side, which the comparison from reset must name
+# The pairing job sees this fault within a frame and stops the store step before its comparison from reset,
+# so that comparison is run here on its own once the step has failed.
+equiv-base-store-bad: EQUIV_BASE_DIR = $(BUILD)/equiv/base-store-bad
+equiv-base-store-bad: EQUIV_STORE_RTL = $(BUILD)/equiv/base-store-bad-rtl
+equiv-base-store-bad: tests/cases/equiv_base_store_bad.patch
+	rm -rf $(EQUIV_BASE_DIR) $(EQUIV_STORE_RTL)
+	mkdir -p $(EQUIV_STORE_RTL)
+	git archive $(EQUIV_STORE) rtl | tar -x -C $(EQUIV_STORE_RTL) --strip-components=1
+	patch -s -p1 -d $(EQUIV_STORE_RTL) < $<
+	if $(MAKE) --no-print-directory equiv-base-store EQUIV_BASE_DIR=$(EQUIV_BASE_DIR) \
+	  EQUIV_STORE_RTL=$(EQUIV_STORE_RTL); then \
+	  echo "the store step passed the output valid from reset"; exit 1; fi
+	$(call equiv_base_run,store_reset)
+	if ( $(call equiv_base_judge,store_reset,reset) ); then \
+	  echo "the comparison from reset passed the output valid from reset"; exit 1; fi
+	grep -qx 'differs: out_valid' $(EQUIV_BASE_DIR)/store_reset.rpt
+	@echo "the comparison from reset rejects the output valid from reset as expected"
