@@ -48,8 +48,8 @@ $(PNR_DIR)/7_scan_stitch.v: $(PNR_DIR)/7_scan_stitch.odb ;
 .PHONY: check-assertions-bad
 
 checks: equiv-base check-scan check-reset check-mbist check-mbist-status check-clock check-power check-current check-spare-reach
-check-cases: check-assertions-bad equiv-base-bad check-scan-bad check-reset-bad check-mbist-bad check-clock-bad check-power-bad check-current-good \
-  check-current-bad check-spare-reach-bad
+check-cases: check-assertions-bad equiv-base-bad equiv-base-store-bad check-scan-bad check-reset-bad check-mbist-bad check-clock-bad \
+  check-power-bad check-current-good check-current-bad check-spare-reach-bad
 
 # scan shift through every chain
 scan_dir := $(CHECKS_DIR)/scan

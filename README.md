@@ -224,7 +224,7 @@ The test command, which CI runs, is `make ci`. It runs the forced-wrong assertio
 | `make bench` | sign-off lock, design and testbench checks on the RTL |
 | `make synth` | synthesized netlist in `build/synth/` (`FRAG_BLOCKS=16`, `32` or `64` for a trial) |
 | `make equiv` | equivalence of a netlist with the RTL |
-| `make equiv-base` | equivalence of the RTL with the RTL of commit 6b7537c (`EQUIV_BASE=`) in two steps: register by register with every clock gate taken as an enable against commit 786f716 (`EQUIV_STORE=`), which changed the output store alone, and that commit against 6b7537c from reset at the ports and the macros' pins; the points and registers left out are listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)), and `make equiv-base-bad` is its failing case |
+| `make equiv-base` | equivalence of the RTL with the RTL of commit 6b7537c (`EQUIV_BASE=`) in two steps: register by register with every clock gate taken as an enable against commit 786f716 (`EQUIV_STORE=`), which changed the output store alone, and that commit against 6b7537c from reset at the ports and the macros' pins; the points and registers left out are listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)), and `make equiv-base-bad` and `make equiv-base-store-bad` are the failing cases of its two steps |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
@@ -261,7 +261,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The views' read-back of release 1.5 fails on one port: at the slow corner the timing model gives `out_data[0]`'s clock-to-output 10.3 ps (late) and 10.6 ps (early) below the flat block, against the check's tolerance of 10 ps, in each of the three modes; 681 of 687 checks pass (run r41). The port is driven by an `sg13g2_buf_1` output buffer with no hold buffer after it in this layout, and the model reads its tables linearly between load points. The model is not yet mended, and the check's tolerance was not changed. This miss and the wire margin's below stand as the project's own rows in `signoff/pending`.
 - Setup at slow loses 0.152 ns with every wire 10% more capacitive (`make wire-margin`, +1.003 to +0.851 ns), 2 ps over the aim of 0.15 ns. The worst path at 1.10 is the output stage's beat select into `u_output.out_data[36]`, while at 1.00 it is a bank read. The flow's own wire-margin round read 0.098 ns on its extraction and repaired nothing more, so the timing ECO's aim of 0.12 ns did not catch it on the sign-off's nominal extraction.
 - Utilization is 53.97% routed, against the bound of 54%: the store's four copies and the new gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39). A later change must recover area before it adds any.
-- The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner, and that step has no failing case: a store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s) instead of naming a difference. It still fails the target. The register-by-register step has its failing case (`make equiv-base-bad`).
+- The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner. A fault inside the store shows at the ports only after an event has passed through the block, so whether the comparison from reset finds it depends on how far its search runs. A store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s), and one that holds entry 0 from reset is named at `out_data[12]` with 4 threads but ends undecided with 2. An undecided result still fails the target. The failing case of that step (`make equiv-base-store-bad`) therefore sets the event output's valid from reset, beside the store, which the comparison names at once. The register-by-register step has its own failing case (`make equiv-base-bad`).
 - The sign-off's power step needs routed wires, so the RTL changes were judged at placement in the router's engine only, and the sign-off's engine judged the routed release alone (run r40). The register tree's power moved by 0.9 mW between two placements of nearly the same RTL, so the clock gates' saving in the tree (0.83 mW at placement) is not attributed to them; their flip-flop clock-pin saving (0.46 mW) is.
 - The store's `entry_valid` and `free_next` (96 bits) stay clocked every cycle, since they change on three writes in four cycles, and with them 697 flip-flops clocked every cycle change their output in under a tenth of the cycles, mostly single status bits (run r41, `make network-report`); `rx_byte` still reaches the seven lanes of its link (512 D pins, 0.457 toggles a cycle). A gate per status bit draws about as much as it saves (*Event builder specification*, section Power).
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
