@@ -84,7 +84,7 @@ model:
 signoff: pnr-route views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D rules=$(DRC_RULES) --out $(BUILD)/signoff/evb $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-cases views-check || status=1; \
+	$(MAKE) -k checks check-cases views-check views-check-timing-bad || status=1; \
 	exit $$status
 
 # The kit's density rules on the same GDS, in a variant of their own: their windows and TopMetal2 are the chip's.

@@ -89,7 +89,7 @@ check_spares = $(PYTHON_EXE) scripts/check_views_spares.py $(1) $(2) $(3) $(4) $
   flow/settings.tcl > $(5) 2>&1
 
 .PHONY: views views-check views-check-lef views-check-timing views-check-sdc views-check-gds views-check-spares
-.PHONY: views-check-bad
+.PHONY: views-check-bad views-check-timing-bad
 
 views: $(addprefix $(VIEWS_DIR)/,$(views_files))
 	@cd $(VIEWS_DIR) && ls -l $(views_files)
@@ -158,6 +158,23 @@ views-check-spares:
 # that runs backwards (func fast), and a model as the writer left it, with a pin missing (shift slow). The
 # shift model of the fast corner is missing.
 views_bad_models = $(foreach name,func_slow func_fast shift_slow,tests/cases/views_bad/evb_$(name).lib)
+
+# The comparison with the flat block on a routed layout: a copy of the functional model at slow with
+# out_data[0] 12 ps late, beyond the 10 ps that the check allows.
+views_late_dir = $(MODELS_DIR)/late
+
+views-check-timing-bad: views
+	@rm -rf $(views_late_dir)
+	@mkdir -p $(views_late_dir) $(check_views_dir)
+	@$(PYTHON_EXE) tests/cases/late_model.py $(VIEWS_DIR)/evb_func_slow.lib 'out_data[0]' 0.012 \
+	  $(views_late_dir)/evb_func_slow.lib
+	@if $(check_views_env) VIEWS_DIR=$(views_late_dir) MODE=func CORNER=slow VIEWS_SDC=$(views_sdc_func) \
+	    LIB_FILES="$(views_libs_slow)" $(PNR) scripts/check_views_timing.tcl > $(check_views_dir)/timing_late.rpt 2>&1; \
+	then echo "check_views_timing passed a model with out_data[0] 12 ps late"; exit 1; fi
+	@grep -E '^FAIL +out_data\[0\] +(late|early) ' $(check_views_dir)/timing_late.rpt
+	@test $$(grep -c '^FAIL' $(check_views_dir)/timing_late.rpt) -eq 2 || \
+	  { grep '^FAIL' $(check_views_dir)/timing_late.rpt; echo "other failures than out_data[0]"; exit 1; }
+	@echo "check_views_timing rejects out_data[0] 12 ps late as expected"
 
 views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
 	@mkdir -p $(check_views_dir)
