@@ -232,7 +232,7 @@ Clocks, resets and modes
 
 Each reset pin has its own ``evb_reset_sync``. ``core_rst_n`` resets control and the MBIST fail bits through one, and the datapath through a second one whose input is also held low by the MBIST controller. In ``test_mode`` every reset comes straight from its pin.
 
-The clock tree is built for the macros as well as the registers. The twelve SRAM clock pins hang on a branch of their own, from its own root buffer beside the ``core_clk`` pin, which arrives 0.8 to 1.0 ns before the mean register arrival at the slow corner. The macros' read data, up to 6.42 ns after their clock at the slow corner, then has a cycle plus the advance to reach its read register. At the inputs the 1.05 ns hold time of ``A_DIN`` and ``A_BM`` ends 0.05 to 0.25 ns after the launching register's clock edge, which its clock-to-output of about 0.4 ns covers. The advance shrinks to about 0.4 ns at the fast corner, so hold into the macros is checked and repaired at both corners. Before routing, hold is repaired to 0.1 ns of slack at every macro input and to 0.07 ns at every other endpoint. Off the macros, 99% of the endpoints within 0.3 ns of failing lose at most 0.065 ns at the fast corner between global routes and the sign-off, while the macro inputs lose more, because the clock ECO moves the SRAM branch after those routes (run r29). The register tree aims at a clock slew of 0.15 ns at the slow corner. The sign-off bounds the registers' clock slew at 150 ps at the typical corner, where this library's edges are 1.54 times as fast as at slow, so the aim (about 97 ps at typical) lies a third inside the bound and leaves room for routing and the clock ECO. The leaves are ``sg13g2_buf_2`` and ``sg13g2_buf_4``, which drive their eight registers within that aim, so that the larger buffers stand only higher in the tree, where their loads need them. The SRAM branch is built of buffers alone. Register skew is held under 200 ps at the slow corner, a fortieth of the period, so that it costs setup and hold no more than the uncertainty already allows for. The tree builder balances on placement estimates, and routing spreads the leaves again, so a clock ECO on the routed database measures every leaf's registers and the SRAM branch with extracted wires, delays early leaves, speeds up late ones, aims the SRAM branch at 0.9 ns by delaying early macros and speeding up late ones, and routes the changed nets again. A timing ECO follows on the same database. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, the sign-off's 150 ps scaled to the slow corner less 20% for the difference between the two extractions and the fill. Routing after each round moves the leaves again, so the clock ECO goes on, up to five rounds, until a routed result keeps the register skew within 0.18 ns and every SRAM advance within its window (run r35). The timing ECO's first round repairs slew with a 10% margin, setup to 0.16 ns of slack at the slow corner and hold to 30 ps at both corners, at the endpoints that miss it alone. The setup margin stands for the GDS fill, which extraction does not see: measured with the fill drawn, it adds 8.8 to 9.8% to the wire capacitance and costs release 1.3's worst path, the port path from ``out_ready`` to the beat clock gate, 0.136 ns at the slow corner when it floats, as drawn, and 0.154 ns if it were grounded (run r36). The block must keep setup at slow within 0.15 ns of its value when every wire has 10% more capacitance. The timing ECO therefore times the extracted wires raised by 10% after its first round, and where setup at slow loses more than 0.12 ns there, it repairs setup on those wires up to the plain wires' worst slack less 0.12 ns, in up to three rounds (run r35). Rerouted nets can come out longer than estimated, so up to three more rounds repair slew and hold again on the extracted result, until no slew, capacitance or fanout limit is broken.
+The clock tree is built for the macros as well as the registers. The twelve SRAM clock pins hang on a branch of their own, from its own root buffer beside the ``core_clk`` pin, which arrives 0.8 to 1.0 ns before the mean register arrival at the slow corner. The macros' read data, up to 6.42 ns after their clock at the slow corner, then has a cycle plus the advance to reach its read register. At the inputs the 1.05 ns hold time of ``A_DIN`` and ``A_BM`` ends 0.05 to 0.25 ns after the launching register's clock edge, which its clock-to-output of about 0.4 ns covers. The advance shrinks to about 0.4 ns at the fast corner, so hold into the macros is checked and repaired at both corners. Before routing, hold is repaired to 0.1 ns of slack at every macro input and to 0.07 ns at every other endpoint. Off the macros, 99% of the endpoints within 0.3 ns of failing lose at most 0.065 ns at the fast corner between global routes and the sign-off, while the macro inputs lose more, because the clock ECO moves the SRAM branch after those routes (run r29). The register tree aims at a clock slew of 0.15 ns at the slow corner. The sign-off bounds the registers' clock slew at 150 ps at the typical corner, where this library's edges are 1.54 times as fast as at slow, so the aim (about 97 ps at typical) lies a third inside the bound and leaves room for routing and the clock ECO. The leaves are ``sg13g2_buf_2`` and ``sg13g2_buf_4``, which drive their eight registers within that aim, so that the larger buffers stand only higher in the tree, where their loads need them. The SRAM branch is built of buffers alone. Register skew is held under 200 ps at the slow corner, a fortieth of the period, so that it costs setup and hold no more than the uncertainty already allows for. The tree builder balances on placement estimates, and routing spreads the leaves again, so a clock ECO on the routed database measures every leaf's registers and the SRAM branch with extracted wires, delays early leaves, speeds up late ones, aims the SRAM branch at 0.9 ns by delaying early macros and speeding up late ones, and routes the changed nets again. A timing ECO follows on the same database. The clock ECO makes no change that takes a register's clock slew past 0.185 ns at slow, the sign-off's 150 ps scaled to the slow corner less 20% for the difference between the two extractions and the fill. Routing after each round moves the leaves again, so the clock ECO goes on, up to five rounds, until a routed result keeps the register skew within 0.18 ns and every SRAM advance within its window (run r35). The timing ECO's first round repairs slew with a 10% margin, setup to 0.16 ns of slack at the slow corner and hold to 30 ps at both corners, at the endpoints that miss it alone. The setup margin stands for the GDS fill, which extraction does not see: measured with the fill drawn, it adds 8.8 to 9.8% to the wire capacitance and costs release 1.3's worst path, the port path from ``out_ready`` to the beat clock gate, 0.136 ns at the slow corner when it floats, as drawn, and 0.154 ns if it were grounded (run r36). The block must keep setup at slow within 0.15 ns of its value when every wire has 10% more capacitance. The timing ECO therefore times the extracted wires raised by 10% after its first round, and where setup at slow loses more than 0.12 ns there, it repairs setup on those wires up to the plain wires' worst slack less 0.12 ns, in up to three rounds (run r35). The loss is taken over the paths that the modes time. The reset pins, ``mbist_en``, ``scan_en`` and ``test_mode`` are bounded in the layout's constraints instead, and their paths, which set the layout's worst slack without being timed so in any mode, are left out. The repair only resizes cells, because the loss comes from small drivers on long nets and the utilization bound leaves no room for buffers (run r42). Rerouted nets can come out longer than estimated, so up to three more rounds repair slew and hold again on the extracted result, until no slew, capacitance or fanout limit is broken.
 
 Data nets are held to a maximum transition of 1.04 ns, an eighth of the functional period, in every mode, and the SRAM inputs to their Liberty limit of 0.595 ns, so that no stage's delay rests on an unbuffered detour round the macros. Repair buffers every net longer than 2,024 µm, the repeater length that the router finds for this library on the project's wire table, below which a bound makes wires slower, and the slew limit buffers the long nets of weak drivers. A bound of 400 µm, met with one-drive buffers, made the slow corner lose 0.316 ns of setup for 10% more wire capacitance (runs r24, r26), and a bound of 1,392 µm, the repeater length on the platform's wire values, cut the output store's match nets with one-drive buffers (run r32). The flow's extraction uses the sign-off's rules, the technology LEF's via resistances and the router's older extraction engine, which reads TopMetal1 and the vias as the sign-off does. Estimates before routing take the project's wire table: resistance of every layer and the capacitance of TopMetal1 are fitted to the sign-off's extraction, and Metal2 to Metal5 keep the platform's capacitance (run r28).
 
