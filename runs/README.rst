@@ -427,6 +427,16 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0
      - 1.298 cells, 5.160 core
      - `r41_release.rst`_
+   * - r42
+     - 3b42318
+     - release 1.5 again, with the timing ECO's wire-margin rounds and the views' read-back mended: make signoff with --record from a clean checkout, release bars, extra rules and density variant, views, power, network, wire-margin, fill and gate reports; every own check passes
+     - +1.003
+     - 0
+     - +0.032
+     - \-
+     - 0
+     - 1.298 cells, 5.160 core
+     - `r42_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -469,7 +479,8 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r39_reference_build.rst: r39_reference_build.rst
 .. _r40_power_measurement.rst: r40_power_measurement.rst
 .. _r41_release.rst: r41_release.rst
+.. _r42_release.rst: r42_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r41, release 1.5, drawn by ``make pnr-routed-picture`` on release 1.5's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r42, release 1.5, drawn by ``make pnr-routed-picture`` on release 1.5's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of release 1.5 (``evb``, of r41) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.
+``signoff.csv`` holds the main figures of release 1.5 (``evb``, of r42) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.
