@@ -296,7 +296,7 @@ Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's 
      - The locked testbench alone judged function. ``CTRL`` holds its value in every workload cycle, so it could go behind a gate, and a gate enable registered to meet the gate's early clock would move the write from C6 to C7 while the testbench, which allows about three cycles in the bit's effect, and the netlist-to-RTL equivalence both pass.
      - high
      - Release 1.5's RTL is proved equivalent to release 1.4's RTL with each new gate taken as a hold, and the points that differ by design are listed with their reason. ``CTRL`` is not gated.
-     - ``make equiv-base`` (run r41)
+     - ``make equiv-base`` (runs r41 and r42)
    * - W2
      - A hold or registered enable on the header path makes ``latency_cycles`` 15 against 14, and the plan's latency table left no spare cycle.
      - medium
@@ -311,7 +311,7 @@ Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's 
      - A change worth about 1% can't be judged on a routed layout, whose power moves by about 2% with layout and clock-ECO differences alone, and the sign-off's engine can't split clock from data pins.
      - medium
      - Each change is judged at placement against the base synthesized and placed by the same flow, by class and by flip-flop pin in the router's engine. The sign-off's engine stops at extraction on a placed stage, so it judges the routed release alone.
-     - ``make placed-power``, run r40; routed release in both engines, run r41
+     - ``make placed-power``, run r40; routed release in both engines, runs r41 and r42
    * - W5
      - An enable or hold that closes only when the value would not change anyway is invisible at the ports, so a mutant that holds it open survives every stimulus.
      - medium
@@ -321,12 +321,12 @@ Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's 
      - The two engines disagree on the flip-flops (10.541 against 18.214 mW) while every other class agrees within 4%, the levers were measured in one engine only, and the pin split leaves 0.63 mW of the flip-flops unnamed.
      - high
      - The router's engine judges at placement and the sign-off's gives the release's figure, both given by class for the routed release. The 0.63 mW is the flip-flops' switching and leakage power. The difference is the sign-off's engine adding the flip-flops' unconditional internal-power groups on top of their conditional ones, which counts a D pin about twice and a clock pin 1.5 times (*Integration notes*, section Power, run r19), so a saving on the D pins shows more in the sign-off's figure.
-     - run r41, both engines by class on the routed release
+     - runs r41 and r42, both engines by class on the routed release
    * - L2
      - The store's copies load the bank-select OR four times, and their enable needs the group of the next free entry before the edge, which would start at ``out_ready`` if a beat's free counted.
      - high
      - The enable is the lowest group with an entry neither valid nor being written, from registers alone (``entry_valid``, ``free_next`` and the read pipeline's valid bits), and a beat's free counts a cycle later, as before.
-     - ``make gate-report`` (run r41): the copies' enables +2.185 ns or more at slow; sign-off timing at every corner
+     - ``make gate-report`` (run r42): the copies' enables +2.175 ns or more at slow; sign-off timing at every corner
    * - L3
      - The counter-event gate's enable rides on the long event wires, and the self-test gates' enables compare the broadcast command, so both meet the gate's early clock with no figure given.
      - medium
@@ -336,22 +336,22 @@ Release 1.5 recovers power in the RTL on a base whose RTL carries release 1.4's 
      - Gates are open during reset, so during MBIST's hold every datapath gate is open, and the levers save nothing in the mbist and shift modes.
      - medium
      - None in the RTL: the rule is release 1.0's. MBIST power per macro window is checked against the workload's.
-     - ``make check-power`` (run r41)
+     - ``make check-power`` (runs r41 and r42)
    * - L5
      - Nothing shows that the workload is the peak load, and the grid's margin at 1.25 times the workload is thin.
      - medium
      - The workload run stays the power workload of every release. The grid reports scale it by 1.25 as before.
-     - ``make power-reports`` (run r41); the peak-load question is not taken further
+     - ``make power-reports`` (runs r41 and r42); the peak-load question is not taken further
    * - L6
      - Keeping the function and cycle timing can't be checked by a self-checking testbench that allows slack in a counter's latency.
      - medium
      - Equivalence with the base's RTL, and the twelve testbench runs compared with the base's figure for figure. The MBIST and scan-shift runs on the final netlist run as before.
-     - ``make equiv-base``; run r40; ``make check-mbist`` and ``make check-scan`` (run r41)
+     - ``make equiv-base``; run r40; ``make check-mbist`` and ``make check-scan`` (runs r41 and r42)
    * - L7
      - Cost figures are missing: gates, flip-flops, area, utilization against the outline and chain balance.
      - low
      - The release's before-and-after table gives them.
-     - README, release 1.5; run r41
+     - README, release 1.5; run r42
    * - L8
      - "Tag" names both the store entries' tags and the directory's tag macro, "hold" is undefined, and the levers table is credited to the base's run.
      - low

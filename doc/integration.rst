@@ -51,11 +51,11 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.5 at 1.25 times the peak-load power (run r41). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.5 at 1.25 times the peak-load power (run r42). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
-The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 25.77 mW and the sign-off's gives 30.75 mW, against 29.68 and 37.22 mW for release 1.3 and 1.4, whose figures the chip's grid was first planned with. The grid carries 1.25 times the larger figure, 38.44 mW, with every cell's power in the router scaled by 1.49, so 7.66 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 25.78 mW and the sign-off's gives 30.76 mW, against 29.68 and 37.22 mW for release 1.3 and 1.4, whose figures the chip's grid was first planned with. The grid carries 1.25 times the larger figure, 38.45 mW, with every cell's power in the router scaled by 1.49, so 7.66 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
 
-.. list-table:: Taps and their currents at 38.44 mW
+.. list-table:: Taps and their currents at 38.45 mW
    :header-rows: 1
 
    * - rail
@@ -116,7 +116,7 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
 
 Each rail carries 32.04 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
 
-.. list-table:: Static IR drop at 38.44 mW, limit 2% (24 mV)
+.. list-table:: Static IR drop at 38.45 mW, limit 2% (24 mV)
    :header-rows: 1
 
    * - rail
@@ -137,7 +137,7 @@ Each rail carries 32.04 mA in all. The worst drop of both rails is at the output
 
 The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
 
-.. list-table:: Worst DC current density at 38.44 mW
+.. list-table:: Worst DC current density at 38.45 mW
    :header-rows: 1
 
    * - layer
@@ -253,7 +253,7 @@ The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 3. Read ``mbist_fail``, and over AHB-Lite ``MBIST_STATUS`` for the failing macro (*Event builder interface*, section Registers). The result stays there after ``mbist_en`` falls, until the next test starts or ``core_rst_n`` is asserted.
 4. Lower ``mbist_en``. The datapath leaves reset as after ``core_rst_n``, and configuration registers and counters keep their values.
 
-Because one macro runs at a time, the self-test draws less than the peak load (25.3 mW at most while a bank is tested, against 30.75 mW for the workload, in the sign-off's engine, run r41).
+Because one macro runs at a time, the self-test draws less than the peak load (25.3 mW at most while a bank is tested, against 30.76 mW for the workload, in the sign-off's engine, run r42).
 
 Spare cells
 -----------
@@ -490,4 +490,4 @@ Open items
    * - removal at the reset pins
      - The removal arcs of the reset pins are the early side of the block's bound, not a check that the block times. The block takes no hold relation from the reset pins, in scan shift too, where ``test_mode`` takes them to every register.
    * - power engines
-     - The sign-off's engine reads the workload at 30.75 mW and the router's at 25.77 mW (release 1.5, run r41; 37.22 and 29.68 mW for release 1.3, run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
+     - The sign-off's engine reads the workload at 30.76 mW and the router's at 25.78 mW (release 1.5, run r42; 37.22 and 29.68 mW for release 1.3, run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).

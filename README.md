@@ -4,7 +4,7 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r41, release 1.5: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between, and the read-ahead store, its group copies included, in its region by the south edge.
+The routed design of run r42, release 1.5: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between, and the read-ahead store, its group copies included, in its region by the south edge.
 
 ## Release 1.5
 
@@ -15,16 +15,18 @@ Release 1.5 is a new base that carries release 1.4's function, `EVICT_ERR` inclu
 
 Each new gate has `scan_en` as its test enable and is enabled during reset, and each gate and hold has an assertion beside it in the RTL, shown firing with its enable forced wrong (`make check-assertions-bad`). The RTL is proved equivalent to release 1.4's (commit 6b7537c) by `make equiv-base`, register by register for the gates and from reset for the store's copies, which have no partner (*Design review*, W1). Each change was judged at placement against release 1.4's RTL placed by the same flow (run r40).
 
-The figures below come from run r41, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 95067f4, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. The sign-off gives **SIGNOFF PASS** with 29 checks (the record renewed by that run), and the release bars (`signoff run --release`) on the same build pass 30 with that record. Every own check and its failing case passes but one: the views' read-back fails on the timing model of `out_data[0]` at the slow corner, whose clock-to-output the model gives 10.3 ps (late) and 10.6 ps (early) below the flat block's, against the check's tolerance of 10 ps; 681 of its 687 checks pass. The kit's extra DRC rules pass on the same GDS in a run of their own (56 minutes), and the density variant leaves only TM2.c, the chip's TopMetal2, open, as in release 1.4. Setup at slow loses 0.152 ns with 10% more wire capacitance, 2 ps over the aim of 0.15 ns. The workload's power is 30.75 mW in the sign-off's engine, 17.4% below release 1.4's 37.23 mW, and 25.77 mW in the router's (`make power-reports`), 13.2% below 29.69 mW, so the aim of 10% in both engines is met. Release 1.5 is signed off by the sign-off command, with the views' model of one port and the wire margin open (see Open).
+The figures below come from run r42, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 3b42318, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. The sign-off gives **SIGNOFF PASS** with 29 checks (the record renewed by that run), and the release bars (`signoff run --release`) on the same build pass 30 with that record. Every own check and its failing case passes, and so does the views' read-back with its 687 checks. The kit's extra DRC rules pass on the same GDS in a run of their own, and the density variant leaves only TM2.c, the chip's TopMetal2, open, as in release 1.4. Setup at slow loses 0.118 ns with 10% more wire capacitance, within the aim of 0.15 ns. The workload's power is 30.76 mW in the sign-off's engine, 17.4% below release 1.4's 37.23 mW, and 25.78 mW in the router's (`make power-reports`), 13.2% below 29.69 mW, so the aim of 10% in both engines is met. Release 1.5 is therefore **signed off** at the specification's targets.
+
+Run r41 (commit 95067f4) built the same RTL first. Its layout missed the wire-margin aim by 2 ps, because the timing ECO measured the loss against the bounded paths of the reset and test inputs, which no mode times so, and its views' read-back failed on `out_data[0]`, because the check read the model's tables without the output pin's own capacitance, which a top's timer adds. Both are mended in the flow and the check, and r42 is the release's run. The RTL and the testbench are r41's, and so is the layout up to the timing ECO: the synthesized netlist and the clock ECO's DEF of both runs are the same.
 
 ### Before and after
 
 Release 1.4's figures are those of run r38 on its own layout. Its power by class, flip-flop pins and registers are those of its function rebuilt on the flow of this branch (commit 6b7537c, runs r39 and r40), since r38's network report gives no per-pin or per-group figures. Power is the workload's at the typical corner, in the sign-off's engine unless named.
 
-| figure | release 1.4 | release 1.5 (r41) |
+| figure | release 1.4 | release 1.5 (r42) |
 |---|---|---|
-| power, sign-off's engine | 37.23 mW (r38; 37.29 rebuilt, r40) | 30.75 mW (−17.4%) |
-| power, router's engine (`make power-reports`) | 29.69 mW (r38) | 25.77 mW (−13.2%) |
+| power, sign-off's engine | 37.23 mW (r38; 37.29 rebuilt, r40) | 30.76 mW (−17.4%) |
+| power, router's engine (`make power-reports`) | 29.69 mW (r38) | 25.78 mW (−13.2%) |
 | register tree: cells, power | 3,861 cells, 7.79 mW | 4,216 cells, 6.96 mW |
 | flip-flops | 18.21 mW | 13.08 mW |
 | flip-flops' clock pins and data pins, router's engine | 4.39 and 4.43 mW | 3.87 and 2.32 mW |
@@ -34,45 +36,45 @@ Release 1.4's figures are those of run r38 on its own layout. Its power by class
 | registers, behind a clock gate | 13,357, 12,206 (91.4%) | 13,588, 12,702 (93.5%) |
 | register clock pins on ungated leaves (`make gate-report`) | 1,665 | 1,460 |
 | cells after synthesis; placed instances | 38,407; 56,894 | 38,875; 57,410 |
-| cell area routed, utilization | 1,281,280 µm², 53.6% | 1,298,303 µm², 53.97% |
-| setup slack at slow, func and mbist; fast; shift at slow | +0.833, +2.707, +16.537 ns | +0.966, +2.878, +16.695 ns |
-| hold slack at slow, typical, fast | +0.239, +0.124, +0.036 ns | +0.180, +0.112, +0.032 ns |
-| setup at slow with 10% more wire capacitance (`make wire-margin`) | +0.816 to +0.689 ns (0.127 ns, r36) | +1.003 to +0.851 ns (0.152 ns) |
-| fill's cost to setup at slow (`make fill-capacitance`) | 0.136 ns floating, 0.154 ns grounded (r36) | none floating (+0.964 to +0.967 ns), 0.022 ns grounded; the fill adds 8.6 to 9.7% to the wire capacitance |
+| cell area routed, utilization | 1,281,280 µm², 53.6% | 1,298,466 µm², 53.97% |
+| setup slack at slow, func and mbist; fast; shift at slow | +0.833, +2.707, +16.537 ns | +1.003, +2.879, +16.832 ns |
+| hold slack at slow, typical, fast | +0.239, +0.124, +0.036 ns | +0.179, +0.112, +0.032 ns |
+| setup at slow with 10% more wire capacitance (`make wire-margin`) | +0.816 to +0.689 ns (0.127 ns, r36) | +1.040 to +0.922 ns (0.118 ns) |
+| fill's cost to setup at slow (`make fill-capacitance`) | 0.136 ns floating, 0.154 ns grounded (r36) | none floating (+1.001 to +1.006 ns), 0.018 ns grounded; the fill adds 8.6 to 9.7% to the wire capacitance |
 | register skew, sign-off and own check | 173, 168 ps | 175, 176 ps |
-| SRAM clock advance at slow | 0.885 to 0.933 ns | 0.884 to 0.931 ns |
+| SRAM clock advance at slow | 0.885 to 0.933 ns | 0.883 to 0.925 ns |
 | clock slew at typical | 127 ps | 119 ps |
 | static IR drop, sign-off and own grid report | 4.76, 7.01 mV | 4.02, 6.21 mV |
 | DC current density, worst Metal1 and via share (own check) | 40%, 11% | 42%, 13% |
 | MBIST power, worst macro window | 24.9 mW | 25.3 mW |
 | throughput, latency | 785 beats per kcycle, 14 cycles | 785 beats per kcycle, 14 cycles |
-| new clock gates' worst enable slack at slow | \- | +2.185 ns (`make gate-report`) |
+| new clock gates' worst enable slack at slow | \- | +2.175 ns (`make gate-report`) |
 
 ## Release 1.5: targets and results
 
 | target | specification | release 1.5 | run, commit |
 |---|---|---|---|
-| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r41 (testbench `workload`) |
-| fragments dropped at peak load | 0 | 0 | r41 |
-| latency without contention | 14 cycles or fewer | 14 | r41 (testbench `latency`) |
-| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.966 ns (func, mbist), +16.70 ns (shift) | r41 |
-| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r41 |
-| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.180 ns slow, +0.112 ns typical, +0.032 ns fast, in every mode | r41 |
-| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r41 |
-| registers' clock slew at typical | 150 ps at most (sign-off) | 119 ps | r41 |
-| register skew at slow | under 200 ps (plan) | 175 ps in the sign-off's clock_skew_ns, 176 ps in the own clock check | r41 |
-| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.884 to 0.931 ns | r41 (own clock check) |
-| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r41 |
-| outline | 3:1 at 52 ± 2% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.97% routed | r05, r41 |
-| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 57,410 placed, 38,875 after synthesis | r41 |
-| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r41 |
-| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r41 |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.33% (4.02 mV) at 30.75 mW in the sign-off; 0.52% (6.21 mV) in the own grid report at 38.44 mW, 1.25 times the sign-off's power of the workload | r41 |
-| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 42% of that share and worst via 13% on the sign-off's currents (own check); 36% and 13% in the own grid report | r41 |
-| MBIST power | below the workload's | 25.3 mW at most per macro window against 30.75 mW | r41 |
-| workload power, typical corner | at least 10% below release 1.4's (aim of release 1.5) | 30.75 mW in the sign-off's engine (−17.4%), 25.77 mW in the router's (−13.2%) | r41 |
-| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r41 |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 681 of 687 checks and fails on `out_data[0]`'s model at slow | r41 |
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r42 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r42 |
+| latency without contention | 14 cycles or fewer | 14 | r42 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +1.003 ns (func, mbist), +16.83 ns (shift) | r42 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r42 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.179 ns slow, +0.112 ns typical, +0.032 ns fast, in every mode | r42 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r42 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 119 ps | r42 |
+| register skew at slow | under 200 ps (plan) | 175 ps in the sign-off's clock_skew_ns, 176 ps in the own clock check | r42 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.883 to 0.925 ns | r42 (own clock check) |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r42 |
+| outline | 3:1 at 52 ± 2% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.97% routed | r05, r42 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 57,410 placed, 38,875 after synthesis | r42 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r42 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r42 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.33% (4.02 mV) at 30.76 mW in the sign-off; 0.52% (6.21 mV) in the own grid report at 38.45 mW, 1.25 times the sign-off's power of the workload | r42 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 42% of that share and worst via 13% on the sign-off's currents (own check); 36% and 13% in the own grid report | r42 |
+| MBIST power | below the workload's | 25.3 mW at most per macro window against 30.76 mW | r42 |
+| workload power, typical corner | at least 10% below release 1.4's (aim of release 1.5) | 30.76 mW in the sign-off's engine (−17.4%), 25.78 mW in the router's (−13.2%) | r42 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r42 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 687 checks | r42 |
 
 Earlier releases are built from their own commits, each with `make signoff` in a clean checkout: release 1.4 (and release 1.3 with it) from e2e183e, release 1.3 alone from 918be72, release 1.2 from 8a0f057 and release 1.1 from ac6b790. At those commits the sign-off's lock item compares their `tb/` with the testbench locked now, which is release 1.4's, so it fails there: their testbench is release 1.3's, and release 1.4 applied its own hunks to a copy. Every other check runs as it did in the release's own run.
 
@@ -228,7 +230,7 @@ The test command, which CI runs, is `make ci`. It runs the forced-wrong assertio
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
-| `make views-check` | read-back of the views against the design, and `make views-check-bad` for its failing case |
+| `make views-check` | read-back of the views against the design, with `make views-check-bad` for its failing cases and `make views-check-timing-bad` for that of the models' comparison with the routed block |
 | `make checks` | the project's own checks: the equivalence with release 1.4's RTL (`make equiv-base`), scan shift, reset, gate-level MBIST, MBIST status, clock, MBIST power, current density, the spare cells' reach, and `make check-cases` for their failing cases |
 | `make wire-margin` | timing of the routed layout with every wire capacitance 0% and 10% higher, the fill's measured effect |
 | `make wire-fit` | the layers' wire values fitted to the sign-off's extraction of a built layout (`WIRE_FIT_BUILD=` a build with `pnr/` and `signoff/evb/`), with the slack of the sign-off's worst endpoints on each extraction and estimate |
@@ -239,7 +241,7 @@ The test command, which CI runs, is `make ci`. It runs the forced-wrong assertio
 | `make gate-report` | every clock gate's enable slack at slow on the routed database, the worst enable path and the register tree's leaves behind a gate |
 | `make check-assertions-bad` | each clock gate and hold of release 1.5 forced wrong in turn under the locked testbench, with the assertion beside it seen to fire |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | release 1.5 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
+| `make signoff` | release 1.5 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back with its failing case on the routed block; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
 | `make signoff-density` | the kit's density rules on the GDS, in the sign-off variant `evb-density` |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
@@ -258,8 +260,6 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- The views' read-back of release 1.5 fails on one port: at the slow corner the timing model gives `out_data[0]`'s clock-to-output 10.3 ps (late) and 10.6 ps (early) below the flat block, against the check's tolerance of 10 ps, in each of the three modes; 681 of 687 checks pass (run r41). The port is driven by an `sg13g2_buf_1` output buffer with no hold buffer after it in this layout, and the model reads its tables linearly between load points. The model is not yet mended, and the check's tolerance was not changed. This miss and the wire margin's below stand as the project's own rows in `signoff/pending`.
-- Setup at slow loses 0.152 ns with every wire 10% more capacitive (`make wire-margin`, +1.003 to +0.851 ns), 2 ps over the aim of 0.15 ns. The worst path at 1.10 is the output stage's beat select into `u_output.out_data[36]`, while at 1.00 it is a bank read. The flow's own wire-margin round read 0.098 ns on its extraction and repaired nothing more, so the timing ECO's aim of 0.12 ns did not catch it on the sign-off's nominal extraction.
 - Utilization is 53.97% routed, against the bound of 54%: the store's four copies and the new gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39). A later change must recover area before it adds any.
 - The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner. A fault inside the store shows at the ports only after an event has passed through the block, so whether the comparison from reset finds it depends on how far its search runs. A store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s), and one that holds entry 0 from reset is named at `out_data[12]` with 4 threads but ends undecided with 2. An undecided result still fails the target. The failing case of that step (`make equiv-base-store-bad`) therefore sets the event output's valid from reset, beside the store, which the comparison names at once. The register-by-register step has its own failing case (`make equiv-base-bad`).
 - The sign-off's power step needs routed wires, so the RTL changes were judged at placement in the router's engine only, and the sign-off's engine judged the routed release alone (run r40). The register tree's power moved by 0.9 mW between two placements of nearly the same RTL, so the clock gates' saving in the tree (0.83 mW at placement) is not attributed to them; their flip-flop clock-pin saving (0.46 mW) is.
@@ -278,5 +278,5 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - The clock ECO's result varied with the layout: layouts of runs r26, r29 and r34 ended with 212 to 268 ps of register skew, because the routing of its last round went unmeasured or a late leaf could not be sped up. It now goes on until a routed result keeps the skew within 0.18 ns, up to five rounds (run r35), and the release layout settled after three at 169 ps. A layout whose late leaf no round can speed up would still end above the aim.
 - The latency run reaches the 14-cycle limit, with a zero-length and a normal header of one event ending in the same cycle (r12). The store's pace margins are thin (r12): 46 idle cycles against 48 in the bank-bound case, and 2,064 cycles an event against the pace check's 2,066 at 2 KB.
 - Six mutants survive the bench (r07): three registers without reset that are loaded before any use, a clock pin inverted on one pointer macro, which a zero-delay simulation cannot see, and two ingress conditions that the ports cannot reach. The mutant check passes with 26 of 30 and 18 of 20.
-- The sign-off's power engine reads the workload 19% above the router's in release 1.5 (30.75 against 25.77 mW, run r41) and 25% above it in release 1.4 (r38), because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
+- The sign-off's power engine reads the workload 19% above the router's in release 1.5 (30.76 against 25.78 mW, run r42) and 25% above it in release 1.4 (r38), because it counts the flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use the larger until that is settled. The sign-off's power step gives one internal figure per instance, so its flip-flop power can't be split by pin.
 - The timing models' removal arcs on the reset pins are the early side of the block's bound, not a check that the block times (run r22).
