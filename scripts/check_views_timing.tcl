@@ -27,10 +27,8 @@ set bounded_pins {core_rst_n rise fab_rst_n rise mbist_en {rise fall}}
 # capacitance (the block's wire to the port) as well as the top's load. The flat block has the same wire and
 # the port's load of 10 fF, so each output's tables are read at the sum, as a top's timer reads them.
 set output_load 0.010
-set port_conditions {
-  related_pin_transition 0.0 constrained_pin_transition 0.0 input_net_transition 0.0
-  total_output_net_capacitance 0.010
-}
+set port_conditions [list related_pin_transition 0.0 constrained_pin_transition 0.0 input_net_transition 0.0 \
+  total_output_net_capacitance $output_load]
 
 read_libraries
 read_db $results_dir/final.odb

@@ -70,14 +70,22 @@ proc table_value {template rows} {
   between [lindex $indexes 0] $column $first
 }
 
+# the text of one pin's group, empty if the model has no such pin
+proc pin_text {pin} {
+  set start [string first "\n    pin(\"$pin\") \{" $::liberty]
+  if {$start < 0} {
+    return ""
+  }
+  string range $::liberty $start [string first "\n    \}" $::liberty $start]
+}
+
 # the capacitance of one pin, its rise capacitance where the model gives one, as a timer reads it for a
 # rising and a falling output alike when both are equal
 proc model_pin_capacitance {pin} {
-  set start [string first "\n    pin(\"$pin\") \{" $::liberty]
-  if {$start < 0} {
+  set body [pin_text $pin]
+  if {$body eq ""} {
     error "the model has no pin $pin"
   }
-  set body [string range $::liberty $start [string first "\n    \}" $::liberty $start]]
   if {[regexp {\n      rise_capacitance : ([0-9.eE+-]+);} $body -> value] ||
       [regexp {\n      capacitance : ([0-9.eE+-]+);} $body -> value]} {
     return $value
@@ -88,13 +96,8 @@ proc model_pin_capacitance {pin} {
 # the timing groups of one pin, each a dict of type, related (pin), side (early with an sdf_cond, late
 # otherwise), values (table name to its value at the port conditions) and rows (table name to its rows)
 proc pin_timings {pin} {
-  set start [string first "\n    pin(\"$pin\") \{" $::liberty]
-  if {$start < 0} {
-    return {}
-  }
-  set end [string first "\n    \}" $::liberty $start]
   set timings {}
-  foreach group [lrange [split [string map [list "timing() \{" \x01] [string range $::liberty $start $end]] \x01] 1 end] {
+  foreach group [lrange [split [string map [list "timing() \{" \x01] [pin_text $pin]] \x01] 1 end] {
     if {![regexp {timing_type : (\w+);} $group -> type]} {
       continue
     }
