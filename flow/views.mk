@@ -165,15 +165,15 @@ views_late_dir = $(MODELS_DIR)/late
 
 views-check-timing-bad: views
 	@rm -rf $(views_late_dir)
-	@mkdir -p $(views_late_dir) $(check_views_dir)
+	@mkdir -p $(views_late_dir)
 	@$(PYTHON_EXE) tests/cases/late_model.py $(VIEWS_DIR)/evb_func_slow.lib 'out_data[0]' 0.012 \
 	  $(views_late_dir)/evb_func_slow.lib
 	@if $(check_views_env) VIEWS_DIR=$(views_late_dir) MODE=func CORNER=slow VIEWS_SDC=$(views_sdc_func) \
-	    LIB_FILES="$(views_libs_slow)" $(PNR) scripts/check_views_timing.tcl > $(check_views_dir)/timing_late.rpt 2>&1; \
+	    LIB_FILES="$(views_libs_slow)" $(PNR) scripts/check_views_timing.tcl > $(views_late_dir)/timing.rpt 2>&1; \
 	then echo "check_views_timing passed a model with out_data[0] 12 ps late"; exit 1; fi
-	@grep -E '^FAIL +out_data\[0\] +(late|early) ' $(check_views_dir)/timing_late.rpt
-	@test $$(grep -c '^FAIL' $(check_views_dir)/timing_late.rpt) -eq 2 || \
-	  { grep '^FAIL' $(check_views_dir)/timing_late.rpt; echo "other failures than out_data[0]"; exit 1; }
+	@grep -E '^FAIL +out_data\[0\] +(late|early) ' $(views_late_dir)/timing.rpt
+	@test $$(grep -c '^FAIL' $(views_late_dir)/timing.rpt) -eq 2 || \
+	  { grep '^FAIL' $(views_late_dir)/timing.rpt; echo "other failures than out_data[0]"; exit 1; }
 	@echo "check_views_timing rejects out_data[0] 12 ps late as expected"
 
 views-check-bad: $(PNR_DIR)/7_scan_stitch.odb
