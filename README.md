@@ -15,7 +15,7 @@ Release 1.5 is a new base that carries release 1.4's function, `EVICT_ERR` inclu
 
 Each new gate has `scan_en` as its test enable and is enabled during reset, and each gate and hold has an assertion beside it in the RTL, shown firing with its enable forced wrong (`make check-assertions-bad`). The RTL is proved equivalent to release 1.4's (commit 6b7537c) by `make equiv-base`, register by register for the gates and from reset for the store's copies, which have no partner (*Design review*, W1). Each change was judged at placement against release 1.4's RTL placed by the same flow (run r40).
 
-The figures below come from run r42, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 3b42318, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build. The sign-off gives **SIGNOFF PASS** with 29 checks (the record renewed by that run), and the release bars (`signoff run --release`) on the same build pass 30 with that record. Every own check and its failing case passes, and so does the views' read-back with its 687 checks. The kit's extra DRC rules pass on the same GDS in a run of their own, and the density variant leaves only TM2.c, the chip's TopMetal2, open, as in release 1.4. Setup at slow loses 0.118 ns with 10% more wire capacitance, within the aim of 0.15 ns. The workload's power is 30.76 mW in the sign-off's engine, 17.4% below release 1.4's 37.23 mW, and 25.78 mW in the router's (`make power-reports`), 13.2% below 29.69 mW, so the aim of 10% in both engines is met. Release 1.5 is therefore **signed off** at the specification's targets.
+The figures below come from run r42, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 3b42318, unless a row names another run. Later commits change documents, run records and `runs/signoff.csv`, which `make signoff` does not build, and two scripts of the views' read-back (a shared search for a pin in the models, and the folder of its failing case's report), which leave its reports as they were on r42's build. The sign-off gives **SIGNOFF PASS** with 29 checks (the record renewed by that run), and the release bars (`signoff run --release`) on the same build pass 30 with that record. Every own check and its failing case passes, and so does the views' read-back with its 687 checks. The kit's extra DRC rules pass on the same GDS in a run of their own, and the density variant leaves only TM2.c, the chip's TopMetal2, open, as in release 1.4. Setup at slow loses 0.118 ns with 10% more wire capacitance, within the aim of 0.15 ns. The workload's power is 30.76 mW in the sign-off's engine, 17.4% below release 1.4's 37.23 mW, and 25.78 mW in the router's (`make power-reports`), 13.2% below 29.69 mW, so the aim of 10% in both engines is met. Release 1.5 is therefore **signed off** at the specification's targets.
 
 Run r41 (commit 95067f4) built the same RTL first. Its layout missed the wire-margin aim by 2 ps, because the timing ECO measured the loss against the bounded paths of the reset and test inputs, which no mode times so, and its views' read-back failed on `out_data[0]`, because the check read the model's tables without the output pin's own capacitance, which a top's timer adds. Both are mended in the flow and the check, and r42 is the release's run. The RTL and the testbench are r41's, and so is the layout up to the timing ECO: the synthesized netlist and the clock ECO's DEF of both runs are the same.
 
@@ -267,7 +267,7 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
-- Hold at fast is +0.036 ns in the sign-off, because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
+- Hold at fast is +0.032 ns in the sign-off (run r42), because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
 - The spare cells' outputs were open when the block was routed, so other wires cross some of their pins. Release 1.4 took only spares whose outputs no wire crosses, and left one of their own tie nets free, which kept its wiring (run r37). A later change that needs a spare under another net must let the router move that net, and the frozen check's bound must count it. The spare-cell list gives each spare flip-flop's nearest leaves, but not their arrival in the skew window, nor the reset and scan-enable nets that can take one more load (*Design review*, S1 and S2). Release 1.4 found those by query and by its own timing and electrical checks.
 - Release 1.4's testbench leaves gaps that *Design review* lists (M6, M7, M10, M11): no test reads data during a fabric reset, the bound on a fabric reset during a `CTRL` write is not measured, no case races a completing header against an eviction with `EVICT_ERR` set, and the self-test's entry and exit edges are not checked. At the ports a `CTRL` write takes about 11 `core_clk` edges from its address phase to the end of its data phase and the bit changes about 8 edges in, so a change that delayed the bit by up to about 3 cycles would still fall inside the allowed window and pass the testbench.
 - The sign-off's mutant draw on the patched RTL held no mutant in the `EVICT_ERR` logic (26 of 30 caught, the six survivors of release 1.3). Ten mutants of that logic were put in by hand in the simulator, and the testbench caught each (run r37 lists them).
