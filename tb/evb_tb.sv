@@ -700,6 +700,13 @@ module evb_tb;
   // core_rst_n low for length cycles
   task automatic core_reset(int length, output longint asserted, output longint released);
     @(cycle_done);
+    core_reset_assert(asserted);
+    wait_cycles(length);
+    core_reset_release(released);
+  endtask
+
+  // core_rst_n falls now, and the task returns two cycles later
+  task automatic core_reset_assert(output longint asserted);
     core_rst_n = 1'b0;
     asserted = cycle;
     mbist_state = -1;
@@ -709,7 +716,9 @@ module evb_tb;
     wait_cycles(2);
     hold_check = 1;
     mbist_state = 0;
-    wait_cycles(length);
+  endtask
+
+  task automatic core_reset_release(output longint released);
     hold_check = 0;
     core_rst_n = 1'b1;
     released = cycle;
@@ -2503,8 +2512,102 @@ module evb_tb;
     for (int e = 0; e < 3; e++) send_event(base + 24'h300 + 24'(e), 24 + 8 * e);
     wait_quiet();
 
+    reads_across_core_reset();
+    fabric_reset_in_core_reset();
+
     end_checks();
     verdict();
+  endtask
+
+  task automatic wait_core_ready();
+    ahb_op_t r;
+    repeat (20) begin
+      ahb_single(ahb_op(0, REG_STATUS), r);
+      if (r.rdata === 32'h1) return;
+    end
+    bench_fail("core_ready never rose after core reset");
+  endtask
+
+  // A core reset whose edge is swept across a core register read in steps of 1.5 ns, shorter than
+  // either clock period. Every read ends OKAY with the value that the register held, or ERROR.
+  task automatic reads_across_core_reset();
+    logic [11:0] registers[3] = '{REG_AGE_TICK, REG_AGE_LIMIT, REG_CTRL};
+    logic [31:0] expected;
+    longint asserted;
+    longint released;
+    int held = 0;
+    int refused = 0;
+    ahb_op_t r;
+
+    watchdog = cycle + 40000;
+    for (int step = 0; step <= 72; step++) begin
+      logic [11:0] address = registers[step % 3];
+      int tick = 'h6B7C ^ step;
+      int limit = 'h5A ^ step;
+      set_evict_err(1);
+      set_aging(1, tick, limit);
+      expected = address == REG_AGE_TICK ? 32'(tick) : address == REG_AGE_LIMIT ? 32'(limit) : 32'h3;
+      repeat (8) @(negedge fab_clk);
+      fork
+        ahb_single(ahb_op(0, address), r);
+        begin
+          @(negedge fab_clk);
+          @(posedge fab_clk);
+          #(1.5 * step);
+          core_reset_assert(asserted);
+          wait_cycles(8);
+          core_reset_release(released);
+        end
+      join
+      if (r.resp == RESP_OKAY && r.rdata === expected) held++;
+      else if (r.resp == RESP_ERROR) refused++;
+      else bench_fail($sformatf("read of %03h with core reset %0.1f ns after its address phase answered %0d with %08h, expected %08h or ERROR",
+                                address, 1.5 * step, r.resp, r.rdata, expected));
+      after_core_reset(asserted, released);
+      wait_core_ready();
+    end
+    $display("resets: core reset swept across 73 core register reads: %0d held value, %0d ERROR", held, refused);
+    if (held == 0 || refused == 0) bench_fail("the core reset sweep did not cross the read's window");
+  endtask
+
+  // With the core held in reset, STATUS reads 0 and a core register access gets the two-cycle ERROR in every
+  // cycle after a fabric reset. Addresses sampled in the first two cycles are not taken.
+  task automatic fabric_reset_in_core_reset();
+    longint asserted;
+    longint released;
+
+    watchdog = cycle + 10000;
+    for (int position = 1; position <= 8; position++) begin
+      core_reset_assert(asserted);
+      wait_cycles(3 + 5 * position);
+      @(negedge fab_clk);
+      fab_rst_n = 1'b0;
+      repeat (1 + (position - 1) % 6) @(negedge fab_clk);
+      ahb_ops.delete();
+      for (int i = 1; i < position; i++) ahb_ops.push_back(ahb_op(0, REG_STATUS));
+      ahb_ops.push_back(ahb_op(0, REG_CTRL));
+      repeat (3) ahb_ops.push_back(ahb_op(0, REG_STATUS));
+      fab_rst_n = 1'b1;
+      ahb_execute_now();
+      foreach (ahb_ops[i]) begin
+        ahb_op_t op = ahb_ops[i];
+        if (op.addr == REG_STATUS) begin
+          if (op.resp != RESP_OKAY || op.waits != 0 || op.rdata !== 32'h0)
+            bench_fail($sformatf("STATUS read in cycle %0d after a fabric reset in core reset answered %0d after %0d wait states with %08h",
+                                 i + 1, op.resp, op.waits, op.rdata));
+        end else if (i < 2) begin
+          if (op.resp != RESP_OKAY || op.waits != 0)
+            bench_fail($sformatf("CTRL access in cycle %0d after a fabric reset answered %0d after %0d wait states",
+                                 i + 1, op.resp, op.waits));
+        end else if (op.resp != RESP_ERROR || op.waits != 1) begin
+          bench_fail($sformatf("CTRL access in cycle %0d after a fabric reset in core reset answered %0d after %0d wait states, expected ERROR after 1",
+                               i + 1, op.resp, op.waits));
+        end
+      end
+      core_reset_release(released);
+      after_core_reset(asserted, released);
+      wait_core_ready();
+    end
   endtask
 
   // address phase in this very fab_clk cycle
