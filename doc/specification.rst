@@ -251,9 +251,9 @@ The AHB-Lite slave crosses to ``core_clk`` with a four-phase handshake: request 
    * - write data
      - bits 15:0 cross, because no core register is wider
    * - ``core_ready``
-     - four flip-flops: the first pair is cleared at once by ``core_rst_n``, which catches a reset shorter than a ``fab_clk`` cycle, and the second delays the release until the core side is out of reset and has seen the request low; it rises 3 to 4 ``fab_clk`` edges after the release
+     - four flip-flops: the first pair is cleared at once by ``core_rst_n``, which catches a reset shorter than a ``fab_clk`` cycle, and the second delays the release until the core side is out of reset and has seen the request low; it rises 3 to 4 ``fab_clk`` edges after the release. The second pair has no reset and is clocked through a fabric reset, so from the first transfer taken after a fabric reset ``core_ready`` is 1 while the core runs and 0 while it is in reset
    * - fabric side
-     - raises the request in the first data-phase cycle once the synchronized acknowledge is low; that synchronizer resets to 1, so after a fabric reset the first access waits until an abandoned crossing has drained; ERROR wins when ``core_ready`` falls in the cycle the acknowledge arrives
+     - raises the request in the first data-phase cycle once the synchronized acknowledge is low; that synchronizer resets to 1, so after a fabric reset the first access waits until an abandoned crossing has drained; ERROR wins when ``core_ready`` falls in the cycle the acknowledge arrives. The core side's read data has no reset and changes only in a read, so a read that a core reset meets before ``core_ready`` falls ends OKAY with the value read
    * - core side
      - its request synchronizer resets to 1, so only a real low sample arms it; a read is performed in the cycle after the capture, and a write two cycles after it and only if the request is still high, so a write is whole even when a fabric reset clears the held address and data
    * - counters

@@ -71,14 +71,12 @@ module evb_ahb (
     .q    (core_released)
   );
 
-  // a fabric reset leaves core_ready high, so that a transfer right after it is not refused while
-  // the core runs, and a core still in reset pulls it low before a request is raised
-  evb_sync #(
-    .WIDTH      (1),
-    .RESET_VALUE(1'b1)
-  ) u_core_ready_sync (
+  // The second pair has no reset, so that core_ready follows the core through a fabric reset. A
+  // transfer right after the fabric reset is then taken while the core runs and refused while it is
+  // in reset. The fabric reset's synchronizer holds the slave for the two edges that fill the pair.
+  evb_sync u_core_ready_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (core_released),
     .q    (core_ready)
   );

@@ -131,7 +131,7 @@ module evb_control
     return FRAGMENTS_WORD + 10'(index - CLASSES);
   endfunction
 
-  // gated registers are clocked during reset too, so that a simulation that starts with
+  // gated registers other than the read data are clocked during reset too, so that a simulation that starts with
   // the reset already low still loads their reset values
   assign in_reset = !rst_n;
 
@@ -403,24 +403,22 @@ module evb_control
     end
   end
 
+  // The read data has no reset and is loaded only by a read. The fabric side sees a core reset two
+  // fab_clk edges late and may take the data in that time, so the reset must not clear it.
   evb_clock_gate u_rdata_gate (
     .clk        (clk),
-    .enable     (read || in_reset),
+    .enable     (read),
     .test_enable(scan_en),
     .gated_clk  (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hs_rdata <= '0;
-    end else begin
-      hs_rdata <= read_value;
-    end
+  always_ff @(posedge rdata_clk) begin
+    hs_rdata <= read_value;
   end
 
-  // read data holds while the acknowledge is high
-  a_rdata_held : assert property (@(posedge clk) disable iff (!rst_n)
-    hs_ack && $past(hs_ack) |-> $stable(hs_rdata));
+  // read data changes only in a read, reset or not
+  a_rdata_held : assert property (@(posedge clk) disable iff (scan_en)
+    !$past(read) |-> $stable(hs_rdata));
 
   // an access is taken only after the request has been seen low
   a_armed : assert property (@(posedge clk) disable iff (!rst_n)

@@ -83,7 +83,7 @@ reason = "held stable while the request is high, and captured in the core domain
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.hs_rdata"]
-reason = "held stable while the acknowledge is high, and captured in the fabric domain only after the synchronized acknowledge"
+reason = "loaded only in the cycle that raises the acknowledge and has no reset, so it holds while the acknowledge is high and through a core reset, and captured in the fabric domain only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
