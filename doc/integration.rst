@@ -249,7 +249,7 @@ Full scan has 16 chains of mux-D flip-flops, stitched by location. Chains 0 to 1
 The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 
 1. Raise ``mbist_en``. The datapath is held in reset, and the test runs March C- on the twelve macros one at a time, banks 0 to 7, the tag macro, pointer macros 0 and 1, then the queue macro.
-2. Wait for ``mbist_done``, 51,302 ``core_clk`` cycles after the test starts (428 µs at 120 MHz, at most 52,000 cycles).
+2. Wait for ``mbist_done``, 51,301 ``core_clk`` cycles after the first edge at which the synchronizer samples ``mbist_en`` high (428 µs at 120 MHz, at most 52,000 cycles).
 3. Read ``mbist_fail``, and over AHB-Lite ``MBIST_STATUS`` for the failing macro (*Event builder interface*, section Registers). The result stays there after ``mbist_en`` falls, until the next test starts or ``core_rst_n`` is asserted.
 4. Lower ``mbist_en``. The datapath leaves reset as after ``core_rst_n``, and configuration registers and counters keep their values.
 

@@ -169,9 +169,9 @@ Errors in a fragment
    * - ``link_err`` on a payload byte, any control character before the declared length (EOF included), or a SOF in the payload
      - payload error: the fragment is truncated at the word that holds the faulty byte; that word and all later words read as 0; a SOF starts a new fragment
    * - a data byte, a control character other than EOF, or ``link_err`` where the EOF is due
-     - payload error: every declared word is kept; bytes up to the next EOF or SOF are discarded
+     - payload error: every declared word is kept; bytes up to the next EOF or SOF are discarded; a SOF starts a new fragment
    * - a header completes while the link's previous header still waits for the directory
-     - header error: the new fragment is discarded. At full rate this needs fragments shorter than 32 bytes on several links, and of 8 bytes or less while no event leaves.
+     - header error: the new fragment is discarded, its payload is skipped unread, and errors in it are not counted. At full rate no header is lost while every fragment is 32 bytes or more, or while every fragment is 9 bytes or more and no event leaves.
 
 A truncated fragment is still streamed at its declared length, so a reported fragment always completes. A payload error sets ``out_err`` on the event's last beat, whenever it was found, also for a fragment of zero declared length. It never changes the header beat's data, though ``out_err`` can be set on the header beat when that beat is also the last. The payload of an overflow fragment is skipped unread, like bytes outside a fragment, so errors in it are neither counted nor reported.
 
@@ -202,7 +202,7 @@ A dropped header's payload is discarded. An overflow fragment is reported like a
 Requests that meet on one entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Headers, evictions by the aging scan and releases by the output stage are applied to an entry one at a time, each seeing the result of the one before. The order between requests that arrive together is free, and each possible order gives one of the outcomes below.
+Headers, evictions by the aging scan and releases by the output stage are applied to an entry one at a time, each seeing the result of the one before. Headers whose last bytes are on ``link_data`` at most one cycle apart arrive together, and so do any requests that wait for the directory at the same time, as when a release, an aging check or the output stage's event read holds a header. The order between requests that arrive together is free, and each possible order gives one of the outcomes below. Otherwise the earlier request is applied first.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Latency is counted from the cycle in which the last byte of an event's last head
 Registers
 ---------
 
-Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hburst`` and ``hprot`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. Fabric registers answer with no wait state. A core register access crosses to ``core_clk`` and returns after a few wait states. Unmapped addresses read 0 and ignore writes.
+Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hburst`` and ``hprot`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY. Fabric registers answer with no wait state. A core register access crosses to ``core_clk``. From an idle crossing a read ends after 6 or 7 wait states and a write after 8, and synchronizers that resolve late add up to two. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hbu
      - ``AGE_TICK``
      - RW
      - 0x3FF
-     - bits 15:0, cycles per age tick minus one
+     - bits 15:0, cycles per age tick minus one; a write below the running count ends the current tick at once
    * - 0x108
      - ``AGE_LIMIT``
      - RW
@@ -314,7 +314,7 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``. ``hsize``, ``hbu
      - ``COUNTER_CLEAR``
      - WO
      -
-     - any write clears every counter
+     - any write clears every counter; reads 0
    * - 0x110
      - ``EVENTS_OUT``
      - RO

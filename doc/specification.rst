@@ -158,11 +158,11 @@ The output stage opens one fragment at a time on each bank port (``rd_open`` wit
 Output stage
 ------------
 
-Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link. The store is one pool. An entry is booked when its read is issued and freed when its beat is transferred. A read of the cursor's word may book any free entry. Any other read books an entry only while fewer than ``READ_AHEAD_WORDS`` − 8 entries hold words of fragments beyond the cursor's fragment. Words of the cursor's fragment and of fragments the cursor has passed always drain as beats, so the read at the cursor never waits for an entry and the store cannot deadlock.
+Reads and beats are decoupled. Every word of the output stream, the header beat included, has a stream position. The read engine issues at most one bank read per cycle and keeps a cursor on the oldest word not yet read. In a cycle in which that word's bank is in its write slot, or its word is not yet written, it reads ahead instead: the oldest unread word of any other bank, in the current event or the next. The read-ahead store has ``READ_AHEAD_WORDS`` entries, each tagged with its event, link and word index, and holds returned words until their beat is due, so a read ahead may lie any distance ahead of the beats. Beats leave in order at one a cycle while each bank gives up one cycle in eight. Reading ahead across any number of links and into the next event keeps pace when fragment lengths differ from link to link. With 1 KB fragments on the even links and 32 bytes on the odd ones, swapped from one event to the next, the lag from an event's last input byte to its last beat does not grow at full rate. The store is one pool. An entry is booked when its read is issued and freed when its beat is transferred. A read of the cursor's word may book any free entry. Any other read books an entry only while fewer than ``READ_AHEAD_WORDS`` − 8 entries hold words of fragments beyond the cursor's fragment. Words of the cursor's fragment and of fragments the cursor has passed always drain as beats, so the read at the cursor never waits for an entry and the store cannot deadlock.
 
-While a link of *W* words streams, its bank gives up *W*/8 cycles to its write slot, so about *W*/8 + 1 of its words must be read ahead while the link before it is sent. At 2 KB that is about 33 words. They are sent first when the link starts, and the words the cursor reads meanwhile wait about 33 cycles each for their beats, so a link's own words fill most of the store as well. With 48 entries seven 2 KB fragments that end together, in an event that completes 100 cycles later, leave with at most 48 cycles without a beat, and 2 KB events on every link at full rate keep pace with no overflow. With 32 entries the 2 KB run fell behind by 71 cycles an event.
+While a link of *W* words streams, its bank gives up *W*/8 cycles to its write slot, so about *W*/8 + 1 of its words must be read ahead while the link before it is sent. At 2 KB that is about 33 words. They are sent first when the link starts, and the words the cursor reads meanwhile wait about 33 cycles each for their beats, so a link's own words fill most of the store as well. With 48 entries an event whose seven 2 KB fragments end together and whose eighth, of 0 or 8 bytes, ends 100 cycles later leaves with 46 or 47 cycles without a beat, counted in total between its header beat and its last beat, and at most 48, and 2 KB events on every link at full rate keep pace with no overflow. With 32 entries the 2 KB run fell behind by 71 cycles an event.
 
-The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It holds two event contexts, the event being sent and the next one, and has one release outstanding at a time. A fragment is opened once every word of the previous fragment on its bank has been requested, the older event's first, and ``rd_err`` is sampled with ``rd_complete`` when a fragment's last word is requested. The bank port shows ``rd_avail``, ``rd_complete`` and ``rd_err`` of a newly opened fragment within three cycles of ``rd_open``. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the previous one ends. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
+The output stage pops an entry from the completion queue, reads its tag and pointer words from the directory (``info_req``), forms the header beat, and opens the fragments as their banks become free. It holds two event contexts, the event being sent and the next one, and has one release outstanding at a time. A fragment is opened once every word of the previous fragment on its bank has been requested, the older event's first, and ``rd_err`` is sampled with ``rd_complete`` when a fragment's last word is requested. The bank port shows ``rd_avail``, ``rd_complete`` and ``rd_err`` of a newly opened fragment within three cycles of ``rd_open``. It prepares the next event while streaming the current one, so that a ready event starts in the cycle after the end of a previous event of two beats or more. Queued events of a header beat alone leave one every 4 or 5 cycles. The eight ``rd_data`` buses meet in a distributed AND-OR mux, each bank port gating its own data, and go straight into a register of the output stage with no other logic in that cycle. The output register holds the beat while ``out_ready`` is low. After the last beat is transferred the stage sends a release for the entry (``rel_req``, held until ``rel_ack``).
 
 ``out_err`` is loaded with the beat as ``final_beat & (context_err[beat_sel] | (evict_err & context_evicted[beat_sel]))``. ``beat_sel`` names the context whose beats are being formed, so the evicted flag is the one popped from the completion queue with that event, never that of the next event in the other context. ``evict_err`` is ``EVICT_ERR`` of ``CTRL`` from the control block. The output register is clocked only in a cycle in which a beat advances, so ``out_err`` keeps the value it was loaded with while ``out_ready`` holds the beat. Release 1.3 loads ``final_beat & context_err[beat_sel]``.
 
@@ -290,7 +290,7 @@ A core register write passes the edges below. F are ``fab_clk`` edges, C are ``c
    * - A4
      - data phase ends
 
-C1 is the first ``core_clk`` edge after F1, or the one after it when the first stage resolves late, and A1 is likewise the first or second ``fab_clk`` edge after C6. A register therefore changes five ``core_clk`` cycles after C1, 51.7 to 60.0 ns after F0 (68.3 ns with a late resolution), and more than three ``fab_clk`` cycles before A4. The data phase ends at F9, after 8 wait states, and at F10 or F11 when a synchronizer resolves late. A write takes effect once, at C6. The core side writes a register only in state COMMIT and leaves that state at the same edge, so every field of ``CTRL`` changes at C6 and at no other edge. A beat loaded at C6 or earlier takes the old ``EVICT_ERR``, one loaded at C7 or later the new. F0 < C6 < A4 gives the window stated in *Event builder interface*, section Registers.
+C1 is the first ``core_clk`` edge after F1, or the one after it when the first stage resolves late, and A1 is likewise the first or second ``fab_clk`` edge after C6. A register therefore changes five ``core_clk`` cycles after C1, 51.7 to 60.0 ns after F0 (68.3 ns with a late resolution), and more than three ``fab_clk`` cycles before A4. The data phase ends at F9, after 8 wait states, and at F10 or F11 when a synchronizer resolves late. A read is performed and acknowledged at C4, in the cycle after the capture, so its data phase ends after 6 or 7 wait states. A write takes effect once, at C6. The core side writes a register only in state COMMIT and leaves that state at the same edge, so every field of ``CTRL`` changes at C6 and at no other edge. A beat loaded at C6 or earlier takes the old ``EVICT_ERR``, one loaded at C7 or later the new. F0 < C6 < A4 gives the window stated in *Event builder interface*, section Registers.
 
 A fabric reset drops the request at once. The write is applied at C6 only if the synchronized request is still high in COMMIT, which it is when the request was still high at C4. A reset before C4 therefore cancels the write, and one after it lets the write complete at C6, no more than two ``core_clk`` edges after ``fab_rst_n`` falls. A reset that clears the held address and data before their capture at C3 has dropped the request before C4, so a write is never applied torn.
 
@@ -316,7 +316,7 @@ Test
 
 Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. That tree and the reset trees are built after the clock tree from spatial clusters of at most eight loads, level by level from the loads up. ``scan_en`` has only to settle within half the 40 ns shift period, so its tree starts from ``sg13g2_buf_1``, ``_2`` and ``_4`` by level. The reset trees must meet their recovery checks within half a core period at the slow corner and start from ``sg13g2_buf_2``, ``_4`` and ``_8``. Repair then sizes up what is late.
 
-``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and finishes 51,302 cycles after ``mbist_en`` rises. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. The hold resets the datapath only, so configuration and counters keep their values. Clock gates are enabled during reset, so that gated registers load their reset values in a simulation that starts with the reset already low.
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and ``mbist_done`` rises 51,301 ``core_clk`` cycles after the first edge at which the synchronizer samples ``mbist_en`` high. When ``mbist_en`` is already high as a core reset ends, that is the third edge after the release. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. The hold resets the datapath only, so configuration and counters keep their values. The clock gates of the AHB-Lite slave, of the control block except its read data, of the MBIST controller and the macros' self-test ports, of the output stage's beat state and of the read-ahead store's groups are enabled during reset, so that their registers load their reset values in a simulation that starts with the reset already low. The other gates have no reset term, and their registers are cleared by the asynchronous reset alone.
 
 The controller broadcasts one command (``mbist_cmd``: run, macro index, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when the index selects it, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test. The local bits are cleared by the run bit's rise, which a short ``mbist_en`` pulse may never reach, so the controller masks them in ``MBIST_STATUS`` from the test start until that rise. Done and fail are set together when the last macro's drain ends, fail as the OR of the per-macro bits.
 
@@ -683,7 +683,7 @@ The store's entries take their write data and tag from one of four group copies,
 
 The control block registers each counter event where its wire arrives and sums the drop and error pulses a cycle ahead. Both groups are zero between events, so each is clocked only while an event arrives or one is still held. The self-test pipelines of the directory and the completion queue copy the command every cycle. Their gate opens only when one of their registers would change, which is never in function, and each bank port's self-test registers are clocked during a test and while they still change after it.
 
-Each new gate has ``scan_en`` as its test enable and is enabled during reset, like the gates of release 1.0. Each gate and hold has an assertion beside it in the RTL that runs in every testbench run: a copy loads only for a write to its own group, stays still otherwise and holds the returned word when one of its entries is written, and every other new gate opens only when a register behind it changes. The testbench's ports cannot show an enable that is too wide, so each assertion is shown firing with its enable forced wrong (``make check-assertions-bad``).
+Each new gate has ``scan_en`` as its test enable and is enabled during reset. Each gate and hold has an assertion beside it in the RTL that runs in every testbench run: a copy loads only for a write to its own group, stays still otherwise and holds the returned word when one of its entries is written, and every other new gate opens only when a register behind it changes. The testbench's ports cannot show an enable that is too wide, so each assertion is shown firing with its enable forced wrong (``make check-assertions-bad``).
 
 The store's ``entry_valid`` and ``free_next`` stay clocked every cycle, because they change on three writes in four cycles. Single status bits of the links and the directory would each need a gate of their own, which draws about as much as it saves.
 
