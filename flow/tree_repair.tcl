@@ -4,10 +4,7 @@ open_corners 10_clock_tree
 estimate_parasitics -placement
 report_corners 10_clock_tree
 
-# reset trees
-# The reset nets leave placement as long chains of repair buffers (over 30 in a row from the reset mux
-# to the far end of the band), which timing repair cannot shorten. They are taken out, and each net is
-# buffered again as a tree of spatial clusters of at most the fanout limit, built from the leaves up.
+# spatial clusters
 proc spatial_groups {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -45,6 +42,106 @@ proc build_tree {net_name fanout cells name} {
   }
 }
 
+# tie nets
+# Synthesis shares a few tie cells across the die, such as the one that ties the reset pins of registers
+# without a reset, and placement and repair buffer their nets as if they were signals. Each such net is taken
+# apart, and its loads get a tie cell of their own for each spatial cluster of at most the fanout limit.
+set block [ord::get_db_block]
+set tie_opposite {sg13g2_tiehi sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+set tie_count 0
+set tie_chain_cells 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_opposite [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set master_name [[$tie getMaster] getName]
+  set root_net NULL
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_net [$iterm getNet]
+    }
+  }
+  if {$root_net eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set sinks [dict create 0 {} 1 {}]
+  set pending [list [list $root_net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend chain $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [list [$output getNet] [expr {$inverted ^ [get_property $lib_cell is_inverter]}]]
+          }
+        }
+      } else {
+        dict lappend sinks $inverted $iterm
+      }
+    }
+  }
+  if {![llength $chain]} {
+    continue
+  }
+  foreach inst [concat $chain [list $tie]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          $load disconnect
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  incr tie_chain_cells [llength $chain]
+  dict for {inverted iterms} $sinks {
+    set master [[ord::get_db] findMaster [expr {$inverted ? [dict get $tie_opposite $master_name] : $master_name}]]
+    set items [lmap iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      list $x $y $iterm
+    }]
+    if {![llength $items]} {
+      continue
+    }
+    foreach group [spatial_groups $items $reset_fanout] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set cell [odb::dbInst_create $block $master tie_net_$tie_count]
+      set net [odb::dbNet_create $block tie_net_$tie_count]
+      $cell setLocation [expr {int($x)}] [expr {int($y)}]
+      $cell setPlacementStatus PLACED
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      incr tie_count
+    }
+  }
+}
+global_connect
+puts "tie nets: $tie_chain_cells buffers and inverters taken out, $tie_count tie cells"
+
+# reset trees
+# The reset nets leave placement as long chains of repair buffers (over 30 in a row from the reset mux
+# to the far end of the band), which timing repair cannot shorten. They are taken out, and each net is
+# buffered again as a tree of spatial clusters of at most the fanout limit, built from the leaves up.
 set buffers {}
 foreach net_name [reset_nets] {
   foreach driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] {
@@ -80,7 +177,6 @@ puts "reset nets: [llength $buffers] chain buffers taken out"
 # scan-enable tree
 # Repair leaves scan_en as a deep net of buffers and inverter pairs sized for the core clock. The test
 # enables only have to settle within the shift clock, so the net is built again from small cells.
-set block [ord::get_db_block]
 set scan_net [[$block findBTerm $scan_enable_port] getNet]
 set tree_cells {}
 set sinks {}
