@@ -119,7 +119,7 @@ foreach tie $ties {
     foreach group [spatial_groups $items $reset_fanout] {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-      set cell [odb::dbInst_create $block $master tie_net_$tie_count]
+      set cell [odb::dbInst_create $block $master tie_cell_$tie_count]
       set net [odb::dbNet_create $block tie_net_$tie_count]
       $cell setLocation [expr {int($x)}] [expr {int($y)}]
       $cell setPlacementStatus PLACED
