@@ -42,6 +42,48 @@ proc build_tree {net_name fanout cells name} {
   }
 }
 
+# The buffers and inverters of the tree that a net drives, and the tree's other loads by inversion (0 or 1).
+proc buffer_tree {net} {
+  set cells {}
+  set sinks [dict create 0 {} 1 {}]
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [list [$output getNet] [expr {$inverted ^ [get_property $lib_cell is_inverter]}]]
+          }
+        }
+      } else {
+        dict lappend sinks $inverted $iterm
+      }
+    }
+  }
+  list $cells $sinks
+}
+
+# cells taken out with the nets that they drive
+proc destroy_cells {cells} {
+  foreach inst $cells {
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""} }]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {$net ne "" && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 # tie nets
 # Synthesis shares a few tie cells across the die, such as the one that ties the reset pins of registers
 # without a reset, and placement and repair buffer their nets as if they were signals. Each such net is taken
@@ -67,45 +109,11 @@ foreach tie $ties {
   if {$root_net eq "NULL"} {
     continue
   }
-  set chain {}
-  set sinks [dict create 0 {} 1 {}]
-  set pending [list [list $root_net 0]]
-  while {[llength $pending]} {
-    lassign [lindex $pending end] net inverted
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-        lappend chain $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [list [$output getNet] [expr {$inverted ^ [get_property $lib_cell is_inverter]}]]
-          }
-        }
-      } else {
-        dict lappend sinks $inverted $iterm
-      }
-    }
-  }
+  lassign [buffer_tree $root_net] chain sinks
   if {![llength $chain]} {
     continue
   }
-  foreach inst [concat $chain [list $tie]] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        foreach load [$net getITerms] {
-          $load disconnect
-        }
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
+  destroy_cells [concat $chain [list $tie]]
   incr tie_chain_cells [llength $chain]
   dict for {inverted iterms} $sinks {
     set master [[ord::get_db] findMaster [expr {$inverted ? [dict get $tie_opposite $master_name] : $master_name}]]
@@ -178,46 +186,16 @@ puts "reset nets: [llength $buffers] chain buffers taken out"
 # Repair leaves scan_en as a deep net of buffers and inverter pairs sized for the core clock. The test
 # enables only have to settle within the shift clock, so the net is built again from small cells.
 set scan_net [[$block findBTerm $scan_enable_port] getNet]
-set tree_cells {}
-set sinks {}
-set pending [list [list $scan_net 0]]
-while {[llength $pending]} {
-  lassign [lindex $pending end] net inverted
-  set pending [lrange $pending 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-      set flip [get_property $lib_cell is_inverter]
-      lappend tree_cells $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
-        }
-      }
-    } elseif {$inverted} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
-    } else {
-      lappend sinks $iterm
-    }
-  }
+lassign [buffer_tree $scan_net] tree_cells sinks
+foreach iterm [dict get $sinks 1] {
+  error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
 }
+set sinks [dict get $sinks 0]
 foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $scan_net
 }
-foreach inst $tree_cells {
-  set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""} }]
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {$net ne "" && $net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-}
+destroy_cells $tree_cells
 set levels [build_tree [$scan_net getName] $scan_enable_fanout $scan_enable_cells scan_enable_tree]
 puts "scan_en: [llength $tree_cells] buffers and inverters taken out, [llength $sinks] loads in $levels levels"
 detailed_placement
