@@ -24,11 +24,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$tech getDbUnitsPerMicron]
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] check_layout.tcl]
-
-proc plain {object} {
-  string map {\\ {}} [$object getName]
-}
 
 proc level {layer_name} {
   set layer [$::tech findLayer $layer_name]
@@ -300,62 +297,6 @@ foreach net [$block getNets] {
 result [expr {[llength $above] == 0}] "nothing above $target_top_layer [lsort -unique [lrange $above 0 9]]"
 
 # scan chains
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
-}
-
-proc repeater_output {inst} {
-  foreach pin {X Y} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Loads and output ports behind a net, through the buffers and inverters that repair puts in, with the
-# load count of each net on the way.
-proc fan_out {net} {
-  set nets {}
-  set loads {}
-  set ports {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr count
-      set inst [$iterm getInst]
-      if {[is_repeater $inst] && [repeater_output $inst] ne "NULL"} {
-        lappend pending [repeater_output $inst]
-      } else {
-        lappend loads $iterm
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend ports [plain $bterm]
-      }
-    }
-    lappend nets $count
-  }
-  list $nets $loads $ports
-}
-
 # clock port reached back through buffers, inverters and clock gates
 proc clock_port {iterm} {
   set net [$iterm getNet]
@@ -381,30 +322,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Spare flip-flops stay out of the chains until a change uses them, so their scan enable must be tied.
-proc tied_low {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
-      return 1
-    }
-  }
-  return 0
-}
-set scan_flops {}
-set spare_flops 0
-foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-    if {[string match spare_* [plain $inst]] && [tied_low [$inst findITerm SCE]]} {
-      incr spare_flops
-      continue
-    }
-    dict set scan_flops $inst 0
-  }
-}
+lassign [scan_flop_set $cells] scan_flops spare_flops
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
@@ -413,32 +331,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     lappend chain_faults "scan_in\[$chain\] is not connected"
     continue
   }
-  set net [$port getNet]
-  set flops {}
-  set ended 0
-  while {$net ne "NULL"} {
-    lassign [fan_out $net] counts loads ports
-    set next [lmap iterm $loads {
-      if {[[$iterm getMTerm] getName] ne "SCD" || ![dict exists $scan_flops [$iterm getInst]]} continue
-      $iterm getInst
-    }]
-    if {"scan_out\[$chain\]" in $ports} {
-      set ended 1
-    }
-    if {[llength $next] != 1} {
-      if {[llength $next] > 1} {
-        lappend chain_faults "chain $chain forks at [plain $net]"
-      }
-      break
-    }
-    set flop [lindex $next 0]
-    if {[dict get $scan_flops $flop]} {
-      lappend chain_faults "chain $chain loops at [plain $flop]"
-      break
-    }
-    dict set scan_flops $flop 1
-    lappend flops $flop
-    set net [[$flop findITerm Q] getNet]
+  lassign [walk_chain $port $chain scan_flops] flops ended fault
+  if {$fault ne ""} {
+    lappend chain_faults $fault
   }
   if {!$ended || [llength $flops] == 0} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"

@@ -55,22 +55,33 @@ check-cases: check-assertions-bad equiv-base-bad equiv-base-store-bad check-scan
 scan_dir := $(CHECKS_DIR)/scan
 scan_lengths = $(shell awk '/^[0-9]+ +[0-9]+ /{printf "+chain_length_%d=%d ", $$1, $$2}' $(SCAN_CHAIN_REPORT))
 
-check-scan: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+# positions of the registers without a reset in each chain, traced in the layout of the netlist
+scan_unreset := $(scan_dir)/unreset.txt
+
+$(scan_unreset): $(CHECK_NETLIST_DB) scripts/scan_unreset.tcl scripts/scan_chains.tcl
+	$(pnr_tools)
+	@mkdir -p $(@D)
+	@SCAN_DB=$< SCAN_UNRESET=$@ $(PNR) scripts/scan_unreset.tcl > $(scan_dir)/unreset.log 2>&1 || \
+	  { tail -n 20 $(scan_dir)/unreset.log; exit 1; }
+
+check-scan: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(scan_unreset)
 	$(check_sim_tools)
 	@echo "check: scan shift on $(CHECK_NETLIST)"
-	@$(call check_list,$(scan_dir)/files.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_scan_tb.sv $(scan_lengths))
+	@grep "has no reset" $(scan_dir)/unreset.log | sed 's/^/      /'
+	@$(call check_list,$(scan_dir)/files.f,$(check_netlist_models) $(CHECK_NETLIST) tb/evb_scan_tb.sv $(scan_lengths) \
+	  $(strip $(file < $(scan_unreset))))
 	@$(call sim_run,$(scan_dir)/files.f,evb_scan_tb,$(scan_dir)/sim.log,$(SIM_NETLIST_FLAGS)) || \
 	  { tail -n 30 $(scan_dir)/sim.log; exit 1; }
 	@grep -E '^chain|^scan shift' $(scan_dir)/sim.log
 	@grep -q '^scan shift: all 16 chains pass' $(scan_dir)/sim.log
 
 # Chain 7 bypasses its first flop, and chains 3 and 4 swap outputs, which keeps their lengths.
-check-scan-bad: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+check-scan-bad: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT) $(scan_unreset)
 	$(check_sim_tools)
 	@mkdir -p $(scan_dir)/bad
 	tclsh scripts/break_chains.tcl $(CHECK_NETLIST) $(scan_dir)/bad/evb.v
 	@$(call check_list,$(scan_dir)/bad/files.f,$(check_netlist_models) $(scan_dir)/bad/evb.v tb/evb_scan_tb.sv \
-	  $(scan_lengths))
+	  $(scan_lengths) $(strip $(file < $(scan_unreset))))
 	@if $(call sim_run,$(scan_dir)/bad/files.f,evb_scan_tb,$(scan_dir)/bad/sim.log,$(SIM_NETLIST_FLAGS)); then \
 	  echo "scan shift passed the broken chains"; exit 1; fi
 	@grep -E '^chain' $(scan_dir)/bad/sim.log

@@ -32,6 +32,7 @@ module evb_scan_tb;
   int faults[CHAINS];
   logic [31:0] state[CHAINS];
   bit history[CHAINS][$];
+  bit unknown_at[CHAINS][int];
 
   // one pseudo-random stream a chain, so that swapped chains differ
   function automatic bit next_bit(int chain);
@@ -49,8 +50,8 @@ module evb_scan_tb;
     errors++;
   endfunction
 
-  // Shifts the chains of one clock. Before its pattern arrives a chain must still show the reset value
-  // of its last flop, and afterwards each bit exactly length cycles after it entered. The chains of the
+  // Shifts the chains of one clock. Before its pattern arrives a chain must still show the reset values
+  // of its flops, and afterwards each bit exactly length cycles after it entered. The chains of the
   // other clock must not move.
   task automatic shift(bit fab, int cycles);
     logic [15:0] held = scan_out;
@@ -69,6 +70,8 @@ module evb_scan_tb;
         logic expected;
         if ((chain == FAB_CHAIN) != fab) begin
           expected = held[chain];
+        end else if (cycle < length[chain] - 1 && unknown_at[chain].exists(cycle)) begin
+          continue;
         end else if (cycle >= length[chain] - 1) begin
           expected = history[chain][cycle - length[chain] + 1];
         end else begin
@@ -85,6 +88,23 @@ module evb_scan_tb;
     end
   endtask
 
+  // Registers without a reset hold an unknown value, so their bits may read anything before the pattern
+  // arrives. +unreset_N lists their positions in chain N counted from scan_out, where position p leaves at
+  // shift cycle p - 1.
+  function automatic void read_unreset(int chain);
+    string list;
+    int position = 0;
+    if (!$value$plusargs($sformatf("unreset_%0d=%%s", chain), list)) return;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        unknown_at[chain][position - 1] = 1;
+        position = 0;
+      end else begin
+        position = position * 10 + (list[i] - "0");
+      end
+    end
+  endfunction
+
   initial begin
     int longest = 0;
 
@@ -96,6 +116,7 @@ module evb_scan_tb;
       if (chain != FAB_CHAIN && length[chain] > longest) longest = length[chain];
       state[chain] = 32'h9E37_79B9 ^ (32'(chain + 1) * 32'h0101_0A0B);
       faults[chain] = 0;
+      read_unreset(chain);
     end
     errors = 0;
 
