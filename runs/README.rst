@@ -437,6 +437,36 @@ One row for each run that decided something. WNS and TNS are the functional mode
      - 0
      - 1.298 cells, 5.160 core
      - `r42_release.rst`_
+   * - r43
+     - c05a6bf to e678657
+     - release 1.6's RTL to GDS five times: the flow unchanged, two ways of giving tie loads their own tie cells before placement, and two ways of handling the shared tie nets at tree repair; the last kept
+     - +0.880
+     - 0
+     - +0.049
+     - \-
+     - \-
+     - 1.300 to 1.306 cells, 5.160 core
+     - `r43_layout_trials.rst`_
+   * - r44
+     - a79f2e0
+     - release 1.6, make signoff with --record from a clean checkout: SIGNOFF PASS, every own check but scan shift, which failed on the 34 registers without a reset
+     - +0.940
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 1.300 cells, 5.160 core
+     - `r45_release.rst`_
+   * - r45
+     - 60acdf7
+     - release 1.6 with the scan shift check mended: make signoff with --record from a clean checkout, release bars, views, power, network, wire-margin, fill and gate reports; extra rules and density variant on the same layout
+     - +0.940
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 1.300 cells, 5.160 core
+     - `r45_release.rst`_
 
 .. _r01_frag_blocks.rst: r01_frag_blocks.rst
 .. _r02_read_ahead_store.rst: r02_read_ahead_store.rst
@@ -480,7 +510,9 @@ One row for each run that decided something. WNS and TNS are the functional mode
 .. _r40_power_measurement.rst: r40_power_measurement.rst
 .. _r41_release.rst: r41_release.rst
 .. _r42_release.rst: r42_release.rst
+.. _r43_layout_trials.rst: r43_layout_trials.rst
+.. _r45_release.rst: r45_release.rst
 
-``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r42, release 1.5, drawn by ``make pnr-routed-picture`` on release 1.5's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
+``evb_placed.png`` is the placed design of r04, drawn from its DEF by ``make pnr-picture``, and ``evb_routed.png`` the routed design of r45, release 1.6, drawn by ``make pnr-routed-picture`` on release 1.6's build. ``evict_change.png`` and ``evict_change_zoom.png`` show release 1.4's change over release 1.3 in r38, drawn by ``make evict-picture`` at e2e183e. ``r10_congestion_*.png`` are the first global route's usage before and after the overflow fixes, drawn by ``make pnr-congestion-picture``. The figures of r05 come from the flow's own reports, those of r06 and later from the sign-off with extracted parasitics where the stage column says so.
 
-``signoff.csv`` holds the main figures of release 1.5 (``evb``, of r42) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.
+``signoff.csv`` holds the main figures of release 1.6 (``evb``, of r45) and of release 1.4 (``evb-evict``, of r38), written by the sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``); the sign-off's record check compares later runs with them.

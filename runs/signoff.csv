@@ -3,19 +3,19 @@ evb,bench_cycles,28784
 evb,bench_latency_cycles,14
 evb,bench_workload_beats_per_kcycle,785
 evb,bench_workload_dropped,0
-evb,cell_area_um2,1.29847e+06
+evb,cell_area_um2,1.29995e+06
 evb,core_area_um2,5.15955e+06
 evb,die_area_um2,5.2394e+06
-evb,excepted_endpoints,27686
+evb,excepted_endpoints,27616
 evb,exceptions,10
-evb,hold_slack_ns,0.031772
+evb,hold_slack_ns,0.033261
 evb,max_delays_ns,72.4995
 evb,period_ns,8.333
-evb,power_mw,30.7578
-evb,setup_slack_ns,1.00271
-evb,synth_cells,38875
-evb,timed_endpoints,129906
-evb,wire_length_um,4.69045e+06
+evb,power_mw,31.2958
+evb,setup_slack_ns,0.939552
+evb,synth_cells,38569
+evb,timed_endpoints,129804
+evb,wire_length_um,4.61215e+06
 evb-evict,bench_cycles,28784
 evb-evict,bench_latency_cycles,14
 evb-evict,bench_workload_beats_per_kcycle,785
