@@ -4,7 +4,62 @@
 
 ![routed design](runs/evb_routed.png)
 
-The routed design of run r42, release 1.5: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between, and the read-ahead store, its group copies included, in its region by the south edge.
+The routed design of run r45, release 1.6: the eight fragment banks in two rows along the long edges, the directory and completion macros at the centre, logic and 94 groups of spare cells in the band between, and the read-ahead store, its group copies included, in its region by the south edge.
+
+## Release 1.6
+
+Release 1.6 mends two faults of the AHB-Lite crossing that appear when one clock domain is reset alone, on release 1.5's RTL. Its ports, outline, pin order, floorplan, grid, spare cells, full scan and MBIST are release 1.5's, and so are its throughput and latency. The layout is new.
+
+- A core reset that met a core register read in its last two `fab_clk` cycles ended the read OKAY with 0, because the reset cleared the read-data register while the fabric side's synchronizers still showed the acknowledge. The register now has no reset and loads only in a read, so such a read ends OKAY with the value read or with ERROR.
+- A fabric reset while the core was in reset let `STATUS.core_ready` read 1 in the third and fourth cycles after the release, and a core access there got a late ERROR, because the second pair of the core-ready synchronizer reset to 1. That pair now has no reset and follows the core through a fabric reset, so `core_ready` reads 0 and a core access gets the two-cycle ERROR while the core is in reset, and transfers from the third cycle complete while it runs (*Event builder specification*, section Clocks, resets and modes).
+
+The testbench's `resets` run gains both cases: a core reset swept across 73 core register reads in steps of 1.5 ns, and a fabric reset of 1 to 6 cycles with the core in reset, with `STATUS` and a core access in every cycle after the release. On release 1.5's RTL the run fails (13 reads OKAY with 0, `core_ready` 1 in cycles 3 and 4, ERROR after 3 and 2 wait states), and on release 1.6's it passes. The scan shift check accepts any value from the 34 registers without a reset before its pattern arrives, at the positions that it traces in the layout. `make equiv-base` still proves release 1.5's RTL against release 1.4's; release 1.6's two changes pair with release 1.5's registers only by behaviour, so its RTL has no register-by-register proof against release 1.5's ([tools/README.rst](tools/README.rst)).
+
+The first layout of the new RTL missed the utilization bound (54.038%) and the wire margin (0.230 ns). The cause, found among five layouts (run r43), was partly a shared tie net that placement and repair had buffered out to the new tied reset pins. Tree repair now takes such tie nets apart and gives each cluster of loads a tie cell of its own.
+
+The figures below come from run r45, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 60acdf7, unless a row names another run. The sign-off gives **SIGNOFF PASS** with 29 checks, and the release bars (`signoff run --release`) on the same build pass 30 with the renewed record. Every own check and its failing case passes, and so does the views' read-back with its 687 checks. The kit's extra DRC rules and the density variant ran on the GDS of the same layout in the working build (its routed DEF equals r45's): the extra rules pass, and the density variant leaves only TM2.c, the chip's, open. Setup at slow loses 0.122 ns with 10% more wire capacitance, within the aim of 0.15 ns, and utilization is 53.999% against the bound of 54%. Release 1.6 is therefore **signed off** at the specification's targets. Run r44 signed off the same layout at commit a79f2e0, where the scan shift check still expected a reset value from every register and failed on the 34 without one.
+
+| figure | release 1.5 (r42) | release 1.6 (r45) |
+|---|---|---|
+| power, sign-off's and router's engines | 30.76, 25.78 mW | 31.30, 26.34 mW |
+| cells after synthesis; placed instances | 38,875; 57,410 | 38,569; 57,066 |
+| cell area routed, utilization | 1,298,466 µm², 53.970% | 1,299,952 µm², 53.999% |
+| setup slack at slow, func and mbist; fast; shift at slow | +1.003, +2.879, +16.832 ns | +0.940, +2.777, +16.715 ns |
+| hold slack at slow, typical, fast | +0.179, +0.112, +0.032 ns | +0.087, +0.063, +0.033 ns |
+| setup at slow with 10% more wire capacitance | +1.040 to +0.922 ns (0.118 ns) | +0.981 to +0.859 ns (0.122 ns) |
+| register skew, sign-off and own check; clock slew at typical | 175, 176 ps; 119 ps | 197, 168 ps; 118 ps |
+| SRAM clock advance at slow | 0.883 to 0.925 ns | 0.855 to 0.891 ns |
+| static IR drop, sign-off and own grid report | 4.02, 6.21 mV | 4.00, 5.33 mV |
+| DC current density, worst Metal1 and via share (own check) | 42%, 13% | 35%, 10% |
+| MBIST power, worst macro window | 25.3 mW | 26.0 mW |
+| throughput, latency | 785 beats per kcycle, 14 cycles | 785 beats per kcycle, 14 cycles |
+
+## Release 1.6: targets and results
+
+| target | specification | release 1.6 | run, commit |
+|---|---|---|---|
+| sustained throughput, 32-byte fragments | 784 beats per kcycle or more | 785 | r45 (testbench `workload`) |
+| fragments dropped at peak load | 0 | 0 | r45 |
+| latency without contention | 14 cycles or fewer | 14 | r45 (testbench `latency`) |
+| core_clk 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup slack 0 or more | +0.940 ns (func, mbist), +16.72 ns (shift) | r45 |
+| fab_clk 100 MHz | setup slack 0 or more | met in the same modes | r45 |
+| hold at slow, typical and fast, 50 ps uncertainty | slack 0 or more | +0.087 ns slow, +0.063 ns typical, +0.033 ns fast, in every mode | r45 |
+| data slew at slow | 1.04 ns at most (plan), SRAM inputs 0.595 ns (Liberty) | met in every mode (sign-off's electrical check) | r45 |
+| registers' clock slew at typical | 150 ps at most (sign-off) | 118 ps | r45 |
+| register skew at slow | under 200 ps (plan) | 197 ps in the sign-off's clock_skew_ns, 168 ps in the own clock check | r45 |
+| SRAM clock advance at slow | 0.8 to 1.0 ns (plan) | 0.855 to 0.891 ns | r45 (own clock check) |
+| setup at slow with 10% more wire capacitance | loses at most 0.15 ns (plan) | 0.122 ns (+0.981 to +0.859 ns, `make wire-margin`); the fill costs 0.046 ns floating, as drawn, and 0.054 ns grounded (`make fill-capacitance`) | r45 |
+| port budgets, exceptions, constraints | as specified | sdc, constrained, exceptions, clocks pass | r45 |
+| outline | 3:1 at 52 ± 2% utilization, fixed at RTL freeze | 3948.96 x 1326.78 µm die (5,239,401 µm²), 53.999% routed | r05, r45 |
+| instances | about 38,000 (planned at RTL freeze, ceiling 76,000) | 57,066 placed, 38,569 after synthesis | r45 |
+| routing layers | Metal1 to TopMetal1 | nothing above TopMetal1 | r45 |
+| supply | five taps per rail | ten TopMetal1 pins at the chip's taps, the sign-off's sources | r45 |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times) | 0.33% (4.00 mV) at 31.30 mW in the sign-off; 0.44% (5.33 mV) in the own grid report at 39.12 mW, 1.25 times the sign-off's power of the workload | r45 |
+| DC current density | under 70% of the LEF limit at 1.25 times the workload's power | worst Metal1 segment 35% of that share and worst via 10% on the sign-off's currents (own check) | r45 |
+| MBIST power | below the workload's | 26.0 mW at most per macro window against 31.30 mW | r45 |
+| workload power, typical corner | at least 10% below release 1.4's (aim of release 1.5) | 31.30 mW in the sign-off's engine (−15.9%), 26.34 mW in the router's (−11.3%) | r45 |
+| DRC and LVS | clean, no waiver | main rules clean, LVS clean; extra rules clean and density rules clean but for TM2.c, the chip's, on the same layout | r45 |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 687 checks | r45 |
 
 ## Release 1.5
 
@@ -76,7 +131,7 @@ Release 1.4's figures are those of run r38 on its own layout. Its power by class
 | DRC and LVS | clean, no waiver | main rules clean, LVS clean, extra rules clean; density rules clean but for TM2.c, the chip's | r42 |
 | hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all built by `make views`, with the spare-cell list; the read-back passes 687 checks | r42 |
 
-Earlier releases are built from their own commits, each with `make signoff` in a clean checkout: release 1.4 (and release 1.3 with it) from e2e183e, release 1.3 alone from 918be72, release 1.2 from 8a0f057 and release 1.1 from ac6b790. At those commits the sign-off's lock item compares their `tb/` with the testbench locked now, which is release 1.4's, so it fails there: their testbench is release 1.3's, and release 1.4 applied its own hunks to a copy. Every other check runs as it did in the release's own run.
+Earlier releases are built from their own commits, each with `make signoff` in a clean checkout: release 1.5 from 3b42318, release 1.4 (and release 1.3 with it) from e2e183e, release 1.3 alone from 918be72, release 1.2 from 8a0f057 and release 1.1 from ac6b790. The sign-off's lock item compares the project with the locked files of the day, which for release 1.6 are the limits alone; it was not rerun at those commits.
 
 ## Release 1.4: targets and results
 
@@ -226,7 +281,7 @@ The test command, which CI runs, is `make ci`. It runs the forced-wrong assertio
 | `make bench` | sign-off lock, design and testbench checks on the RTL |
 | `make synth` | synthesized netlist in `build/synth/` (`FRAG_BLOCKS=16`, `32` or `64` for a trial) |
 | `make equiv` | equivalence of a netlist with the RTL |
-| `make equiv-base` | equivalence of the RTL with the RTL of commit 6b7537c (`EQUIV_BASE=`) in two steps: register by register with every clock gate taken as an enable against commit 786f716 (`EQUIV_STORE=`), which changed the output store alone, and that commit against 6b7537c from reset at the ports and the macros' pins; the points and registers left out are listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)), and `make equiv-base-bad` and `make equiv-base-store-bad` are the failing cases of its two steps |
+| `make equiv-base` | equivalence of release 1.5's RTL (commit 3b42318, `EQUIV_RELEASE=`) with the RTL of commit 6b7537c (`EQUIV_BASE=`) in two steps: register by register with every clock gate taken as an enable against commit 786f716 (`EQUIV_STORE=`), which changed the output store alone, and that commit against 6b7537c from reset at the ports and the macros' pins; the points and registers left out are listed with their reasons under tools/ ([tools/README.rst](tools/README.rst)), and `make equiv-base-bad` and `make equiv-base-store-bad` are the failing cases of its two steps |
 | `make pnr-place` | floorplan, grid, scan, placement, repair, timing by mode and the placed picture |
 | `make pnr-route` | clock tree, routing, fill, GDS, final views and the routed picture |
 | `make views` | hand-off views in `build/pnr/views/`: GDS, abstract LEF, Liberty for each mode at three corners, SPEF at three corners, netlists, SDC by mode, the spare-cell list |
@@ -241,7 +296,7 @@ The test command, which CI runs, is `make ci`. It runs the forced-wrong assertio
 | `make gate-report` | every clock gate's enable slack at slow on the routed database, the worst enable path and the register tree's leaves behind a gate |
 | `make check-assertions-bad` | each clock gate and hold of release 1.5 forced wrong in turn under the locked testbench, with the assertion beside it seen to fire |
 | `make power-reports` | IR drop and current density of the routed grid at 1.25 times the workload's power, in `build/pnr/power/` |
-| `make signoff` | release 1.5 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back with its failing case on the routed block; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
+| `make signoff` | release 1.6 on this commit: everything to GDS, the views, the whole sign-off run with the main DRC rules, the own checks with their failing cases and the views' read-back with its failing case on the routed block; `DRC_RULES=all` adds the kit's extra rules, about one more hour |
 | `make signoff-density` | the kit's density rules on the GDS, in the sign-off variant `evb-density` |
 | `make early` | early sign-off of the scan-stitched placement |
 | `make model` | the protocol models (outside CI) |
@@ -260,14 +315,16 @@ The project needs the installed `signoff` command, which is its sign-off, the IH
 
 ## Open
 
-- Utilization is 53.97% routed, against the bound of 54%: the store's four copies and the new gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39). A later change must recover area before it adds any.
+- Utilization is 53.999% routed in release 1.6, 46 µm² of cells under the bound of 54%, and setup at slow loses 0.122 ns of the 0.15 ns allowed for 10% more wire capacitance (run r43). Release 1.5's store copies and gates added 19,087 µm² of cells against release 1.4's function rebuilt (r39), and five layouts of release 1.6's RTL spread over 6,000 µm², more than the tie-net step saves (about 320 µm²). A later change must recover area before it adds any.
+- Release 1.6's RTL has no register-by-register proof against release 1.5's: the checker pairs the two changed register groups by behaviour alone and stops at `ahb_hresp`, which they change by design ([tools/README.rst](tools/README.rst)). The changes are judged by the testbench's `resets` run, and the netlists are proved equal to release 1.6's RTL.
+- A core reset asserted within a cell delay of the `core_clk` edge at which the core side raises its acknowledge could leave a runt pulse on `hs_ack` and a read-data register loaded in part. The zero-delay simulations do not reach that window, and the fabric side would need to sample the runt for the read to end OKAY with the torn value.
 - The equivalence with release 1.4's RTL (`make equiv-base`) proves the store's change only at the ports and macro pins from reset, because its copies have no partner. A fault inside the store shows at the ports only after an event has passed through the block, so whether the comparison from reset finds it depends on how far its search runs. A store that writes each entry from the next group's copy ends undecided (581 s and 1,036 s), and one that holds entry 0 from reset is named at `out_data[12]` with 4 threads but ends undecided with 2. An undecided result still fails the target. The failing case of that step (`make equiv-base-store-bad`) therefore sets the event output's valid from reset, beside the store, which the comparison names at once. The register-by-register step has its own failing case (`make equiv-base-bad`).
 - The sign-off's power step needs routed wires, so the RTL changes were judged at placement in the router's engine only, and the sign-off's engine judged the routed release alone (run r40). The register tree's power moved by 0.9 mW between two placements of nearly the same RTL, so the clock gates' saving in the tree (0.83 mW at placement) is not attributed to them; their flip-flop clock-pin saving (0.46 mW) is.
 - The store's `entry_valid` and `free_next` (96 bits) stay clocked every cycle, since they change on three writes in four cycles, and with them 697 flip-flops clocked every cycle change their output in under a tenth of the cycles, mostly single status bits (run r41, `make network-report`); `rx_byte` still reaches the seven lanes of its link (512 D pins, 0.457 toggles a cycle). A gate per status bit draws about as much as it saves (*Event builder specification*, section Power).
 - Three aims of release 1.2 stay missed after four attempts at the clock tree (run r30): the register tree's area fell by 27.8% against an aim of a third, its power by 9.3% against a third, and the block's power by 2.8% in the sign-off's engine and 3.9% in the router's against about 9%. The tree's switching power is the charge of the 13,284 registers' clock pins and the leaf wires, which the register count, their gating and the library's fanout limit of eight set, and which sizing does not move. Flip-flops take 49% of the block's power (18.22 mW in r36), which the RTL sets.
 - The block meets the wire-margin aim because the timing ECO repairs the paths that set the figure on wires with 10% more capacitance, not because the sensitive paths are gone. On the spare layout of r34, the directory's forwarding path to `result_tag`, the output register, the store's bank state and the tag macro's address each still lost 0.3 to 0.37 ns for 10% more wire capacitance, where small cells drive long nets (run r35). The output store still spans about 1.9 mm of the 222 µm band with its tag compare at one end (run r32). Registering the match vector would give the compare and the select a cycle each, and is an RTL change for a later release. The region's density of 0.68 is the best of three layouts tried (0.66, 0.68 and 0.70), not a derived value.
 - The fill costs the worst setup path 0.136 ns at slow when it floats, as drawn (0.113 ns with the lowest floating share that the Magic windows gave), within the aim of 0.15 ns, and 0.154 ns if it were grounded (r36, `make fill-capacitance`). It also takes hold at fast from +0.029 to +0.012 ns (floating) and +0.008 ns (grounded) in the flow's timer on the sign-off's extraction, which the sign-off does not see.
-- Hold at fast is +0.032 ns in the sign-off (run r42), because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
+- Hold at fast is +0.033 ns in the sign-off (run r45; +0.032 ns in release 1.5's r42), because hold is repaired to 0.07 ns off the macros and the timing ECO mends only the endpoints under 30 ps. The flow's extraction reads hold at fast within 3 ps of the sign-off's (run r28).
 - The spare cells' outputs were open when the block was routed, so other wires cross some of their pins. Release 1.4 took only spares whose outputs no wire crosses, and left one of their own tie nets free, which kept its wiring (run r37). A later change that needs a spare under another net must let the router move that net, and the frozen check's bound must count it. The spare-cell list gives each spare flip-flop's nearest leaves, but not their arrival in the skew window, nor the reset and scan-enable nets that can take one more load (*Design review*, S1 and S2). Release 1.4 found those by query and by its own timing and electrical checks.
 - Release 1.4's testbench leaves gaps that *Design review* lists (M6, M7, M10, M11): no test reads data during a fabric reset, the bound on a fabric reset during a `CTRL` write is not measured, no case races a completing header against an eviction with `EVICT_ERR` set, and the self-test's entry and exit edges are not checked. At the ports a `CTRL` write takes about 11 `core_clk` edges from its address phase to the end of its data phase and the bit changes about 8 edges in, so a change that delayed the bit by up to about 3 cycles would still fall inside the allowed window and pass the testbench.
 - The sign-off's mutant draw on the patched RTL held no mutant in the `EVICT_ERR` logic (26 of 30 caught, the six survivors of release 1.3). Ten mutants of that logic were put in by hand in the simulator, and the testbench caught each (run r37 lists them).
