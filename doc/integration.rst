@@ -51,11 +51,11 @@ The chip's VDD and VSS trunks run lengthwise on TopMetal2 at mid-height, and eac
 Power
 -----
 
-The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.5 at 1.25 times the peak-load power (run r42). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
+The block's static IR drop and the DC current density of its grid are computed by ``make power-reports`` on the routed layout of release 1.6 at 1.25 times the peak-load power (run r45). The grid of each rail is fed only at its five taps, each taken as a 10 µm square source on TopMetal1 at the positions below, at 1.20 V for VDD and 0 V for VSS. The grid's wires and vias have the technology LEF's sheet and via resistances.
 
-The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 25.78 mW and the sign-off's gives 30.76 mW, against 29.68 and 37.22 mW for release 1.3 and 1.4, whose figures the chip's grid was first planned with. The grid carries 1.25 times the larger figure, 38.45 mW, with every cell's power in the router scaled by 1.49, so 7.66 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
+The peak load is the testbench's ``workload`` run. All eight links send 32-byte fragments at full rate, 672 events in 5,376 fragments, the output is never stalled and the aging scan runs throughout. The activity of every net comes from a gate-level simulation of the routed netlist over the whole run of 28,785 ``core_clk`` cycles (239.9 µs). With the typical corner's Liberty (1.20 V, 25 °C) the router's power engine gives 26.34 mW and the sign-off's gives 31.30 mW, against 29.68 and 37.22 mW for release 1.3 and 1.4, whose figures the chip's grid was first planned with. The grid carries 1.25 times the larger figure, 39.12 mW, with every cell's power in the router scaled by 1.49, so 7.63 mW of it is drawn by the SRAMs. The spare cells draw only their leakage, 0.23 µW. The sign-off's figure is read from the report of a whole sign-off run of the same layout, and ``make power-reports`` stops without it.
 
-.. list-table:: Taps and their currents at 38.45 mW
+.. list-table:: Taps and their currents at 39.12 mW
    :header-rows: 1
 
    * - rail
@@ -67,56 +67,56 @@ The peak load is the testbench's ``workload`` run. All eight links send 32-byte 
      - TopMetal1
      - 387.90
      - 663.39
-     - 4.55
+     - 4.68
    * - VDD
      - TopMetal1
      - 1177.70
      - 663.39
-     - 7.82
+     - 7.98
    * - VDD
      - TopMetal1
      - 1967.50
      - 663.39
-     - 8.49
+     - 8.60
    * - VDD
      - TopMetal1
      - 2757.30
      - 663.39
-     - 6.92
+     - 7.14
    * - VDD
      - TopMetal1
      - 3547.10
      - 663.39
-     - 4.24
+     - 4.19
    * - VSS
      - TopMetal1
      - 401.90
      - 663.39
-     - 4.60
+     - 4.73
    * - VSS
      - TopMetal1
      - 1191.70
      - 663.39
-     - 7.86
+     - 8.02
    * - VSS
      - TopMetal1
      - 1981.50
      - 663.39
-     - 8.57
+     - 8.69
    * - VSS
      - TopMetal1
      - 2771.30
      - 663.39
-     - 6.89
+     - 7.10
    * - VSS
      - TopMetal1
      - 3561.10
      - 663.39
-     - 4.12
+     - 4.07
 
-Each rail carries 32.04 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
+Each rail carries 32.60 mA in all. The worst drop of both rails is at the output register's Metal1 supply pins in the channel by the south edge, where the output store's region puts it, about 640 µm south of the third tap.
 
-.. list-table:: Static IR drop at 38.45 mW, limit 2% (24 mV)
+.. list-table:: Static IR drop at 39.12 mW, limit 2% (24 mV)
    :header-rows: 1
 
    * - rail
@@ -125,19 +125,19 @@ Each rail carries 32.04 mA in all. The worst drop of both rails is at the output
      - mean drop (mV)
      - place (x, y in µm, Metal1)
    * - VDD
-     - 6.21
-     - 0.52
-     - 1.80
-     - 2044.85, 19.39
+     - 5.29
+     - 0.44
+     - 1.83
+     - 1902.77, 25.97
    * - VSS
-     - 6.03
-     - 0.50
-     - 1.78
-     - 1902.66, 22.38
+     - 5.33
+     - 0.44
+     - 1.81
+     - 1902.66, 29.94
 
 The current density of every strap and via layer is judged against 70% of the technology LEF's ``DCCURRENTDENSITY``. Metal2 to Metal4 carry only the via stacks and the SRAM pins, so they have no strap of their own.
 
-.. list-table:: Worst DC current density at 38.45 mW
+.. list-table:: Worst DC current density at 39.12 mW
    :header-rows: 1
 
    * - layer
@@ -148,38 +148,38 @@ The current density of every strap and via layer is judged against 70% of the te
      - LEF limit
      - share of 70%
    * - Metal1
-     - 1965.60, 797.58 (VDD)
-     - 0.110
+     - 2178.95, 884.52 (VSS)
+     - 0.090
      - 0.44 µm
-     - 0.249 mA/µm
+     - 0.203 mA/µm
      - 1.0 mA/µm
-     - 36%
+     - 29%
    * - Metal5
      - 1973.67, 576.16 (VSS)
-     - 0.332
+     - 0.336
      - 2.0 µm
-     - 0.166 mA/µm
+     - 0.168 mA/µm
      - 2.0 mA/µm
      - 12%
    * - TopMetal1
      - 1981.50, 657.72 (VSS)
-     - 5.20
+     - 5.38
      - 10.0 µm
-     - 0.520 mA/µm
+     - 0.538 mA/µm
      - 15 mA/µm
      - 5%
    * - Via1 to Via4
-     - 1967.50, 797.58 (VDD)
-     - 0.142
+     - 1967.50, 608.58 (VDD)
+     - 0.137
      - 4 cuts
-     - 0.036 mA/cut
+     - 0.034 mA/cut
      - 0.4 mA/cut
-     - 13%
+     - 12%
    * - TopVia1
-     - 1967.08, 797.58 (VDD)
-     - 0.106
+     - 1967.08, 608.58 (VDD)
+     - 0.102
      - 4 cuts
-     - 0.027 mA/cut
+     - 0.026 mA/cut
      - 1.4 mA/cut
      - 3%
 
@@ -244,7 +244,7 @@ The block's clock tree has an insertion delay of about 1.99 ns from ``core_clk``
 Test
 ----
 
-Full scan has 16 chains of mux-D flip-flops, stitched by location. Chains 0 to 14 hold the 13,284 ``core_clk`` flip-flops, 885 or 886 each, and chain 15 the 72 ``fab_clk`` flip-flops. A scan test sets ``test_mode`` and ``scan_en`` high and clocks both clock ports at 25 MHz, so a shift of the longest chain takes 886 cycles (35.4 µs). ``scan_en`` is also the clock gates' test enable, and ``test_mode`` takes the resets from the reset pins.
+Full scan has 16 chains of mux-D flip-flops, stitched by location. Chains 0 to 14 hold the 13,516 ``core_clk`` flip-flops, 901 or 902 each, and chain 15 the 72 ``fab_clk`` flip-flops (run r45). A scan test sets ``test_mode`` and ``scan_en`` high and clocks both clock ports at 25 MHz, so a shift of the longest chain takes 902 cycles (36.1 µs). ``scan_en`` is also the clock gates' test enable, and ``test_mode`` takes the resets from the reset pins. The 34 registers without a reset, the core side's read data of the AHB-Lite crossing (chain 0) and the second pair of the core-ready synchronizer (chain 15), hold an unknown value until a shift fills them.
 
 The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 
@@ -253,7 +253,7 @@ The memory self-test runs from ``mbist_en`` alone and needs no AHB access:
 3. Read ``mbist_fail``, and over AHB-Lite ``MBIST_STATUS`` for the failing macro (*Event builder interface*, section Registers). The result stays there after ``mbist_en`` falls, until the next test starts or ``core_rst_n`` is asserted.
 4. Lower ``mbist_en``. The datapath leaves reset as after ``core_rst_n``, and configuration registers and counters keep their values.
 
-Because one macro runs at a time, the self-test draws less than the peak load (25.3 mW at most while a bank is tested, against 30.76 mW for the workload, in the sign-off's engine, run r42).
+Because one macro runs at a time, the self-test draws less than the peak load (26.0 mW at most while a bank is tested, against 31.30 mW for the workload, in the sign-off's engine, run r45).
 
 Spare cells
 -----------
@@ -490,4 +490,4 @@ Open items
    * - removal at the reset pins
      - The removal arcs of the reset pins are the early side of the block's bound, not a check that the block times. The block takes no hold relation from the reset pins, in scan shift too, where ``test_mode`` takes them to every register.
    * - power engines
-     - The sign-off's engine reads the workload at 30.76 mW and the router's at 25.78 mW (release 1.5, run r42; 37.22 and 29.68 mW for release 1.3, run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
+     - The sign-off's engine reads the workload at 31.30 mW and the router's at 26.34 mW (release 1.6, run r45; 37.22 and 29.68 mW for release 1.3, run r36), because it counts the scan flip-flops' unconditional internal-power groups on top of their conditional ones (run r19). The router's figure is the better reading, but the grid reports use 1.25 times the larger figure until the sign-off's reading is settled (see Power).
