@@ -26,7 +26,7 @@ proc repeater_output {inst} {
   return NULL
 }
 
-# Loads and output ports behind a net, through the buffers and inverters that repair puts in, with the
+# Loads and output ports behind a net, through the buffers, inverters and delay cells that repair puts in, with the
 # load count of each net on the way.
 proc fan_out {net} {
   set nets {}
