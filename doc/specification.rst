@@ -316,7 +316,7 @@ Test
 
 Full scan uses mux-D flip-flops swapped in after the floorplan and stitched by location after a first global placement into 16 chains. Chain 15 holds the ``fab_clk`` registers and chains 0 to 14 share the ``core_clk`` registers to within 5%. No chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. That tree and the reset trees are built after the clock tree from spatial clusters of at most eight loads, level by level from the loads up. Before them, the nets of the tie cells that synthesis shares across the die, which placement and repair buffer like signals, are taken apart, and their loads get a tie cell for each spatial cluster of at most eight. ``scan_en`` has only to settle within half the 40 ns shift period, so its tree starts from ``sg13g2_buf_1``, ``_2`` and ``_4`` by level. The reset trees must meet their recovery checks within half a core period at the slow corner and start from ``sg13g2_buf_2``, ``_4`` and ``_8``. Repair then sizes up what is late.
 
-``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and ``mbist_done`` rises 51,301 ``core_clk`` cycles after the first edge at which the synchronizer samples ``mbist_en`` high. When ``mbist_en`` is already high as a core reset ends, that is the third edge after the release. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. The hold resets the datapath only, so configuration and counters keep their values. The clock gates of the AHB-Lite slave, of the control block except its read data, of the MBIST controller and the macros' self-test ports, of the output stage's beat state and of the read-ahead store's groups are enabled during reset, so that their registers load their reset values in a simulation that starts with the reset already low. The other gates have no reset term, and their registers are cleared by the asynchronous reset alone.
+``mbist_en`` is synchronized into ``core_clk``. While it is high the datapath is held in reset, and ``evb_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) at one operation a cycle on one macro at a time, banks 0 to 7, then the tag macro, pointer macros 0 and 1 and the queue macro, each over its own depth. One 512x64 bank at one operation a cycle draws about 9 mW, while four at once drew 35.5 mW of macro power, more than the whole workload (*Design review*, D4). ``A_BIST_EN`` of a macro rises at least two cycles after the datapath reset is asserted and falls at least two cycles before it is released, so ``A_MEN`` is low from one cycle before ``A_BIST_EN`` rises until one cycle after it falls. The command's run bit rises three cycles after the hold and stays high from macro to macro, because its rise is what clears the local fail bits. Each macro ends with an eight-cycle drain for the last compares. A test takes 8 x 5,120 operations on the banks and 4 x 2,560 on the others, and ``mbist_done`` rises 51,301 ``core_clk`` cycles after the first edge at which the synchronizer samples ``mbist_en`` high. When ``mbist_en`` is already high as a core reset ends, that is the third edge after the release. If ``mbist_en`` falls during a test the test stops with done and fail low, a new rise starts it again from the beginning, and ``mbist_en`` high when the core reset ends starts a test. A test starts in the first ``core_clk`` cycle in which the synchronized ``mbist_en`` is high. The hold resets the datapath only, so configuration and counters keep their values. The clock gates of the AHB-Lite slave, of the control block except its read data, of the MBIST controller, of the self-test pipelines of the directory and the completion queue, of the bank ports' self-test enable, run, compare and fail registers (not their command registers), of the output stage's beat state and of the read-ahead store's groups are enabled during reset, so that their registers load their reset values in a simulation that starts with the reset already low. The other gates have no reset term, and their registers are cleared by the asynchronous reset alone.
 
 The controller broadcasts one command (``mbist_cmd``: run, macro index, memory enable, write, read, address, data) registered at both ends. Each macro's local port, in the bank ports, the directory and the completion queue, drives its macro's BIST pins from that register when the index selects it, compares the word it reads with the command's data bit replicated, and keeps a sticky fail bit. A read issued in cycle *t* is compared in cycle *t* + 2. The fail bits are cleared by ``core_rst_n`` and when a test starts, never by the datapath hold, so they can be read after the test. The local bits are cleared by the run bit's rise, which a short ``mbist_en`` pulse may never reach, so the controller masks them in ``MBIST_STATUS`` from the test start until that rise. Done and fail are set together when the last macro's drain ends, fail as the OR of the per-macro bits.
 
